@@ -102,14 +102,23 @@ def main():
         match = re.match(r"PASS chain (\d+): (\d+) flops", line)
         if match:
             found[int(match.group(1))] = int(match.group(2))
+    chains = 8 if args.level == "gemshorn_cdec" else 1
+    expected = {}
     for item in args.expect:
-        chain, length = (int(value) for value in item.split("="))
+        match = re.fullmatch(r"(\d+)=(\d+)", item)
+        if not match:
+            sys.exit("FAIL scan_shift: expected length %r is not CHAIN=FLOPS" % item)
+        expected[int(match.group(1))] = int(match.group(2))
+    for chain in range(chains):
+        if chain not in expected:
+            lines.append("FAIL chain %d: the flow's length of it was not given" % chain)
+            print(lines[-1])
+    for chain, length in sorted(expected.items()):
         if found.get(chain) != length:
             lines.append("FAIL chain %d: %s flops, the flow stitched %d" % (chain, found.get(chain, "no"), length))
             print(lines[-1])
 
     # Verdict
-    chains = 8 if args.level == "gemshorn_cdec" else 1
     failed = sorted({int(match.group(1)) for match in
                      (re.match(r"FAIL chain (\d+)", line) for line in lines) if match})
     failed += [chain for chain in range(chains) if chain not in found and chain not in failed]
