@@ -117,4 +117,8 @@ export POST_DETAIL_PLACE_TCL = $(HERE)/post_place.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
+# Layer capacities of the chip's own, set at the floorplan and again before
+# global routing.
+export FASTROUTE_TCL = $(HERE)/fastroute.tcl
+
 export PRE_GLOBAL_ROUTE_TCL = $(HERE)/pre_global_route.tcl

@@ -1,6 +1,11 @@
 # ============================================================================
-# pre_global_route.tcl : antenna diodes at the partitions' edges
+# pre_global_route.tcl : layer capacities and antenna diodes at the
+# partitions' edges
 # ============================================================================
+
+# The chip's layer capacities, so that a database placed before they changed
+# is routed with them too.
+source $::env(FASTROUTE_TCL)
 
 # The partition's abstract has no antenna values, so the chip's antenna
 # check cannot see the gates behind its inputs or judge the wires into the
