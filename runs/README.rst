@@ -30,6 +30,7 @@ areas of the level in µm².
    R10    5abfb2e  cdec_viterbi  sign-off      +0.63    0.00      +0.03    0         0      296,477
    R11    5b0fe61  chip          global route  +0.07    0.00      --       7,191     --     --
    R12    d0f5d66  chip          global route  +0.07    0.00      --       1,001     --     --
+   R13    8134914  chip          detail route  -1.99    -5.87     +0.08    0         0      --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -55,6 +56,11 @@ The records are:
   the antenna round after routing, which passed every sign-off check.
 - ``r11_chip_route.rst``: the chip on a floorplan opened for routing, and
   the next two floorplan changes (R12).
+- ``r13_chip_route.rst``: the chip's own routing capacities, global and
+  detailed routing with no overflow and no violation, and the antenna
+  rounds after them. R13's slacks are the flow's after global routing and
+  its repair (the -1.99 ns path is the scan-in path that commit 22f28d5
+  then bounded); its DRC figure is the detailed router's own count.
 
 Overflow is the router's total of overflowed tracks, from the congestion
 report of the iteration named in the record; slack after global routing

@@ -5,9 +5,9 @@ Gemshorn-CDEC is a DRM30 channel decoder chip for the main service channel (MSC)
 and bit interleaving, demaps each 64-QAM, 16-QAM or QPSK level, runs three punctured Viterbi decoders of the 64-state
 rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros (six 1024x64 interleaver banks and three
 512x32 traceback memories) and a 64-pad ring sit in a square die. **The design is not signed off.** The decoder
-partition is signed off on its own (`SIGNOFF PASS`, run R10). The chip has its clock trees with timing met, but its
-global routing still ends with 1,001 overflowed tracks (R12), so the chip has no clean routed database, GDS or
-sign-off run yet.
+partition is signed off on its own (`SIGNOFF PASS`, run R10). The chip now routes: with its own global-routing
+capacities it ends global routing with no overflow and detailed routing with no violation (R13). Its antenna rounds
+after routing, its final stage, GDS and sign-off run are what stands open; see the run record and the open items.
 
 ![Chip after its clock tree (run R12): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band between them, keep-out in the north-east corner](runs/r12_chip_cts.png)
 
@@ -38,8 +38,10 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Mutants caught | 26 of 30, 14 of 20 in control | chip 26 of 30, 18 of 20; partition 26 of 30 | CI, 264e9b3; R10, 5abfb2e |
 | Coverage | 90% of lines and branches | 99.1% and 98.0% | CI, 264e9b3 |
 | Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 1,780 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip after its tree (R12 netlist with the partition's final netlist in each copy) | R10 5abfb2e, R12 d0f5d66 |
+| Flat timing across the hierarchy (own script) | met in every mode and corner | partition: met in func, shift and mbist at slow and fast, worst setup +1.226 ns (slow), worst hold +0.044 ns (fast), flow SPEF; chip: not run (no final netlist and SPEF yet) | R10 database, script at 22f28d5 |
 | Gate-level runs of the partition | every run from random starts | 24 of 24 | R10, 5abfb2e |
-| Chip routing, GDS, DRC, LVS, sign-off in every mode | clean | not reached: global routing ends with 1,001 overflowed tracks (R12) | R09, R11, R12, d0f5d66 |
+| Chip routing | no overflow, no violation | global routing 0 overflowed tracks (13.1% of resources); detailed routing 0 violations after 15 iterations (router's count) | R13, 8134914 |
+| Chip GDS, DRC, LVS, sign-off in every mode | clean | not reached in R13 (see open items) | R13 |
 
 ## Documents
 
@@ -74,11 +76,14 @@ utilisation, keep-out, spares, pads and IR drop at 1.25 times the workload's pow
 The design is not signed off, and the items below are open. Misses of a level that has a sign-off run stand in
 `signoff/pending`; the partition has none left.
 
-- **Chip routing.** Global routing of the chip overflows over the banks, which block Metal1 to Metal4 and leave the
-  north channel's wires only the channels between and beside the bank columns. Three floorplans have been tried
-  (R09, R11, R12; the diagnosis is in runs/r09_chip_route.rst and runs/r11_chip_route.rst). R12 came down to 1,001
-  overflowed tracks after 30 iterations, at most 6 horizontal and 9 vertical in one cell. Until the chip routes,
-  it has no GDS, no seal-ring and fill assembly on real data, no DRC or LVS, and no sign-off run in any mode.
+- **Chip routing and sign-off.** The chip's global routing overflowed on three floorplans (R09, R11, R12) because
+  the partition's layer setting, which keeps 65% of Metal2 and 50% of Metal3 back for pin access in its 75% full
+  rows, left the channel between the bank columns 12 vertical tracks per routing cell. With the chip's own setting
+  (35/30/10/10% on Metal2 to Metal5) R13 routes with no overflow and no detailed-routing violation. The antenna
+  rounds after routing each take the row fill out of the whole chip and route again, which costs about 40 minutes a
+  round on the chip against 5 on the partition; see runs/r13_chip_route.rst for how far R13 got. A scripted timing
+  ECO on the routed database was written and tried on the partition, where its routing step stopped on wires left
+  non-orthogonal by moved cells; it is not in the flow yet.
 - **Size.** The chip level's own logic is 42,866 cells in the flow (buffers and ties aside) against the locked bar of
   37,500 (1.5 times the planned 25,000), and each decoder 13,623 against a plan of 7,300. The estimates of the plan
   were low; the first synthesis (R02) and the cuts that followed are recorded.
