@@ -112,15 +112,3 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks if_clk]   -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks if_clk]
-
-# Scan-in paths. Every path from an if_data pad to a core_clk or ring_clk
-# register ends at a scan chain's first scan input: the decoders' scan_in
-# or the SCD pin of the head of chains 3, 4, 5 and 7. The functional if_data
-# bits go to if_clk registers only (cdec_input_port). Functional modes hold
-# scan_en at 0, so the scan multiplexers ignore these inputs, but the kit's
-# scan flop gives its SCD setup check no condition and the timer still
-# holds the path to the if_clk crossing bound above, of which the 9 ns input
-# delay leaves 1 ns, less than the pad alone. Shift mode times these paths
-# at 25 MHz with the tester's inputs at mid-cycle; the bound here is that
-# mode's 20 ns from the tester's edge.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports {if_data[*]}] -to [get_clocks {core_clk ring_clk}]
