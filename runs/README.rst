@@ -59,8 +59,8 @@ The records are:
 - ``r13_chip_route.rst``: the chip's own routing capacities, global and
   detailed routing with no overflow and no violation, and the antenna
   rounds after them. R13's slacks are the flow's after global routing and
-  its repair (the -1.99 ns path is the scan-in path that commit 22f28d5
-  then bounded); its DRC figure is the detailed router's own count.
+  its repair (the -1.99 ns path is a scan-in path from an if_data pad,
+  still open); its DRC figure is the detailed router's own count.
 
 Overflow is the router's total of overflowed tracks, from the congestion
 report of the iteration named in the record; slack after global routing
@@ -70,5 +70,6 @@ left out until the chip routes.
 Hold figures before the clock tree are with ideal clocks and are repaired
 after it. The pictures are ``r03_viterbi_final.png`` (the routed
 partition), ``r05_chip_place.png`` and ``r07_chip_place.png`` (the placed
-chip) and ``r12_chip_cts.png`` (the chip on its final floorplan after the
-clock tree).
+chip), ``r12_chip_cts.png`` (the chip on its final floorplan after the
+clock tree) and ``r13_chip_route.png`` (the chip after detailed routing
+and its antenna rounds).

@@ -65,10 +65,14 @@ The worst setup path after that repair was -1.99 ns, from the pad of
 ``if_data[5]`` to the scan input of the head of a chip chain, held to the
 if_clk crossing bound of 10 ns of which the 9 ns input delay leaves 1 ns.
 Functional modes hold scan_en low, but the kit's scan flop gives its scan
-input's setup check no condition. These scan-in paths now keep shift
-mode's 20 ns budget in the functional constraints (commit 22f28d5); on
-the global-route database the four chain heads then pass by 8.05 to 9.28
-ns (placement parasitics).
+input's setup check no condition. Every if_data path to a core_clk or
+ring_clk register is such a scan-in path (the functional bits go to if_clk
+registers only). Commit 22f28d5 gave these paths shift mode's 20 ns bound;
+``signoff --early`` on the chip's synthesised netlist then failed its sdc
+check (``set_max_delay: 20 (at most 10)``, a locked limit), so the change
+was reverted (7c185d9). The paths stay open: they need a change to the
+scan-in structure (for example the head of each chip chain taken in an
+if_clk register first), not a looser constraint.
 
 3. Detailed routing
 ===================
@@ -84,3 +88,41 @@ violation after 15 iterations:
 Nearly all of the violations in the first three iterations were Metal2
 shorts and spacing (7,803 and 5,146 of 15,248 after the third). The
 routed wire is 4.70 m long, with 456,685 vias, and no wire above Metal5.
+
+4. Antenna rounds
+=================
+
+After detailed routing the antenna check found 67 nets. The post-route
+hook takes every decap and fill cell out, places the diodes, fills the
+rows again and routes once more, up to three rounds:
+
+.. table:: Antenna rounds after detailed routing
+
+   =====  ==============  =======  ======================================  ==========
+   Round  Nets before     Diodes   Router's violations per iteration       Wall time
+   =====  ==============  =======  ======================================  ==========
+   1      67              187      6015 1359 1239 85 44 43 43 0            about 65 min
+   2      18              45       3150 981 876 12 6 6 0                   about 41 min
+   3      10              19       1789 566 512 1 0                        about 31 min
+   =====  ==============  =======  ======================================  ==========
+
+Each round costs nearly as much as a fresh route. The fill is taken out
+of the whole chip and placed again (231,561 filler cells), and the first
+iteration of each round found thousands of violations where the
+partition's round started from 14. After the third round two nets still
+break the antenna rule (``reports/drt_antennas.log``), and the hook stops
+there. The likely cause, not yet checked, is
+that the refill does not put the same cells where the routed wires were
+drawn around them. The next change to try is to take the fill out only
+around the gates that the diodes protect.
+
+.. image:: r13_chip_route.png
+   :width: 350
+
+5. Final stage
+==============
+
+The final stage wrote the database, netlist and SPEF of the routed chip
+(08:49 on the run's clock). The GDS, its seal ring and fill, and the
+sign-off run of the routed chip were still to come when this record was
+written; the layout checks that did finish are listed in the README.

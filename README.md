@@ -6,10 +6,12 @@ and bit interleaving, demaps each 64-QAM, 16-QAM or QPSK level, runs three punct
 rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros (six 1024x64 interleaver banks and three
 512x32 traceback memories) and a 64-pad ring sit in a square die. **The design is not signed off.** The decoder
 partition is signed off on its own (`SIGNOFF PASS`, run R10). The chip now routes: with its own global-routing
-capacities it ends global routing with no overflow and detailed routing with no violation (R13). Its antenna rounds
-after routing, its final stage, GDS and sign-off run are what stands open; see the run record and the open items.
+capacities it ends global routing with no overflow and detailed routing with no violation (R13), and its final stage
+has written the routed database, netlist and SPEF. Two nets still break the antenna rule after three antenna rounds.
+The chip's GDS with seal ring and fill and its full sign-off run are not done yet; see the run record and the open
+items.
 
-![Chip after its clock tree (run R12): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band between them, keep-out in the north-east corner](runs/r12_chip_cts.png)
+![Chip after detailed routing (run R13): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner](runs/r13_chip_route.png)
 
 ## Targets and results
 
@@ -40,7 +42,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 1,780 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip after its tree (R12 netlist with the partition's final netlist in each copy) | R10 5abfb2e, R12 d0f5d66 |
 | Flat timing across the hierarchy (own script) | met in every mode and corner | partition: met in func, shift and mbist at slow and fast, worst setup +1.226 ns (slow), worst hold +0.044 ns (fast), flow SPEF; chip: not run (no final netlist and SPEF yet) | R10 database, script at 22f28d5 |
 | Gate-level runs of the partition | every run from random starts | 24 of 24 | R10, 5abfb2e |
-| Chip routing | no overflow, no violation | global routing 0 overflowed tracks (13.1% of resources); detailed routing 0 violations after 15 iterations (router's count) | R13, 8134914 |
+| Chip routing | no overflow, no violation | global routing 0 overflowed tracks (13.1% of resources); detailed routing 0 violations after 15 iterations and after each of three antenna rounds (router's count); 2 nets over the antenna rule after the third round | R13, 8134914 |
 | Chip GDS, DRC, LVS, sign-off in every mode | clean | not reached in R13 (see open items) | R13 |
 
 ## Documents
@@ -84,6 +86,11 @@ The design is not signed off, and the items below are open. Misses of a level th
   round on the chip against 5 on the partition; see runs/r13_chip_route.rst for how far R13 got. A scripted timing
   ECO on the routed database was written and tried on the partition, where its routing step stopped on wires left
   non-orthogonal by moved cells; it is not in the flow yet.
+- **Scan-in paths in the functional modes.** After global routing (R13) the worst setup path of the flow is -1.99 ns,
+  from an if_data pad to the scan input of a chip chain's head, held to the 10 ns if_clk crossing bound of which the
+  9 ns input delay leaves 1 ns. Functional modes hold scan_en low, but the kit's scan flop gives its scan input's setup
+  check no condition. A 20 ns bound on these paths was tried and reverted, since the locked limits allow at most
+  10 ns; the fix has to be in the scan-in structure.
 - **Size.** The chip level's own logic is 42,866 cells in the flow (buffers and ties aside) against the locked bar of
   37,500 (1.5 times the planned 25,000), and each decoder 13,623 against a plan of 7,300. The estimates of the plan
   were low; the first synthesis (R02) and the cuts that followed are recorded.
