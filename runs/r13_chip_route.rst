@@ -122,7 +122,28 @@ around the gates that the diodes protect.
 5. Final stage
 ==============
 
-The final stage wrote the database, netlist and SPEF of the routed chip
-(08:49 on the run's clock). The GDS, its seal ring and fill, and the
-sign-off run of the routed chip were still to come when this record was
-written; the layout checks that did finish are listed in the README.
+The final stage wrote the database, netlist and SPEF of the routed chip.
+The GDS with seal ring and fill and the full sign-off run were not reached.
+Part of sign-off ran on the final database (``signoff run --only
+routing,antenna,slack,parasitics``, commit 1a4f2c9, eight threads):
+
+.. code-block:: text
+
+   FAIL  antenna      2 nets break an antenna rule: net4508 on Metal3 (ratio 282.21, at most 200),
+                      net4493 on Metal3 (ratio 331.52)
+   PASS  parasitics   3 of 3
+   FAIL  slack        49 of 60 items passed; hold met in every mode at every corner
+     setup/func and mbist/slow   -2.489 ns, owner_valid[17] -> level 0 reader slot_cell[148]; 48 endpoints, -52.86 ns
+     recovery/func and mbist/slow -0.690 ns, core reset synchroniser -> bank 5 read flops; 36 endpoints, -13.74 ns
+     setup/func and mbist/typ    -0.712 ns, if_data[5] -> scan input of a chain head (scan-in path); 3 endpoints
+     setup/func and mbist/fast   -0.205 ns, the same path; 1 endpoint
+     setup/shift/slow            -13.14 ns, if_data[7] (chain 7's input, timed on ring_clk) -> the if_clk input
+                                 register beat_data[7]; 7 endpoints, -89.42 ns
+
+The shift-mode misses come from if_data pads that carry a chain's input
+on one clock and functional data into if_clk registers, held to the
+crossing bound; like the functional scan-in paths they need a change to
+the scan-in structure or constraints that the locked limits allow. The
+functional setup and recovery misses are real paths of the routed chip
+(after global routing the flow's worst path was the -1.99 ns scan-in
+path, with -5.87 ns in all), and want a timing ECO on the routed database.

@@ -28,6 +28,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +0.63 ns setup, +0.03 ns hold (sign-off) | R10, 5abfb2e |
 | core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -0.44 ns on the 2,400 µm core (R08); -0.66 ns on 3 reset endpoints on the final floorplan (R12) | R08 a538d46, R12 d0f5d66 |
 | core_clk 100 MHz, chip, after the clock tree | met | +0.07 ns (flow, placement parasitics) | R12, d0f5d66 |
+| core_clk 100 MHz, chip, routed (sign-off slack, partial run) | setup and hold met in every mode at every corner | hold met everywhere; setup func/mbist slow -2.49 ns (48 endpoints, -52.86 ns), recovery -0.69 ns (36 endpoints), scan-in paths from if_data -0.71 ns (typ) and -0.21 ns (fast), shift -13.14 ns on if_data pads that also feed if_clk registers | R13 final database, `signoff --only routing,antenna,slack,parasitics` at 1a4f2c9 |
 | if_clk 50 MHz, ring_clk 25 MHz, chip | met | +0.54 ns, +8.73 ns after the tree | R12, d0f5d66 |
 | Cells, chip level's own | at most 37,500 (25,000 planned) | 42,866, buffers and ties aside (sign-off size check: fail) | probe on R11, 5b0fe61 |
 | Cells, one decoder | -- | 10,797 (yosys generic), 13,623 in the flow | R02 1a1b6d2, R10 5abfb2e |
@@ -43,7 +44,8 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Flat timing across the hierarchy (own script) | met in every mode and corner | partition: met in func, shift and mbist at slow and fast, worst setup +1.226 ns (slow), worst hold +0.044 ns (fast), flow SPEF; chip: not run (no final netlist and SPEF yet) | R10 database, script at 22f28d5 |
 | Gate-level runs of the partition | every run from random starts | 24 of 24 | R10, 5abfb2e |
 | Chip routing | no overflow, no violation | global routing 0 overflowed tracks (13.1% of resources); detailed routing 0 violations after 15 iterations and after each of three antenna rounds (router's count); 2 nets over the antenna rule after the third round | R13, 8134914 |
-| Chip GDS, DRC, LVS, sign-off in every mode | clean | not reached in R13 (see open items) | R13 |
+| Chip antenna | no violation | 2 nets over the ratio on Metal3 (282 and 332, at most 200) after three rounds | R13, sign-off antenna check |
+| Chip GDS, DRC, LVS, full sign-off in every mode | clean | not reached in R13 | R13 |
 
 ## Documents
 
@@ -83,7 +85,10 @@ The design is not signed off, and the items below are open. Misses of a level th
   rows, left the channel between the bank columns 12 vertical tracks per routing cell. With the chip's own setting
   (35/30/10/10% on Metal2 to Metal5) R13 routes with no overflow and no detailed-routing violation. The antenna
   rounds after routing each take the row fill out of the whole chip and route again, which costs about 40 minutes a
-  round on the chip against 5 on the partition; see runs/r13_chip_route.rst for how far R13 got. A scripted timing
+  round on the chip against 5 on the partition; after three rounds two nets still break the antenna rule. On the
+  final database sign-off's slack check (partial run) finds hold met everywhere and setup missed in func and mbist
+  (-2.49 ns at the slow corner, 48 endpoints, and recovery -0.69 ns on 36 bank read flops behind the core reset
+  synchroniser), besides the scan-in paths below. See runs/r13_chip_route.rst. A scripted timing
   ECO on the routed database was written and tried on the partition, where its routing step stopped on wires left
   non-orthogonal by moved cells; it is not in the flow yet.
 - **Scan-in paths in the functional modes.** After global routing (R13) the worst setup path of the flow is -1.99 ns,
