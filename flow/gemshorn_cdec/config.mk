@@ -51,13 +51,14 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 export LOAD_ADDITIONAL_FILES = 0
 IO_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
 BONDPAD  = $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+BONDPAD_GDS = $(PLATFORM_DIR)/gds/bondpad_70x70.gds
 
 BANK          = RM_IHPSG13_1P_1024x64_c2_bm_bist
 VITERBI_VIEW = $(if $(VITERBI_BUILT),$(VITERBI_VIEWS)/cdec_viterbi$(1))
 
 export ADDITIONAL_LEFS = $(IO_VIEWS)/lef/sg13g2_io.lef $(BONDPAD) \
                          $(SRAM_VIEWS)/lef/$(BANK).lef $(call VITERBI_VIEW,.lef)
-export ADDITIONAL_GDS  = $(IO_VIEWS)/gds/sg13g2_io.gds $(BONDPAD:.lef=.gds) \
+export ADDITIONAL_GDS  = $(IO_VIEWS)/gds/sg13g2_io.gds $(BONDPAD_GDS) \
                          $(SRAM_VIEWS)/gds/$(BANK).gds $(call VITERBI_VIEW,.gds)
 
 # In the black-box case the partition's RTL is read and names its memory.
