@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   r13_chip_route.rst : the chip routed, assembled and run through sign-off
+   r13_chip_route.rst : the chip routed, with a first partial sign-off
    ==========================================================================
 
 =====================================================
-R13 Chip routed, assembled and run through sign-off
+R13 Chip routed, with a first partial sign-off
 =====================================================
 
 1. Run
@@ -13,7 +13,7 @@ R13 Chip routed, assembled and run through sign-off
 R13 starts from R12's database after the clock tree (commit d0f5d66,
 floorplan, placement and tree unchanged) with the chip's own global
 routing capacities (commit 8134914), and goes on through detailed
-routing, the antenna round, the final stage and the GDS. Global routing
+routing, the antenna rounds and the final stage. Global routing
 ran on eight threads, detailed routing on twelve. The partition views
 are those of R10.
 
@@ -123,7 +123,11 @@ around the gates that the diodes protect.
 ==============
 
 The final stage wrote the database, netlist and SPEF of the routed chip.
-The GDS with seal ring and fill and the full sign-off run were not reached.
+Its GDS step then stopped: the chip's configuration named the bond pad's
+GDS beside its LEF (``lef/bondpad_70x70.gds``), where the flow's platform
+has none; the platform keeps it under ``gds/``, and the configuration now
+names that file. The GDS with seal ring and fill and the full sign-off run
+were not reached.
 Part of sign-off ran on the final database (``signoff run --only
 routing,antenna,slack,parasitics``, commit 1a4f2c9, eight threads):
 

@@ -84,8 +84,8 @@ The design is not signed off, and the items below are open. Misses of a level th
   the partition's layer setting, which keeps 65% of Metal2 and 50% of Metal3 back for pin access in its 75% full
   rows, left the channel between the bank columns 12 vertical tracks per routing cell. With the chip's own setting
   (35/30/10/10% on Metal2 to Metal5) R13 routes with no overflow and no detailed-routing violation. The antenna
-  rounds after routing each take the row fill out of the whole chip and route again, which costs about 40 minutes a
-  round on the chip against 5 on the partition; after three rounds two nets still break the antenna rule. On the
+  rounds after routing each take the row fill out of the whole chip and route again, which costs 31 to 65 minutes a
+  round on the chip against about 8 on the partition; after three rounds two nets still break the antenna rule. On the
   final database sign-off's slack check (partial run) finds hold met everywhere and setup missed in func and mbist
   (-2.49 ns at the slow corner, 48 endpoints, and recovery -0.69 ns on 36 bank read flops behind the core reset
   synchroniser), besides the scan-in paths below. See runs/r13_chip_route.rst. A scripted timing
