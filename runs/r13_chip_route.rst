@@ -126,8 +126,9 @@ The final stage wrote the database, netlist and SPEF of the routed chip.
 Its GDS step then stopped: the chip's configuration named the bond pad's
 GDS beside its LEF (``lef/bondpad_70x70.gds``), where the flow's platform
 has none; the platform keeps it under ``gds/``, and the configuration now
-names that file. The GDS with seal ring and fill and the full sign-off run
-were not reached.
+names that file (9ac7bdb). With it the flow's GDS step merged the routed
+chip (``6_final.gds``, 166 MB). The seal ring and fill assembly, its
+density check, DRC, LVS and the full sign-off run were not reached.
 Part of sign-off ran on the final database (``signoff run --only
 routing,antenna,slack,parasitics``, commit 1a4f2c9, eight threads):
 
