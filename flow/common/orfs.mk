@@ -46,7 +46,7 @@ $(call level_back_stages,$(1))
 endef
 
 define level_back_stages
-.PHONY: $(1)-gp $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-clean
+.PHONY: $(1)-gp $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-post-route $(1)-clean
 
 $(1)-gp: $(1)-floorplan
 	$$(call orfs,$(1),3_3_place_gp)
@@ -62,6 +62,13 @@ $(1)-route: $(1)-cts
 
 $(1)-final: $(1)-route
 	$$(call orfs,$(1),finish)
+
+# The post-route hook again on the level's routed database, then the final
+# stage, without routing the level again: a run restarts here when only the
+# hook changed (flow/common/resume_post_route.tcl).
+$(1)-post-route:
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/resume_post_route.tcl)
+	$$(call orfs,$(1),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 
 $(1)-clean:
 	rm -rf $(BUILD)/$(1)

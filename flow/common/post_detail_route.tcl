@@ -1,6 +1,14 @@
 # ============================================================================
-# post_detail_route.tcl : antenna repair in rows filled with decap
+# post_detail_route.tcl : timing repair on the extracted wires, then antenna
+# repair in rows filled with decap
 # ============================================================================
+
+# A level that sets ROUTE_ECO repairs the timing of its routed wires first
+# (route_eco.tcl), so that the antenna rounds below also see the nets that
+# the repair routed again.
+if {[env_var_equals ROUTE_ECO 1]} {
+  source [file join [file dirname [info script]] route_eco.tcl]
+}
 
 # The rows are full of decap, so the stock repair after routing cannot place
 # its diodes. Each round takes the decap and fill out, places the diodes,
