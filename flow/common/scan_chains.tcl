@@ -350,3 +350,103 @@ proc scan_gate_enables {enable} {
   }
   return $count
 }
+
+# ----------------------------------------------------------------------------
+# Gates on the pad inputs that a mode never captures
+# ----------------------------------------------------------------------------
+
+# A pad that carries a chain's input also feeds functional registers. The
+# kit's scan flop gives neither of its data inputs a condition on the scan
+# enable, so without gates each mode would time a pad path that it never
+# captures, and across clocks: the functional modes the chain head's scan
+# input (SCD), shift the functional register's D input. Each such flop pin
+# gets a gate at the flop, which case analysis on scan_en holds constant in
+# the mode that does not capture it:
+#   SCD <- and2 (pad data, scan_en)         constant 0 with scan_en low
+#   D   <- nor2b (scan_en, pad data)         constant 0 with scan_en high
+# Both pass the pad's data unchanged in the mode that captures it. The path
+# from the pad to the flop may already hold buffers and hold delay cells;
+# the gate goes at the flop, after them. A pin already gated is left alone,
+# so that the procedure may run again. Returns the number of gates added,
+# or with APPLY 0 the number that it would add.
+set ::scan_gate_masters {SCD sg13g2_and2_1 D sg13g2_nor2b_1}
+
+proc scan_gate_pad_inputs {ports {apply 1}} {
+  set block [ord::get_db_block]
+  set pad_nets [dict create]
+  foreach port $ports {
+    dict set pad_nets [scan_pad_net $port] $port
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match scan_gate_* [$inst getName]]} {
+      incr count
+    }
+  }
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+      continue
+    }
+    foreach pin {SCD D} {
+      set term [$inst findITerm $pin]
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set source [scan_buffered_source $net]
+      if {![dict exists $pad_nets $source]} {
+        continue
+      }
+      if {!$apply} {
+        incr added
+        continue
+      }
+      set enable [[$inst findITerm SCE] getNet]
+      set gate_master [[ord::get_db] findMaster [dict get $::scan_gate_masters $pin]]
+      set gate [odb::dbInst_create $block $gate_master scan_gate_$count]
+      $gate setLocation {*}[$inst getLocation]
+      $gate setPlacementStatus PLACED
+      [$gate findITerm VDD] connect [$block findNet VDD]
+      [$gate findITerm VSS] connect [$block findNet VSS]
+      set gated [odb::dbNet_create $block scan_gate_net_$count]
+      $term disconnect
+      $term connect $gated
+      if {$pin eq "SCD"} {
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $enable
+        [$gate findITerm X] connect $gated
+      } else {
+        [$gate findITerm A] connect $enable
+        [$gate findITerm B_N] connect $net
+        [$gate findITerm Y] connect $gated
+      }
+      puts "scan: [dict get $pad_nets $source] gated at [$inst getName]/$pin by scan_gate_$count"
+      incr count
+      incr added
+    }
+  }
+  return $added
+}
+
+# The net that drives NET through buffers and delay cells only.
+proc scan_buffered_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}

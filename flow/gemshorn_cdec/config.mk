@@ -112,6 +112,12 @@ export PLACE_DENSITY = 0.50
 # Chains 3 to 7 are stitched by location once the flops are placed.
 export POST_GLOBAL_PLACE_TCL = $(HERE)/post_global_place.tcl
 
+# The pads that carry the chains' inputs also feed the interface registers;
+# each scan flop input that they reach gets a gate on scan_en
+# (flow/common/scan_chains.tcl), so that case analysis cuts in each mode the
+# pad path that the mode never captures.
+export SCAN_GATE_PORTS = if_data[0] if_data[1] if_data[2] if_data[3] if_data[4] if_data[5] if_data[6] if_data[7]
+
 export POST_DETAIL_PLACE_TCL = $(HERE)/post_place.tcl
 
 # ----------------------------------------------------------------------------
@@ -123,3 +129,9 @@ export POST_DETAIL_PLACE_TCL = $(HERE)/post_place.tcl
 export FASTROUTE_TCL = $(HERE)/fastroute.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(HERE)/pre_global_route.tcl
+
+# After detailed routing, the timing is repaired on the extracted wires and
+# the changed nets are routed again (flow/common/route_eco.tcl): a few chip
+# nets come out of detailed routing far longer than their global routes
+# (run R13).
+export ROUTE_ECO = 1

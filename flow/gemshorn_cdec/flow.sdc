@@ -13,3 +13,12 @@ source $::env(CHIP_SDC_DIR)/gemshorn_cdec.sdc
 # shift times these paths at 25 MHz. They are cut for setup here only, so
 # that repair leaves them alone and still fixes their hold.
 set_false_path -setup -from [get_clocks {core_clk ring_clk}] -to [get_ports {out_data[*]}]
+
+# Scan-in paths
+# The chains' inputs on the if_data pads reach core_clk and ring_clk flops
+# only at the chains' first scan inputs, through scan gates that case
+# analysis closes in the functional modes; shift times them at 25 MHz. With
+# scan_en free they would be held to the 10 ns crossing bound after the 9 ns
+# input delay. They are cut for setup here only, so that repair leaves them
+# alone and still fixes their hold.
+set_false_path -setup -from [get_ports {if_data[*]}] -to [get_clocks {core_clk ring_clk}]

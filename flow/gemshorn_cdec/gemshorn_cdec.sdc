@@ -99,16 +99,13 @@ set_false_path -hold -to [get_ports {mbist_done mbist_fail}]
 # Every crossing goes through a synchroniser or a Gray-pointer FIFO. Each
 # pair of clocks is bounded to one core_clk period, so that a Gray pointer or
 # a qualified word arrives within a cycle of the fastest clock, and has no
-# hold check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks if_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks if_clk]   -to [get_clocks core_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks if_clk]   -to [get_clocks ring_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks if_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks if_clk]
-set_false_path -hold -from [get_clocks if_clk]   -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks if_clk]   -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks if_clk]
+# hold check. Each bound takes all the clocks that its launching clock
+# reaches, since the scan gates (flow/common/scan_chains.tcl) hold the one
+# path of some pairs constant in some modes, such as chain 7's input pad into
+# its first flop on ring_clk.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {if_clk ring_clk}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks if_clk] -to [get_clocks {core_clk ring_clk}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks {core_clk if_clk}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {if_clk ring_clk}]
+set_false_path -hold -from [get_clocks if_clk] -to [get_clocks {core_clk ring_clk}]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {core_clk if_clk}]

@@ -53,8 +53,15 @@ for {set k 3} {$k < 8} {incr k} {
 set gates [scan_gate_enables $enable]
 puts "scan: $gates clock gate test enables tied to scan_en"
 
-# Spare clusters, after stitching so that their flops stay off the chains
+# The chains' inputs share the if_data pads with the interface registers.
+set gated [scan_gate_pad_inputs $::env(SCAN_GATE_PORTS)]
+puts "scan: $gated pad inputs of scan flops gated"
+
+# Spare clusters, after stitching so that their flops stay off the chains.
+# The clock trees, repair and the routing ECO add about a quarter to the
+# instances placed here: 2.4% of them gave 1.92% of the routed chip's
+# instances in run R13 (target 2%), so 2.7% are placed.
 source [file dirname [file normalize [info script]]]/../common/spares.tcl
-spare_clusters 0.024
+spare_clusters 0.027
 
 global_connect

@@ -99,16 +99,13 @@ set_false_path -hold -to [get_ports {mbist_done mbist_fail}]
 
 # Chains never cross domains, so only the functional crossings remain, through
 # synchronisers and FIFOs as in the functional mode, each bounded to the
-# functional core_clk period and with no hold check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks if_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks if_clk]   -to [get_clocks core_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks if_clk]   -to [get_clocks ring_clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks if_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks if_clk]
-set_false_path -hold -from [get_clocks if_clk]   -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks if_clk]   -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks if_clk]
+# functional core_clk period and with no hold check. Each bound takes all the
+# clocks that its launching clock reaches, since the scan gates
+# (flow/common/scan_chains.tcl) hold the one path of some pairs constant
+# here, such as chain 7's input pad into the interface register.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {if_clk ring_clk}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks if_clk] -to [get_clocks {core_clk ring_clk}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks {core_clk if_clk}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {if_clk ring_clk}]
+set_false_path -hold -from [get_clocks if_clk] -to [get_clocks {core_clk ring_clk}]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {core_clk if_clk}]
