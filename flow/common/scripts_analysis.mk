@@ -23,17 +23,20 @@ power-activity:
 IR_PADS = $(shell python3 -c 'import tomllib; power = tomllib.load(open("signoff/gemshorn_cdec.toml", "rb"))["power"]["sources"]; print(" ".join(f"{net} {layer} {x} {y}" for net, points in power.items() for layer, x, y in points))')
 IR_RUNS = workload=$(ANALYSIS)/activity/workload lowrate=$(ANALYSIS)/activity/lowrate
 
-# Partition first: the chip takes each copy's power from its run.
+# Partition first: the chip takes each copy's power from its run. Both
+# levels run, and the target fails if either misses.
 ir-drop: power-activity
+	status=0; \
 	IR_LEVEL=cdec_viterbi IR_OUT=$(ANALYSIS)/ir/cdec_viterbi IR_SHARE_PCT=0.5 \
 	  IR_ODB=$(VITERBI_RUN)/6_final.odb IR_SPEF=$(VITERBI_RUN)/6_final.spef IR_SDC=$(VITERBI_RUN)/6_final.sdc \
 	  IR_RUNS="$(IR_RUNS)" IR_SCOPES="$(BENCH_CORE)/u_viterbi_0 $(BENCH_CORE)/u_viterbi_1 $(BENCH_CORE)/u_viterbi_2" \
-	  openroad -no_splash -exit scripts/ir_drop.tcl
+	  openroad -no_splash -exit scripts/ir_drop.tcl || status=1; \
 	IR_LEVEL=gemshorn_cdec IR_OUT=$(ANALYSIS)/ir/gemshorn_cdec IR_SHARE_PCT=1.5 \
 	  IR_ODB=$(CHIP_RUN)/$(CHIP_STAGE).odb IR_SPEF=$(CHIP_RUN)/$(CHIP_STAGE).spef IR_SDC=$(CHIP_RUN)/$(CHIP_STAGE).sdc \
 	  IR_RUNS="$(IR_RUNS)" IR_SCOPES=power_activity_tb/bench/dut IR_SOURCES="$(IR_PADS)" \
 	  IR_COPY_POWER=$(ANALYSIS)/ir/cdec_viterbi/copy_power.txt \
-	  openroad -no_splash -exit scripts/ir_drop.tcl
+	  openroad -no_splash -exit scripts/ir_drop.tcl || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
