@@ -64,6 +64,7 @@ link_design $top
 # partition's own names below that path.
 set spef_count 0
 set top_spef ""
+set partitions {}
 foreach pair $::env(FLAT_SPEFS) {
     lassign [split $pair =] instance spef
     if {$instance eq "top" && $spef eq "none"} {
@@ -78,13 +79,32 @@ foreach pair $::env(FLAT_SPEFS) {
     } else {
         if {[get_cells -quiet $instance] eq ""} { fail_now "no instance $instance for $spef" }
         read_spef -path $instance $spef
+        lappend partitions $instance
     }
     incr spef_count
 }
 if {$top_spef eq ""} { fail_now "no SPEF given for the top's own nets" }
 
 # Every loaded net must be annotated. A driver with no load (the clock
-# tree's dummy loads, unused SRAM outputs) has no wire.
+# tree's dummy loads, unused SRAM outputs) has no wire, and neither has a
+# chip port's net, which joins the port, the bond pad and the pad by
+# abutment; the port's board side is the SDC's driver and load.
+proc pad_net {net} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+        # The net's top-level port comes back as a pin of no cell.
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        if {[regexp {^(sg13g2_IOPad|bondpad)} [get_property $cell ref_name]]} { return 1 }
+    }
+    return 0
+}
+proc crosses_partition {net} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+        foreach partition $::partitions {
+            if {[string first "$partition/" [get_full_name $pin]] == 0} { return 1 }
+        }
+    }
+    return 0
+}
 report_parasitic_annotation -report_unannotated > $out/annotation.txt
 set stream [open $out/annotation.txt]
 set misses {}
@@ -96,13 +116,23 @@ while {[gets $stream line] >= 0} {
     # Without the top's SPEF, nets that cross into a partition lack their
     # top part, and the top's own drivers are left out.
     if {$top_spef eq "none" && ($partial || ![string match "*/*/*" $name])} continue
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [pad_net [get_nets -quiet $name]]} continue
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} continue
+        if {[get_ports -quiet -of_objects $net] ne "" && [pad_net $net]} continue
+
+        # A top net into a partition has its top part in the top's SPEF and
+        # the rest in the partition's, so its driver counts as partial.
+        if {$partial && [crosses_partition $net]} continue
     }
     lappend misses $name
 }
+close $stream
+set stream [open $out/unannotated_loaded.txt w]
+puts $stream [join $misses "\n"]
 close $stream
 if {[llength $misses] > 0} {
     fail_now "[llength $misses] loaded drivers unannotated, first [lindex $misses 0], see $out/annotation.txt"

@@ -75,6 +75,33 @@ read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty $sram_libs/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 read_db $::env(IR_ODB)
+
+# Grid resistances
+# The flow's set_layer_rc values are stored in the database's technology
+# (Metal1 1.367 ohm/sq against the LEF's 0.135, a via cut 2 ohm against 20),
+# so the grid's resistances are read back from the technology LEF.
+set tech [ord::get_db_tech]
+set layer ""
+set restored {}
+set lef [open $platform/lef/sg13g2_tech.lef]
+while {[gets $lef line] >= 0} {
+    set line [string trim [lindex [split $line #] 0]]
+    if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+        set layer [$tech findLayer $name]
+    } elseif {[regexp {^END\s} $line]} {
+        set layer ""
+    } elseif {$layer ne "" && $layer ne "NULL" \
+              && [regexp {^RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
+        $layer setResistance $ohms
+        lappend restored [$layer getName] $ohms
+    }
+}
+close $lef
+foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
+    if {![dict exists $restored $name]} { fail_now "no resistance for $name in the technology LEF" }
+}
+puts "ir_drop $level: grid resistances from the technology LEF: $restored"
+
 read_sdc $::env(IR_SDC)
 
 # Parasitics

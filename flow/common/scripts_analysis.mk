@@ -51,8 +51,17 @@ reset-xcheck:
 
 FLAT_SPEFS = top=$(CHIP_RUN)/$(CHIP_STAGE).spef $(foreach copy,$(VITERBI_COPIES),$(copy)=$(VITERBI_RUN)/6_final.spef)
 
+# Each level's netlist is written again with its antenna diodes, which its
+# SPEF connects (scripts/timing_netlist.tcl).
+FLAT_NETLIST_DIR = $(ANALYSIS)/flat/netlists
+
 flat-timing:
-	FLAT_TOP=gemshorn_cdec FLAT_NETLISTS="$(CHIP_RUN)/$(CHIP_STAGE).v $(VITERBI_RUN)/6_final.v" \
+	mkdir -p $(FLAT_NETLIST_DIR)
+	TIMING_ODB=$(CHIP_RUN)/$(CHIP_STAGE).odb TIMING_NETLIST=$(FLAT_NETLIST_DIR)/gemshorn_cdec.v \
+	  openroad -no_splash -exit scripts/timing_netlist.tcl
+	TIMING_ODB=$(VITERBI_RUN)/6_final.odb TIMING_NETLIST=$(FLAT_NETLIST_DIR)/cdec_viterbi.v \
+	  openroad -no_splash -exit scripts/timing_netlist.tcl
+	FLAT_TOP=gemshorn_cdec FLAT_NETLISTS="$(FLAT_NETLIST_DIR)/gemshorn_cdec.v $(FLAT_NETLIST_DIR)/cdec_viterbi.v" \
 	  FLAT_SPEFS="$(FLAT_SPEFS)" FLAT_PROPAGATED=1 \
 	  scripts/flat_timing.sh signoff/gemshorn_cdec.toml $(ANALYSIS)/flat $(ANALYSIS_THREADS)
 
