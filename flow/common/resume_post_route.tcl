@@ -33,45 +33,6 @@ set all_args [concat [list \
   -output_maze $::env(RESULTS_DIR)/maze.log] \
   $arguments]
 
-# Wires read back
-# The router misreads a wire that holds an extended point (POINT_EXT) when it
-# reads it from a database, pairing the ends of two orthogonal segments, and
-# stops with DRT-1010 (non-orthogonal wire). The first routing of this
-# session therefore takes those nets' wires out, and the router lays them
-# again from their global-routing guides, which the database keeps.
-proc extended_wire_nets {} {
-  set decoder [odb::dbWireDecoder]
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-
-set extended_wires_ripped 0
-rename detailed_route router_detailed_route
-proc detailed_route {args} {
-  if {!$::extended_wires_ripped} {
-    set nets [extended_wire_nets]
-    foreach net $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "resume_post_route: [llength $nets] nets with extended points unrouted before routing"
-    set ::extended_wires_ripped 1
-  }
-  router_detailed_route {*}$args
-}
-
 source $::env(POST_DETAIL_ROUTE_TCL)
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log

@@ -29,13 +29,19 @@ namespace eval route_eco {
 }
 
 # Parasitics from the wires, as the final stage extracts them, for every
-# corner.
+# corner. The extraction runs on a copy of the database in a session of its
+# own (extract_spef.tcl), since the router cannot read back the wires that
+# OpenRCX has reordered.
 proc route_eco::extract {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  variable here
+  set odb  $::env(RESULTS_DIR)/5_2_route_eco_$tag.odb
   set spef $::env(RESULTS_DIR)/5_2_route_eco_$tag.spef
-  write_spef $spef
+  write_db $odb
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $openroad -no_splash -exit \
+    [file join $here extract_spef.tcl] >@ stdout 2>@ stderr
   read_spef $spef
-  file delete $spef
+  file delete $odb $spef
 }
 
 proc route_eco::say {line} {
@@ -154,7 +160,6 @@ proc route_eco::run {} {
   set report [open $::env(REPORTS_DIR)/5_2_route_eco.rpt w]
   set block [ord::get_db_block]
 
-  define_process_corner -ext_model_index 0 X
   extract before
   lassign [slacks before] setup hold
   set pins [limit_violators]
