@@ -31,6 +31,7 @@ PARTITION_MASTER = "cdec_viterbi"
 CORNER_MASTER    = "sg13g2_Corner"
 CORE_SITE        = "CoreSite"
 BONDPAD_MASTER   = "bondpad_70x70"
+RESERVED_PADS    = ["monitor_pad", "fuse_pad"]
 SIGNAL_PAD       = "sg13g2_IOPadIn"
 IO_FILLERS       = ["sg13g2_Filler10000", "sg13g2_Filler4000", "sg13g2_Filler2000",
                     "sg13g2_Filler1000", "sg13g2_Filler400", "sg13g2_Filler200"]
@@ -279,7 +280,7 @@ def main():
         # the keep-out, and the reserved pads over the keep-out.
         "n": Side("IO_NORTH", ["io", "core", "io", "io", "io", "core", "io", "io", "io", "core", "io", "io",
                                Group(["core_clk", "if_clk"], clock_gap),
-                               Group(["monitor_pad", "fuse_pad"], over_keepout)]),
+                               Group(RESERVED_PADS, over_keepout)]),
         # South: the ring and reset pads at the west channel, the test pads at the
         # east channel between the partitions.
         "s": Side("IO_SOUTH", ["core", "io",
@@ -377,6 +378,13 @@ def main():
               "add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground\n",
               "global_connect\n",
               "connect_by_abutment\n",
+              "\n# Reserved pads\n",
+              "# The RTL leaves them unconnected. Each gets a net of its own, which the\n",
+              "# bond pad then joins, since the two pins touch in the layout.\n",
+              "foreach pad {" + " ".join(RESERVED_PADS) + "} {\n",
+              "  set net [odb::dbNet_create [ord::get_db_block] $pad]\n",
+              "  [[[ord::get_db_block] findInst u_pad_n_$pad] findITerm pad] connect $net\n",
+              "}\n",
               "\n# Bond pads, which also give each port its one pin\n",
               f"place_bondpad -bond {BONDPAD_MASTER} -offset {{{(pad_width - bond_depth) / 2:g} {-bond_depth:g}}} u_pad_*\n",
               "remove_io_rows\n"]
