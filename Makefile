@@ -7,6 +7,10 @@ SHELL := /bin/bash
 # Yosys's ABC hangs with a long TMPDIR.
 export TMPDIR := /tmp
 
+# Dates of unchanged files back from the build folder's record, so that a
+# new checkout does not run every stage again
+$(shell python3 scripts/restore_dates.py build/input_dates.txt)
+
 include flow/common/orfs.mk
 
 SIGNOFF_CORES ?= $(NUM_CORES)

@@ -13,8 +13,13 @@ KLAYOUT    ?= klayout
 # Stages
 # ----------------------------------------------------------------------------
 
-# The chip reads the partition as its abstract LEF and timing views.
-gemshorn_cdec-synth: cdec_viterbi-views
+# The chip reads the partition as its abstract LEF and timing views, and
+# builds them first where they are missing. Views that exist are read as
+# they stand, so that a change to a flow script of the chip alone does not
+# build the partition again; make cdec_viterbi-views brings them up to date.
+VITERBI_VIEWS_BUILT = $(wildcard $(BUILD)/cdec_viterbi/views/cdec_viterbi.gds)
+
+gemshorn_cdec-synth: $(if $(VITERBI_VIEWS_BUILT),,cdec_viterbi-views)
 	$(call orfs,gemshorn_cdec,synth)
 
 # The generator queries the synthesised netlist and writes the outline, pads,
