@@ -44,7 +44,8 @@ are the ``+test=`` runs of ``tb/gemshorn_cdec_tb.sv``.
    DR-05   Reset released on a second beat shifts every later  high   First-beat marker never 00, second beat 00; accept    Bench runs ``reset_chip`` and ``framing``
            cell by eight bits.                                        only from the next frame start; cells dropped whole.
    DR-06   In ``mbist`` the idle decoders' clock gates are     med.   Gate held open while ``mbist_en`` is high.            Bench run ``mbist``; partition gate-level
-           closed, so their BIST never runs.                                                                                runs (R10); chip netlist not yet run
+           closed, so their BIST never runs.                                                                                runs (R10); chip gate-level runs not yet
+                                                                                                                            reached in a sign-off run
    DR-07   BIST entered mid-traffic breaks the SRAM enable     med.   ``mbist_en`` synchronised; core held in reset;        Bench run ``mbist``
            rule; March patterns are decoded as frames after.          enables low around BIST_EN changes; restart after.
    DR-08   After a restart the first four long-interleaver     med.   Frames not wholly received since the restart are      Bench run ``apply``
@@ -54,11 +55,14 @@ are the ``+test=`` runs of ``tb/gemshorn_cdec_tb.sv``.
    DR-10   One reversal buffer is overwritten when decoders 1  med.   Two reversal buffers a decoder; output-region writes  Bench run ``workload``, bit-exact, with the
            and 2 queue behind packer reads.                           ahead of packer reads.                                latency figure
    DR-11   54% utilisation holds at neither level if measured  med.   Utilisation counted flat over the core less the       Project utilisation script on the placed and
-           per level.                                                 keep-out.                                             final databases
+           per level.                                                 keep-out; core grown to 2,750 µm after the routed     final databases (chip final R13: 54.4%,
+                                                                      chip reached 54.4% on 2,720 µm.                       failed)
    DR-12   A 350 µm spare grid leaves bank registers 270 µm    med.   Clusters placed from the flop map; every flop's       Spare checks of ``check_floorplan.py``
-           from a cluster.                                            distance checked.                                     (partition final R10; chip placed R12)
-   DR-13   SRAM input hold (1.03 ns) is missed by 0.78 ns at   low    Hold repair at the macro inputs, budgeted in each     Partition sign-off hold (R10); chip routed
-           the slow corner without delay cells.                       wrapper's area.                                       timing not yet run
+           from a cluster.                                            distance checked.                                     (partition final R10; chip final R13:
+                                                                                                                            197.7 µm passed, 1.92% share failed)
+   DR-13   SRAM input hold (1.03 ns) is missed by 0.78 ns at   low    Hold repair at the macro inputs, budgeted in each     Partition sign-off hold (R10); chip sign-off
+           the slow corner without delay cells.                       wrapper's area.                                       hold on the routed R13, met in every mode
+                                                                                                                            at every corner
    R2-1    The forward gather cannot decode an on-air DRM      high   Not fixed in this release; see DR-01.                 Open item in the specification and README
            signal; model and bench share the convention.
    R2-2    New puncturing or lengths applied at frame 100      high   A new configuration is taken only at a frame start    Bench run ``apply`` (8 frames skipped, no

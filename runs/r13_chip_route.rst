@@ -152,3 +152,64 @@ the scan-in structure or constraints that the locked limits allow. The
 functional setup and recovery misses are real paths of the routed chip
 (after global routing the flow's worst path was the -1.99 ns scan-in
 path, with -5.87 ns in all), and want a timing ECO on the routed database.
+
+6. GDS, own scripts and a longer sign-off run
+==============================================
+
+R13's final database was taken further at commit 83adc3a (floorplan
+generator, assembly and check scripts unchanged from d26e314 on). The
+machine was shut down before these runs ended, and R13's build folder was
+lost with it, so the lines below are those read while the runs were going.
+
+The assembly (``make gemshorn_cdec-gds``) wrote the whole-die GDS with
+seal ring and fill in 1,587 s. The kit's density deck then failed it with
+19 markers: M2.j (Metal2 below 35% over the die), M2Fil.h in 13 windows
+and M3Fil.h in 5 windows (800 x 800 µm windows below 25%, mostly between
+y 800 and 2,000 µm, over the logic). The fill squares sit on a fixed grid
+and miss most of the room between Metal2 and Metal3 routes.
+
+The project's own scripts on the final database gave:
+
+.. table:: Own scripts on R13's final database
+
+   ==============================  ==========================================  ======
+   Check                           Figure                                      Result
+   ==============================  ==========================================  ======
+   Utilisation, flat               54.4% (at most 54.0)                        FAIL
+   Spare cells                     1,071 of 55,775 instances, 1.92% (2%)       FAIL
+   Farthest flop from a spare      197.7 µm (at most 250)                      pass
+   Keep-out, pads, layers          as targeted                                 pass
+   Scan shift, final netlist       8 chains (2,489 x 3, 1,780 x 3, 253, 815)  pass
+   Reset check, four-state         chip 102 and partition 2,504 signals        pass
+   IR at 1.25x, chip VDD           1.448% (share 1.5%), estimate               pass
+   ==============================  ==========================================  ======
+
+The IR figure is from the script after it took the grid's resistances from
+the technology LEF (bf56231); the database holds other values for the
+flow's own parasitics. The chip's VSS was not measured with that change.
+Flat timing across the hierarchy (``scripts/flat_timing.tcl`` with the
+levels' netlists and their antenna diodes) annotated every net and gave
+func slow setup -1.545 ns (TNS -34.09 ns), func fast -0.261 ns, shift slow
+-13.095 ns, and hold met at slow (+0.211 ns) and fast (+0.034 ns).
+
+The full sign-off run (``signoff run signoff/gemshorn_cdec.toml -j 4``)
+had these results when it was stopped. DRC had cleared two of its tiles
+with no error; the others, and the gatesim, rtl, mutants, routing, goals,
+faults, levels and record checks, had not reported.
+
+.. code-block:: text
+
+   PASS  lock, design 14/14, structure 6/6, placement, bench 17/17, crossings 12/12, grid 11/11,
+         equiv 6/6, coverage 3/3, power 5/5, parasitics, corners 15/15, macros 11/11,
+         exceptions 3/3, constrained 26/26, sdc 34/34, ir 2/2
+   OPEN  size (42,866 cells, at most 37,500), antenna (2 nets), slack 49/60
+   FAIL  electrical 13/28  slow: 221 pins over their slew limit, worst wire8681/A 6.91 ns (2.507);
+                           75 pins over their capacitance limit, worst banks[2].rd_data[9]/Q 556 fF (300)
+   FAIL  clocks 24/27      clock-pin slew at typical 618.77 ps (150) at banks[5].rd_data[55]/CLK,
+                           6 of 6,408 pins, all on one tree net (clknet_8_149_0_core_clk_core_regs,
+                           a buf_16 at (1712, 1651) µm reaching 1 mm to three leaf buffers and a flop)
+   FAIL  lvs 25/26         two shorts between unconnected pins: the two reserved pads shared a net
+
+The reserved pads now get nets of their own, joined to their bond pads
+(6dc237b). That was seen to remove the shorts on a floorplan of R13's
+netlist, not in an LVS run.
