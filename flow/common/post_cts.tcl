@@ -40,6 +40,53 @@ foreach inst [$block getInsts] {
   }
   puts "post_cts: [$inst getName] drove [llength $loads], now through [expr {([llength $loads] + 7) / 8}] buffers"
 }
+
+# Far register clock pins
+# The tree builder joins a few registers straight to a branch net up to
+# 1 mm from its buffer, where their clock edge is far too slow (run R13:
+# 619 ps at the typical corner). Where CLOCK_SINK_REACH is set, each
+# register clock pin farther than that many um from its driver gets a
+# buffer of its own beside it.
+set dbu    [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster sg13g2_buf_4]
+set reach  [expr {[env_var_exists_and_non_empty CLOCK_SINK_REACH] ? $::env(CLOCK_SINK_REACH) * $dbu : -1}]
+set far    0
+foreach net [$block getNets] {
+  if {$reach < 0 || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || [[$term getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set name  clkbuf_far_$far
+    set split [odb::dbInst_create $block $master $name]
+    set leaf  [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    $split setLocation {*}[[$term getInst] getLocation]
+    $split setPlacementStatus PLACED
+    $term connect $leaf
+    [$split findITerm A] connect $net
+    [$split findITerm X] connect $leaf
+    incr far
+  }
+}
+puts "post_cts: $far register clock pins far from their driver, each behind a buffer of its own"
+
 global_connect
 estimate_parasitics -placement
 

@@ -120,6 +120,20 @@ export SCAN_GATE_PORTS = if_data[0] if_data[1] if_data[2] if_data[3] if_data[4] 
 
 export POST_DETAIL_PLACE_TCL = $(HERE)/post_place.tcl
 
+# Repair leaves room below the slew and capacitance limits. Routed nets of
+# R13 came out longer than their global routes, and 221 pins went over
+# their slew limit and 75 over their capacitance limit in sign-off.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Registers that the tree joins to a branch net far from its buffer get a
+# buffer of their own (flow/common/post_cts.tcl).
+export CLOCK_SINK_REACH = 150
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -129,6 +143,9 @@ export POST_DETAIL_PLACE_TCL = $(HERE)/post_place.tcl
 export FASTROUTE_TCL = $(HERE)/fastroute.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(HERE)/pre_global_route.tcl
+
+# Slew and timing repaired again on the routes that the stock repair left
+export POST_GLOBAL_ROUTE_TCL = $(HERE)/post_global_route.tcl
 
 # After detailed routing, the timing is repaired on the extracted wires and
 # the changed nets are routed again (flow/common/route_eco.tcl): a few chip

@@ -15,7 +15,7 @@ import odb
 # Floorplan, in um
 # ----------------------------------------------------------------------------
 
-CORE_SIDE      = 2720.0   # 54% of the core less the keep-out holds cells and macros
+CORE_SIDE      = 2750.0   # at most 54% of the core less the keep-out holds cells and macros
 SEAL_OFFSET    = 70.0     # seal ring allowance outside the bond pads
 CORE_MARGIN    = 50.0     # core ring and clearance between the I/O cells and the core
 KEEPOUT_SHARE  = 5        # keep-out side is a fifth of the core side
@@ -387,7 +387,12 @@ def main():
               "}\n",
               "\n# Bond pads, which also give each port its one pin\n",
               f"place_bondpad -bond {BONDPAD_MASTER} -offset {{{(pad_width - bond_depth) / 2:g} {-bond_depth:g}}} u_pad_*\n",
-              "remove_io_rows\n"]
+              "remove_io_rows\n",
+              "\n# The bond pads gave the reserved nets block pins too, which the netlist\n",
+              "# does not have, since the RTL gives these pads no chip port.\n",
+              "foreach pad {" + " ".join(RESERVED_PADS) + "} {\n",
+              "  odb::dbBTerm_destroy [[ord::get_db_block] findBTerm $pad]\n",
+              "}\n"]
 
     # ------------------------------------------------------------------------
     # Keep-out
