@@ -60,18 +60,31 @@ ACTIV_SQUARE = 3.6
 ACTIV_PITCH  = 5.0
 POLY_BAR     = (4.16, 1.4)
 
-# Metal fill: spacing to the layer's own shapes and to TRANS, then the
-# square side and pitch of each pass. The spacing exceeds MFil.c (0.42) and
-# TM1Fil.c / TM2Fil.c (3.0) so that the wide-metal spacing rules hold as
-# well. The second, smaller pass reaches between the wires, which the first
-# cannot.
-METAL = {"Metal1":    (0.6, 1.0, [(3.0, 4.2),  (1.2, 1.8)]),
-         "Metal2":    (0.6, 1.0, [(3.0, 4.2),  (1.2, 1.8)]),
-         "Metal3":    (0.6, 1.0, [(3.0, 4.2),  (1.2, 1.8)]),
-         "Metal4":    (0.6, 1.0, [(3.0, 4.2),  (1.2, 1.8)]),
-         "Metal5":    (0.6, 1.0, [(3.0, 4.2),  (1.2, 1.8)]),
-         "TopMetal1": (3.1, 4.9, [(7.0, 10.0), (5.0, 8.0)]),
-         "TopMetal2": (3.1, 4.9, [(7.0, 10.0), (5.0, 8.0)])}
+# Metal fill: spacing to the layer's own shapes and to TRANS, the square
+# side and pitch of each pass, and whether the room left over is cut into
+# pieces afterwards. The spacing exceeds MFil.c (0.42) and TM1Fil.c /
+# TM2Fil.c (3.0) so that the wide-metal spacing rules hold as well. The
+# second, smaller pass reaches between the wires, which the first cannot.
+METAL = {"Metal1":    (0.6, 1.0, [(3.0, 4.2),  (1.2, 1.8)], False),
+         "Metal2":    (0.6, 1.0, [(3.0, 4.2)],              True),
+         "Metal3":    (0.6, 1.0, [(3.0, 4.2)],              True),
+         "Metal4":    (0.6, 1.0, [(3.0, 4.2),  (1.2, 1.8)], False),
+         "Metal5":    (0.6, 1.0, [(3.0, 4.2),  (1.2, 1.8)], False),
+         "TopMetal1": (3.1, 4.9, [(7.0, 10.0), (5.0, 8.0)], False),
+         "TopMetal2": (3.1, 4.9, [(7.0, 10.0), (5.0, 8.0)], False)}
+
+# Squares on a grid leave most of the room between the Metal2 and Metal3
+# routes empty, so those layers fall short of Mn.j and MFil.h over the
+# logic. On these layers the room that the squares leave is cut into
+# pieces. A piece keeps MFil.c from the layer's shapes and 0.6 (Mn.f) from
+# any part of them wider than 10 um. The squares go first, so open areas
+# stay at the squares' 51% and clear of MFil.k.
+PIECE_SIDE  = 5.0       # MFil.a2
+PIECE_WIDTH = 1.0       # MFil.a1
+PIECE_GAP   = 0.42      # MFil.b
+PIECE_SPACE = 0.42      # MFil.c
+WIDE_WIDTH  = 10.0      # Mn.f
+WIDE_SPACE  = 0.6
 
 # I/O cells carry their own metal and ESD structures, so no fill goes in them.
 IO_CELL = re.compile(r"sg13g2_(IOPad|Corner|Filler\d)|bondpad")
@@ -214,6 +227,60 @@ def place(cell, unit, pitch, keep_clear):
     return count
 
 
+def carve(cell, name, keep_clear, wide):
+    """Pieces in the room of the fill area that stays clear of each
+    (shapes, spacing) pair, and WIDE_SPACE clear of the parts of wide that
+    are broader than WIDE_WIDTH. The room is cut into cells of PIECE_SIDE
+    and opened to PIECE_WIDTH. The opening can leave a neck or a corner
+    contact that still breaks MFil.a1 or MFil.b, and such a piece is
+    dropped. Tile edges run along the middle of the cuts, so no piece is
+    split between tiles."""
+    area = fill_area.bbox()
+    side, gap = micron(PIECE_SIDE), micron(PIECE_GAP)
+    pitch = side + gap
+    cuts = pya.Region()
+    for x in range(area.left + side, area.right, pitch):
+        cuts.insert(pya.Box(x, area.bottom, x + gap, area.top))
+    for y in range(area.bottom + side, area.top, pitch):
+        cuts.insert(pya.Box(area.left, y, area.right, y + gap))
+
+    tiles = pya.TilingProcessor()
+    tiles.dbu = dbu
+    tiles.threads = threads
+    span = max(1, round(micron(TILE) / pitch)) * pitch * dbu
+    tiles.tile_size(span, span)
+    tiles.tile_origin((area.left + side + gap / 2 - pitch) * dbu, (area.bottom + side + gap / 2 - pitch) * dbu)
+    reach = max([space for _, space in keep_clear] + [micron(WIDE_WIDTH + WIDE_SPACE)])
+    border = (reach + micron(PIECE_WIDTH)) * dbu
+    tiles.tile_border(border, border)
+    tiles.input("area", fill_area)
+    tiles.input("cuts", cuts)
+    tiles.input("wide", wide)
+    terms = [f"wide.sized({-micron(WIDE_WIDTH / 2)}).sized({micron(WIDE_WIDTH / 2)}).sized({micron(WIDE_SPACE)})"]
+    for at, (shapes, space) in enumerate(keep_clear):
+        tiles.input(f"shapes{at}", shapes)
+        terms.append(f"shapes{at}.sized({space})" if space else f"shapes{at}")
+
+    # The opening shrinks by 5 nm less than half the width, so that a piece
+    # of exactly MFil.a1 survives and every edge stays on the 5 nm grid.
+    half = micron(PIECE_WIDTH / 2) - micron(0.005)
+    kept, dropped = pya.Region(), pya.Region()
+    tiles.output("kept", kept)
+    tiles.output("dropped", dropped)
+    tiles.queue(f"var blocked = {' + '.join(terms)}; "
+                f"var pieces = ((area & _tile) - cuts - blocked).sized(-{half}).sized({half}); "
+                f"var faults = pieces.width_check({micron(PIECE_WIDTH)}).edges + pieces.space_check({gap}).edges; "
+                f"_output(kept, pieces.not_interacting(faults), true); "
+                f"_output(dropped, pieces.interacting(faults), true)")
+    tiles.execute(f"fill {cell.name}")
+
+    cell.shapes(layer(name, FILL)).insert(kept)
+    top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
+    print(f"fill {name} pieces: {kept.area() * dbu * dbu:.0f} um2 placed, "
+          f"{dropped.area() * dbu * dbu:.0f} um2 in {dropped.count()} pieces dropped at a neck or corner")
+    return kept.count()
+
+
 def record(name, count):
     print(f"fill {name:15s} {count:9d}   {time.time() - started:5.0f} s", flush=True)
 
@@ -235,15 +302,19 @@ keep_clear.append((own_shapes, micron(FRONT_END_SPACE)))
 record("Activ, GatPoly", place(cell, square + bar, micron(ACTIV_PITCH), keep_clear))
 
 # Metals
-for name, (space, trans_space, passes) in METAL.items():
-    keep_clear = [(source(name, datatype), micron(space)) for datatype in (0, 2, NOFILL)]
-    keep_clear += [(source("TRANS"), micron(trans_space)), (source("EdgeSeal"), micron(trans_space)),
-                   (source("NoMetFiller"), 0), (io_cells, micron(space))]
+for name, (space, trans_space, passes, pieces) in METAL.items():
+    others = [(source("TRANS"), micron(trans_space)), (source("EdgeSeal"), micron(trans_space)),
+              (source("NoMetFiller"), 0), (io_cells, micron(space))]
+    keep_clear = [(source(name, datatype), micron(space)) for datatype in (0, 2, NOFILL)] + others
     for number, (side, pitch) in enumerate(passes):
         cell = layout.create_cell(f"cdec_fill_{name}_{number}")
         box = pya.Box(0, 0, micron(side), micron(side))
         cell.shapes(layer(name, FILL)).insert(box)
         record(f"{name} {side:g} um", place(cell, box, micron(pitch), keep_clear + [(source(name, FILL), micron(space))]))
+    if pieces:
+        cell = layout.create_cell(f"cdec_fill_{name}_{len(passes)}")
+        keep_clear = [(source(name, datatype), micron(PIECE_SPACE)) for datatype in (0, 2, NOFILL)] + others
+        record(f"{name} pieces", carve(cell, name, keep_clear + [(source(name, FILL), micron(PIECE_GAP))], source(name)))
 
 # ----------------------------------------------------------------------------
 # Result
