@@ -3,6 +3,10 @@
 # repair in rows filled with decap
 # ============================================================================
 
+# The routed database as detailed routing left it, from which
+# make LEVEL-post-route runs this hook again (resume_post_route.tcl)
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
 # A level that sets ROUTE_ECO repairs the timing of its routed wires first
 # (route_eco.tcl), so that the antenna rounds below also see the nets that
 # the repair routed again.

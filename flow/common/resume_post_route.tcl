@@ -2,15 +2,15 @@
 # resume_post_route.tcl : the post-route hook again on a routed database
 # ============================================================================
 
-# Runs through ORFS's run target. It reads the routed database of the run
-# folder (5_2_route.odb), which detailed routing and an earlier version of
-# the hook wrote, runs the level's post-route hook (POST_DETAIL_ROUTE_TCL)
-# with the router's arguments of detail_route.tcl, and writes 5_2_route.odb
-# again. This restarts a run at the step that changed, instead of routing
-# the whole level again; the stage's constraints are those the run folder
+# Runs through ORFS's run target. It reads the database that detailed
+# routing left before the hook (5_2_route_drt.odb), runs the level's
+# post-route hook (POST_DETAIL_ROUTE_TCL) with the router's arguments of
+# detail_route.tcl, and writes 5_2_route.odb. This restarts a run at the
+# step that changed, or after a hook that failed, instead of routing the
+# whole level again; the stage's constraints are those the run folder
 # holds (5_1_grt.sdc).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # The router's arguments, as detail_route.tcl builds them.

@@ -15,7 +15,8 @@
 #      valid for the timer;
 #   2. every standard-cell net whose driver or load still misses the slew or
 #      capacitance limit gets a buffer at its driver;
-#   3. row fill comes out, the cells are legalised and the rows filled again;
+#   3. row fill comes out, antenna diodes go in, the cells are legalised and
+#      the rows filled again;
 #   4. the nets of every new, moved or resized cell, and the nets that break
 #      the antenna rule, lose their wires and are routed again, globally and
 #      in detail.
@@ -192,7 +193,7 @@ proc route_eco::run {} {
 
   # 1. Sizing on the setup and recovery paths. The resizer keeps the
   # extracted parasitics of the nets that it does not touch.
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence sizeup -verbose
+  repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -sequence sizeup -verbose
   slacks sized
 
   # 2. A buffer at the driver of each net still over its limits.
@@ -212,7 +213,11 @@ proc route_eco::run {} {
   }
 
 
-  # 3. Legal places and full rows again.
+  # 3. Antenna diodes, legal places and full rows again. The diodes go in
+  # here, so that one routing pass serves the repair and the antennas.
+  if {[llength $antennas] > 0} {
+    repair_antennas
+  }
   detailed_placement
   filler_placement $::env(ROW_FILL_CELLS)
   global_connect

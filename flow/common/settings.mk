@@ -74,6 +74,10 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/pre_detail_route.tcl
 export ROW_FILL_CELLS       = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 
+# The flow drops the repair margins before routing, so the routing ECO of
+# the post-route hook keeps a copy of its own.
+export ROUTE_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+
 # With the rows full, the stock antenna repair after routing has no room for
 # its diodes; the hook makes room and routes again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
