@@ -23,10 +23,11 @@ set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $strap [[ord::get_db_tech] findLayer Metal4] \
   [expr {[$core xMax] - 100000}] [expr {[$core yMax] - 300000}] [expr {[$core xMax] - 98000}] [expr {[$core yMax] - 10000}] STRIPE
 
-# One spare cluster removed, and one flop of the next. Their tie nets are
+# Nine spare clusters removed, enough to take the share under 2% at the
+# placed share of 2.7%, and one flop of another. Their tie nets are
 # dont_touch and must be released first.
 foreach inst [$block getInsts] {
-  if {[string match spare_0_* [$inst getName]] || [$inst getName] eq "spare_1_flop_0"} {
+  if {[regexp {^spare_(0|[2-9])_} [$inst getName]] || [$inst getName] eq "spare_1_flop_0"} {
     foreach term [$inst getITerms] {
       if {[$term getNet] ne "NULL"} {
         [$term getNet] setDoNotTouch 0
