@@ -549,14 +549,17 @@ placement and 75% after routing), and the chip level's own cells, scan
 flops at 64 µm² and spares included, come to about 0.8 mm². On the 2,400
 µm core the placed chip filled 66.9% (run R07). With about 3.8 mm² to
 hold after the clock tree and repair, 54% needs 7.0 mm² of core less the
-keep-out, so the core is 2,720 x 2,720 µm and the keep-out, a fifth of
-the core's width on a side, 544 x 544 µm.
+keep-out, which gave a core of 2,720 µm. After routing that core held
+54.4% (run R13), since hold buffers, antenna diodes and repair add about
+1.7 points to the placed figure. The core is therefore 2,750 x 2,750 µm,
+7.26 mm² less the keep-out, and the keep-out, a fifth of the core's width
+on a side, is 550 x 550 µm.
 
 The kit's pad stack sets the die. The I/O row starts 140 µm inside the die
 edge (seal-ring offset 70 µm and bond pad 70 µm), the I/O cells are 180 µm
 deep, and the core ring and margin take 50 µm. The core therefore starts
-370 µm inside the die, and the die is 2,720 + 2 x 370 = 3,460 µm on a
-side. Each side's 16 pads of 80 µm take 1,280 µm of the 2,820 µm row
+370 µm inside the die, and the die is 2,750 + 2 x 370 = 3,490 µm on a
+side. Each side's 16 pads of 80 µm take 1,280 µm of the 2,850 µm row
 between the corner cells.
 
 10.2 Placement
@@ -570,19 +573,19 @@ origin at the south-west corner.
    ==================  =============================  ===========================================
    Object              Place                          Note
    ==================  =============================  ===========================================
-   Keep-out            x 2,176 to 2,720, y 2,178 to   no cells, no routing, fill only
-                       2,722
+   Keep-out            x 2,200 to 2,750, y 2,202 to   no cells, no routing, fill only
+                       2,752
    ``u_viterbi_0..2``  south row, 760 x 790 µm each   traceback memory on the south edge, pins up
    Hub band            y 790 to 1,297                 readers, demappers, arbiter, sequencer, ring
    Banks 0, 1          y 1,297 to 1,633               R0, pins down to the hub
    Banks 2, 3          y 1,693 to 2,030               MX, pins up into the north channel
-   Banks 4, 5          y 2,381 to 2,722               R0, pins down into the north channel
-   North channel       y 2,030 to 2,381               bank registers of banks 2 to 5
-   West channel        x 0 to 100, y 1,297 to 2,722   a way from the north channel to the hub
+   Banks 4, 5          y 2,412 to 2,752               R0, pins down into the north channel
+   North channel       y 2,030 to 2,412               bank registers of banks 2 to 5
+   West channel        x 0 to 100, y 1,297 to 2,752   a way from the north channel to the hub
    Column channel      x 884 to 1,184, y 1,297 to     a way from the north channel to the hub
-                       2,381
-   East corridor       x 1,969 to 2,720, y 790 to     packer, output FIFO, bank buses, clocks
-                       2,176
+                       2,412
+   East corridor       x 1,969 to 2,750, y 790 to     packer, output FIFO, bank buses, clocks
+                       2,202
    ==================  =============================  ===========================================
 
 The banks block Metal1 to Metal4, so wires leave the north channel only
@@ -688,4 +691,4 @@ The items below are known departures in this release:
 - The keep-out's black-box view has no supply pins. How the process
   monitor and fuse bank are powered is not specified.
 - The chip level's own logic is about three times the plan's 12,500 cells
-  (section 10.1), so the core grew from 2,400 to 2,720 µm to hold 54%.
+  (section 10.1), so the core grew from 2,400 to 2,750 µm to hold 54%.

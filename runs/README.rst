@@ -31,6 +31,9 @@ areas of the level in µm².
    R11    5b0fe61  chip          global route  +0.07    0.00      --       7,191     --     --
    R12    d0f5d66  chip          global route  +0.07    0.00      --       1,001     --     --
    R13    8134914  chip          detail route  -1.99    -5.87     +0.08    0         0      --
+   R14    d9b0d1a  chip          ECO (cut)     -1.28    -4.23     --       --        --     --
+   R15    4113971  chip          route, ECO    -0.03    -0.17     -0.10    0         0      --
+   R15    6dc237b  cdec_viterbi  sign-off      +0.63    0.00      +0.03    0         0      296,477
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -60,7 +63,15 @@ The records are:
   detailed routing with no overflow and no violation, and the antenna
   rounds after them. R13's slacks are the flow's after global routing and
   its repair (the -1.99 ns path is a scan-in path from an if_data pad,
-  still open); its DRC figure is the detailed router's own count.
+  still open); its DRC figure is the detailed router's own count. The
+  record also holds R13's GDS, own scripts and a longer sign-off run.
+- ``r14_chip_eco.rst``: a timing ECO on R13's routed database, cut by the
+  machine's shutdown in its first routing iterations. Its slacks are the
+  ECO's own after sizing, on extracted parasitics.
+- ``r15_chip_fresh.rst``: both levels rebuilt from the repository on a new
+  machine, with the fixes that R13 and a first pass of R15 called for. The
+  chip row gives the flow's figures on extracted wires after the routing
+  ECO; the partition row is sign-off's, the same as R10's.
 
 Overflow is the router's total of overflowed tracks, from the congestion
 report of the iteration named in the record; slack after global routing
@@ -71,5 +82,6 @@ Hold figures before the clock tree are with ideal clocks and are repaired
 after it. The pictures are ``r03_viterbi_final.png`` (the routed
 partition), ``r05_chip_place.png`` and ``r07_chip_place.png`` (the placed
 chip), ``r12_chip_cts.png`` (the chip on its final floorplan after the
-clock tree) and ``r13_chip_route.png`` (the chip after detailed routing
-and its antenna rounds).
+clock tree) ``r13_chip_route.png`` (the chip after detailed routing
+and its antenna rounds) and ``r15_chip_route.png`` (the rebuilt chip after
+detailed routing, before its ECO).

@@ -179,7 +179,7 @@ The project's own scripts on the final database gave:
    Spare cells                     1,071 of 55,775 instances, 1.92% (2%)       FAIL
    Farthest flop from a spare      197.7 µm (at most 250)                      pass
    Keep-out, pads, layers          as targeted                                 pass
-   Scan shift, final netlist       8 chains (2,489 x 3, 1,780 x 3, 253, 815)  pass
+   Scan shift, final netlist       8 chains, 2,489 x 3, 1,780 x 3, 253, 815    pass
    Reset check, four-state         chip 102 and partition 2,504 signals        pass
    IR at 1.25x, chip VDD           1.448% (share 1.5%), estimate               pass
    ==============================  ==========================================  ======
