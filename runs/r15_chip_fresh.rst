@@ -102,3 +102,26 @@ The picture shows the chip as detailed routing left it, before the ECO
 
 .. image:: r15_chip_route.png
    :width: 350
+
+4. Sign-off on the routed database before the ECO
+=================================================
+
+Part of sign-off ran on the database that detailed routing left
+(``signoff run -D stage=5_2_route_drt --only clocks,electrical,slack,parasitics``,
+commit d12c87d, two threads):
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3  1 of 55687 loaded nets have no or partial parasitics: spare_16_tielo_0_out
+   OPEN  electrical  16 of 28 slow: 42 pins over the slew limit, worst banks[0].address_q[0]/D 3.716 ns (2.507);
+                              24 over the capacitance limit, worst u_output_packer.req_addr[1]/Q 420.9 fF (300)
+   OPEN  slack       56 of 60 setup func and mbist slow -2.4684 ns (46 endpoints, cell writer to output packer);
+                              recovery -0.51378 ns (112 bank read flops behind the core reset synchroniser)
+   FAIL  clocks      27 of 28 nothing fails under the pending row gemshorn_cdec:clocks: remove the row
+
+Against R13 the clock-pin slew passes, shift mode and the scan-in paths
+meet timing (the scan gates), hold is met everywhere (+0.073 ns), and the
+slew and capacitance misses fall from 221 and 75 to 42 and 24 at the slow
+corner. The remaining setup and recovery misses are those that the ECO
+worked on. The spare tie net holds wires in the database; why sign-off
+finds it without full parasitics is not yet known.
