@@ -27,7 +27,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +0.63 ns setup, +0.03 ns hold (sign-off) | R10, 5abfb2e |
 | core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -0.44 ns on the 2,400 µm core (R08); -1.06 ns on the 2,750 µm core (R15, ideal clocks, cell writer to output packer) | R08 a538d46, R15 b9a91b4 |
 | core_clk 100 MHz, chip, after the clock tree | met | +0.06 ns setup, +0.08 ns hold (flow, placement parasitics); after global routing and its repair +0.06 ns, +0.06 ns | R15, b9a91b4 |
-| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | flow on extracted wires: -1.551 ns setup (TNS -48.0 ns) after detailed routing; +0.085 ns after the ECO's sizing; -0.025 ns setup (TNS -0.169 ns) and -0.102 ns hold once its nets were routed again. Sign-off on R13: setup func/mbist slow -2.49 ns, recovery -0.69 ns, scan-in -0.71 ns (typ), shift -13.14 ns, hold met | R15 4113971 (flow); R13 1a4f2c9 (sign-off) |
+| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | sign-off before the ECO: setup func/mbist slow -2.468 ns (46 endpoints), recovery -0.514 ns (112 endpoints), shift, scan-in and hold met (+0.073 ns); flow after the ECO: -0.025 ns setup (TNS -0.169 ns), -0.102 ns hold | R15 d12c87d (sign-off on 5_2_route_drt), 4113971 (flow) |
 | if_clk 50 MHz, ring_clk 25 MHz, chip | met | +0.54 ns, +8.73 ns after the tree | R12, d0f5d66 |
 | Cells, chip level's own | at most 37,500 (25,000 planned) | 42,866, buffers and ties aside (sign-off size check: fail) | probe on R11, 5b0fe61 |
 | Cells, one decoder | -- | 10,797 (yosys generic), 13,623 in the flow | R02 1a1b6d2, R10 5abfb2e |
@@ -94,16 +94,18 @@ The design is not signed off, and the items below are open. Misses of a level th
   violations (8,540 after the ECO); taking the fill out only around the changed cells was tried on the partition and
   gave no fewer violations (828 against 665 at the first iteration), so it is not in the flow. See
   runs/r15_chip_fresh.rst.
-- **Chip sign-off results so far** (R13, lost with its machine, runs/r13_chip_route.rst): electrical (221 slew and
-  75 capacitance misses at the slow corner), clocks (clock-pin slew at typical up to 619 ps on six pins), LVS (two
-  shorts at the reserved pads, fixed in 6dc237b and b9a91b4, not yet run through LVS), fill density (M2.j, M2Fil.h,
-  M3Fil.h; the fill now cuts the room between Metal2 and Metal3 wires into pieces, 727611c, checked on the
-  partition only), antenna and slack. Each has its row in `signoff/pending`. R15 carries a fix for each of the
-  electrical, clock-slew and reserved-pad causes, not yet confirmed by sign-off.
-- **Scan-in paths in the functional modes.** The pads that carry the chains' inputs also feed the interface
-  registers. Each scan flop input that they reach gets a gate on scan_en when the chains are stitched (13 gates in
-  R15), so that case analysis cuts in each mode the pad path that the mode never captures, without a timing
-  exception. Sign-off has not yet run on a chip with the gates.
+- **Chip sign-off results so far.** On R15's routed database before the ECO (`signoff --only
+  clocks,electrical,slack,parasitics`): clocks pass (the row for R13's clock-pin slew goes), shift mode, the scan-in
+  paths and hold meet timing in every mode at every corner, setup in func and mbist misses by 2.468 ns and recovery
+  by 0.514 ns, 42 pins miss their slew limit and 24 their capacitance limit at the slow corner (R13: 221 and 75), and
+  one spare tie net lacks full parasitics. From R13 (lost with its machine, runs/r13_chip_route.rst): LVS (two shorts
+  at the reserved pads, fixed in 6dc237b and b9a91b4, not yet run through LVS) and fill density (M2.j, M2Fil.h,
+  M3Fil.h; the fill now cuts the room between Metal2 and Metal3 wires into pieces, 727611c, checked on the partition
+  only). Each miss has its row in `signoff/pending`.
+- **Scan-in paths.** The pads that carry the chains' inputs also feed the interface registers. Each scan flop input
+  that they reach gets a gate on scan_en when the chains are stitched (13 gates in R15), so that case analysis cuts
+  in each mode the pad path that the mode never captures, without a timing exception. On R15 sign-off finds these
+  paths met in every mode (R13: -0.71 ns in func at typical and -13.14 ns in shift).
 - **Size.** The chip level's own logic is 42,866 cells in the flow (buffers and ties aside) against the locked bar of
   37,500 (1.5 times the planned 25,000), and each decoder 13,623 against a plan of 7,300. The estimates of the plan
   were low; the first synthesis (R02) and the cuts that followed are recorded.
