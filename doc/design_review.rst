@@ -56,7 +56,7 @@ are the ``+test=`` runs of ``tb/gemshorn_cdec_tb.sv``.
            and 2 queue behind packer reads.                           ahead of packer reads.                                latency figure
    DR-11   54% utilisation holds at neither level if measured  med.   Utilisation counted flat over the core less the       Project utilisation script on the placed and
            per level.                                                 keep-out; core grown to 2,750 µm after the routed     final databases (chip final R13: 54.4%,
-                                                                      chip reached 54.4% on 2,720 µm.                       failed)
+                                                                      chip reached 54.4% on 2,720 µm.                       failed; R15 final: 53.4%, passed)
    DR-12   A 350 µm spare grid leaves bank registers 270 µm    med.   Clusters placed from the flop map; every flop's       Spare checks of ``check_floorplan.py``
            from a cluster.                                            distance checked.                                     (partition final R10; chip final R13:
                                                                                                                             197.7 µm passed, 1.92% share failed)

@@ -125,3 +125,56 @@ slew and capacitance misses fall from 221 and 75 to 42 and 24 at the slow
 corner. The remaining setup and recovery misses are those that the ECO
 worked on. The spare tie net holds wires in the database; why sign-off
 finds it without full parasitics is not yet known.
+
+5. Final stage and sign-off of the final database
+=================================================
+
+After the ECO two antenna rounds (44 and 3 diodes, 2,838 and 177
+violations at their first routing iteration, 0 at the end) left no net
+over the antenna ratio. The post-route hook took 2 h 52 min in all. The
+final stage reports -0.06 ns setup (TNS -0.67 ns). The project's floorplan
+checks on the final database pass 41 of 41 (utilisation 53.4%, spares
+1,197 of 56,586 instances, 2.12%, farthest flop 170.9 µm).
+
+Part of sign-off ran on the final database (``signoff run --only
+slack,electrical,clocks,antenna,parasitics,sdc,constrained,exceptions,corners``,
+commit a61741c, six threads):
+
+.. code-block:: text
+
+   FAIL  antenna       1 of 2   nothing fails under the pending row gemshorn_cdec:antenna: remove the row
+   OPEN  parasitics    0 of 3   spare_16_tielo_0_out without full parasitics
+   OPEN  electrical   16 of 28  slow: 30 slew pins, worst banks[1].address_q[6]/D 2.836 ns (2.507);
+                                18 capacitance pins, worst fanout2404/X 358 fF (300); fast: A_DOUT[47] 65.08 fF (64)
+   OPEN  slack        53 of 60  recovery func/mbist slow -0.73239 ns, 137 bank read flops behind u_sync_core;
+                                setup func/mbist slow -0.35511 ns, 2 endpoints in the output packer;
+                                hold func/shift/mbist fast -0.082278 ns, 3 scan inputs in bank 3
+   PASS  corners, clocks 27/27, constrained 26/26, sdc 34/34, exceptions 3/3
+
+.. table:: Sign-off on the chip, R13 against R15
+
+   ==========================  ==================  ==================
+   Item                        R13                 R15
+   ==========================  ==================  ==================
+   Setup, func/mbist slow      -2.489 ns, 48 ends  -0.355 ns, 2 ends
+   Recovery, func/mbist slow   -0.690 ns, 36 ends  -0.732 ns, 137 ends
+   Setup, shift slow           -13.14 ns           met
+   Scan-in, func typical       -0.712 ns           met
+   Hold, fast                  met                 -0.082 ns, 3 ends
+   Slew pins, slow             221                 30
+   Capacitance pins, slow      75                  18
+   Clock-pin slew, typical     619 ps, 6 pins      met
+   Antenna nets                2                   0
+   Utilisation, own check      54.4%               53.4%
+   Spares, own check           1.92%               2.12%
+   ==========================  ==================  ==================
+
+The recovery misses run from the core reset synchroniser through the
+reset fanout buffers to the bank read registers. The flow's own figures
+(-0.025 ns after the ECO, -0.06 ns at the final stage) do not show them,
+so the ECO did not work on them; why the flow's timer and sign-off differ
+on these paths has not been read. The hold misses are scan paths between
+neighbouring bank registers, routed again after the ECO's last timing
+figure. Both are the next ECO's work. The GDS with seal
+ring and fill, DRC, LVS, IR and the other checks of a full sign-off run
+were started but had not ended at landing.

@@ -7,8 +7,9 @@ rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros (six 10
 512x32 traceback memories) and a 64-pad ring sit in a square die. **The design is not signed off.** The decoder
 partition is signed off on its own (`SIGNOFF PASS`, run R10, rebuilt figure for figure on a new machine in R15). The
 chip routes with no global-routing overflow and no detailed-routing violation, and a routing ECO on its extracted
-wires takes setup from -1.551 ns to -0.025 ns (R15). The chip's final stage, GDS with seal ring and fill, and a
-sign-off run of R15 are not done yet; see the run record and the open items.
+wires takes setup from -1.551 ns to -0.025 ns (R15). Sign-off on its final database passes clocks, constraints,
+corners and antenna and still finds setup, recovery and hold misses of up to 0.73 ns. The chip's GDS with seal ring
+and fill, DRC, LVS and a full sign-off run of R15 are not done yet; see the run record and the open items.
 
 ![Chip after detailed routing (run R15, before the routing ECO): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner](runs/r15_chip_route.png)
 
@@ -27,24 +28,24 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +0.63 ns setup, +0.03 ns hold (sign-off) | R10, 5abfb2e |
 | core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -0.44 ns on the 2,400 µm core (R08); -1.06 ns on the 2,750 µm core (R15, ideal clocks, cell writer to output packer) | R08 a538d46, R15 b9a91b4 |
 | core_clk 100 MHz, chip, after the clock tree | met | +0.06 ns setup, +0.08 ns hold (flow, placement parasitics); after global routing and its repair +0.06 ns, +0.06 ns | R15, b9a91b4 |
-| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | sign-off before the ECO: setup func/mbist slow -2.468 ns (46 endpoints), recovery -0.514 ns (112 endpoints), shift, scan-in and hold met (+0.073 ns); flow after the ECO: -0.025 ns setup (TNS -0.169 ns), -0.102 ns hold | R15 d12c87d (sign-off on 5_2_route_drt), 4113971 (flow) |
+| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | sign-off on the final database: setup func/mbist slow -0.355 ns (2 endpoints), recovery -0.732 ns (137 endpoints), hold fast -0.082 ns (3 scan inputs) in func, shift and mbist; shift and scan-in setup met (R13: -13.14 ns and -0.71 ns) | R15, a61741c (sign-off --only) |
 | if_clk 50 MHz, ring_clk 25 MHz, chip | met | +0.54 ns, +8.73 ns after the tree | R12, d0f5d66 |
 | Cells, chip level's own | at most 37,500 (25,000 planned) | 42,866, buffers and ties aside (sign-off size check: fail) | probe on R11, 5b0fe61 |
 | Cells, one decoder | -- | 10,797 (yosys generic), 13,623 in the flow | R02 1a1b6d2, R10 5abfb2e |
-| Core utilisation, flat | 54% | 53.4% routed before the ECO, 51.7% placed, on the 2,750 µm core; R13 final 54.4% on the 2,720 µm core | R15 d12c87d, R13 83adc3a, own floorplan check |
+| Core utilisation, flat | 54% | 53.4% final (51.7% placed) on the 2,750 µm core; R13 final 54.4% on the 2,720 µm core | R15 a61741c, R13 83adc3a, own floorplan check |
 | Partition utilisation (own target) | at most 78% routed | 75.6% | R10, 5abfb2e |
 | DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass (R10, again in R15) | R10 5abfb2e, R15 6dc237b |
 | Static IR drop, decoder partition | 0.4% at workload power | passes sign-off's check | R10, 5abfb2e |
 | Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip | partition VDD 0.147%, VSS 0.086%; chip VDD 1.448% (VSS not measured after the resistance fix), at RTL-activity power (estimate) | R10 database, R13 database, script at bf56231 |
-| Spare cells | 2% of instances, every flop within 250 µm | partition 2.10%, 149.4 µm (final); chip 2.12%, 170.9 µm (routed before the ECO; R13 final 1.92%) | R15, R13 |
+| Spare cells | 2% of instances, every flop within 250 µm | partition 2.10%, 149.4 µm; chip 2.12% (1,197 of 56,586), 170.9 µm; both final | R15, own floorplan check |
 | Mutants caught | 26 of 30, 14 of 20 in control | chip 26 of 30, 18 of 20; partition 26 of 30 | CI, 264e9b3; R10, 5abfb2e |
 | Coverage | 90% of lines and branches | 99.1% and 98.0% | CI, 264e9b3 |
 | Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 1,780 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip after its tree (R12 netlist with the partition's final netlist in each copy) | R10 5abfb2e, R12 d0f5d66 |
 | Flat timing across the hierarchy (own script) | met in every mode and corner | partition met (R10); chip on R13 final netlists and SPEF: func slow setup -1.545 ns (TNS -34.09 ns), fast -0.261 ns, shift slow -13.095 ns, hold met (+0.211 ns slow, +0.034 ns fast) | R10; R13, script at bf56231 |
 | Gate-level runs of the partition | every run from random starts | 24 of 24 | R10, 5abfb2e |
 | Chip routing | no overflow, no violation | global routing 0 overflow (12.4% of resources); detailed routing 0 violations after 22 iterations, and again after the routing ECO | R15, 4113971 |
-| Chip antenna | no violation | 74 nets after detailed routing; 18 after the ECO's 224 diodes; rounds after it in progress at landing | R15 |
-| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R13 (lost with its machine): density deck failed M2.j, M2Fil.h in 13 and M3Fil.h in 5 windows; LVS two shorts at the reserved pads; electrical and clocks failed; R15 not reached | R13 83adc3a |
+| Chip antenna | no violation | sign-off antenna check clean on the final database (74 nets after detailed routing, 0 after the ECO's diodes and two rounds) | R15, a61741c |
+| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R15: clocks, sdc, constrained, exceptions and corners pass; slack, electrical (30 slew and 18 capacitance pins at slow) and parasitics (one spare tie net) open; GDS with fill, DRC, LVS, IR and the other checks not ended at landing. R13: density and LVS failures (runs/r13_chip_route.rst) | R15 a61741c, R13 83adc3a |
 
 ## Documents
 
@@ -89,19 +90,21 @@ The design is not signed off, and the items below are open. Misses of a level th
   ends with no violation after 22 iterations. On the extracted wires setup is then -1.551 ns (TNS -48.0 ns); the
   routing ECO sizes up 15 cells, buffers 8 nets, places 224 antenna diodes and routes 212 nets again, after which
   setup is -0.025 ns (TNS -0.169 ns) and hold -0.102 ns on the flow's extraction, with 18 nets still over the antenna
-  ratio. The antenna rounds after the ECO, the final stage, the GDS and R15's sign-off had not finished at landing.
+  ratio. Two antenna rounds then leave none, and the final stage reports -0.06 ns setup (TNS -0.67 ns). The chip's
+  GDS with seal ring and fill, DRC, LVS and a full sign-off run of R15 had not finished at landing.
   Each antenna round takes all row fill out and places it again, and the next routing then starts from thousands of
   violations (8,540 after the ECO); taking the fill out only around the changed cells was tried on the partition and
   gave no fewer violations (828 against 665 at the first iteration), so it is not in the flow. See
   runs/r15_chip_fresh.rst.
-- **Chip sign-off results so far.** On R15's routed database before the ECO (`signoff --only
-  clocks,electrical,slack,parasitics`): clocks pass (the row for R13's clock-pin slew goes), shift mode, the scan-in
-  paths and hold meet timing in every mode at every corner, setup in func and mbist misses by 2.468 ns and recovery
-  by 0.514 ns, 42 pins miss their slew limit and 24 their capacitance limit at the slow corner (R13: 221 and 75), and
-  one spare tie net lacks full parasitics. From R13 (lost with its machine, runs/r13_chip_route.rst): LVS (two shorts
-  at the reserved pads, fixed in 6dc237b and b9a91b4, not yet run through LVS) and fill density (M2.j, M2Fil.h,
-  M3Fil.h; the fill now cuts the room between Metal2 and Metal3 wires into pieces, 727611c, checked on the partition
-  only). Each miss has its row in `signoff/pending`.
+- **Chip sign-off results so far.** On R15's final database (`signoff --only
+  slack,electrical,clocks,antenna,parasitics,sdc,constrained,exceptions,corners`): clocks, sdc, constrained,
+  exceptions, corners and antenna pass; setup misses by 0.355 ns on two output-packer endpoints, recovery by 0.732 ns
+  on 137 bank read flops behind the core reset synchroniser, hold by 0.082 ns at the fast corner on three scan inputs
+  in bank 3; 30 pins miss their slew limit and 18 their capacitance limit at the slow corner (R13: 221 and 75); one
+  spare tie net lacks full parasitics. From R13 (lost with its machine, runs/r13_chip_route.rst): LVS (two shorts at
+  the reserved pads, fixed in 6dc237b and b9a91b4, not yet run through LVS) and fill density (M2.j, M2Fil.h, M3Fil.h;
+  the fill now cuts the room between Metal2 and Metal3 wires into pieces, 727611c, checked on the partition only).
+  Each miss has its row in `signoff/pending`.
 - **Scan-in paths.** The pads that carry the chains' inputs also feed the interface registers. Each scan flop input
   that they reach gets a gate on scan_en when the chains are stitched (13 gates in R15), so that case analysis cuts
   in each mode the pad path that the mode never captures, without a timing exception. On R15 sign-off finds these
@@ -110,8 +113,8 @@ The design is not signed off, and the items below are open. Misses of a level th
   37,500 (1.5 times the planned 25,000), and each decoder 13,623 against a plan of 7,300. The estimates of the plan
   were low; the first synthesis (R02) and the cuts that followed are recorded.
 - **Utilisation.** The routed R13 chip filled 54.4% of its 2,720 µm core, above the target. The core is now 2,750 µm
-  (specification, section 10.1): R15 fills 51.7% placed and 53.4% routed before the ECO; the final figure is not yet
-  measured.
+  (specification, section 10.1): R15 fills 51.7% placed and 53.4% final, and every floorplan, pad, keep-out and
+  spare target of its final database passes (41 of 41).
 - **On-air bit interleaving.** The chip deinterleaves bits with the forward permutation (specification, section
   4.3). A DRM-conformant gather needs the inverse permutation, whose tables (about 200 kbit) do not fit beside the
   six frame regions; its generator is not built.
