@@ -151,6 +151,11 @@ commit a61741c, six threads):
                                 hold func/shift/mbist fast -0.082278 ns, 3 scan inputs in bank 3
    PASS  corners, clocks 27/27, constrained 26/26, sdc 34/34, exceptions 3/3
 
+A second part (``--only routing,grid,macros,structure,crossings,equiv,size,power,ir``)
+had passed structure 6/6, crossings 12/12, equiv 6/6, grid 11/11 and
+macros 11/11 at landing, with size open (42,808 cells against 37,500);
+routing, power and IR had not reported.
+
 .. table:: Sign-off on the chip, R13 against R15
 
    ==========================  ==================  ==================
