@@ -134,7 +134,10 @@ violations at their first routing iteration, 0 at the end) left no net
 over the antenna ratio. The post-route hook took 2 h 52 min in all. The
 final stage reports -0.06 ns setup (TNS -0.67 ns). The project's floorplan
 checks on the final database pass 41 of 41 (utilisation 53.4%, spares
-1,197 of 56,586 instances, 2.12%, farthest flop 170.9 µm).
+1,197 of 56,586 instances, 2.12%, farthest flop 170.9 µm), and the scan
+shift simulation passes all eight chains of the final netlist (2,489 x 3,
+1,780 x 3, 253 and 815 flops). The four-state reset check, flat timing and
+IR at 1.25 times the workload's power were not run on R15.
 
 Part of sign-off ran on the final database (``signoff run --only
 slack,electrical,clocks,antenna,parasitics,sdc,constrained,exceptions,corners``,

@@ -30,7 +30,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | core_clk 100 MHz, chip, after the clock tree | met | +0.06 ns setup, +0.08 ns hold (flow, placement parasitics); after global routing and its repair +0.06 ns, +0.06 ns | R15, b9a91b4 |
 | core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | sign-off on the final database: setup func/mbist slow -0.355 ns (2 endpoints), recovery -0.732 ns (137 endpoints), hold fast -0.082 ns (3 scan inputs) in func, shift and mbist; shift and scan-in setup met (R13: -13.14 ns and -0.71 ns) | R15, a61741c (sign-off --only) |
 | if_clk 50 MHz, ring_clk 25 MHz, chip | met | +0.54 ns, +8.73 ns after the tree | R12, d0f5d66 |
-| Cells, chip level's own | at most 37,500 (25,000 planned) | 42,866, buffers and ties aside (sign-off size check: fail) | probe on R11, 5b0fe61 |
+| Cells, chip level's own | at most 37,500 (25,000 planned) | 42,808 on the final database, buffers and ties aside (sign-off size check: open) | R15, a61741c |
 | Cells, one decoder | -- | 10,797 (yosys generic), 13,623 in the flow | R02 1a1b6d2, R10 5abfb2e |
 | Core utilisation, flat | 54% | 53.4% final (51.7% placed) on the 2,750 µm core; R13 final 54.4% on the 2,720 µm core | R15 a61741c, R13 83adc3a, own floorplan check |
 | Partition utilisation (own target) | at most 78% routed | 75.6% | R10, 5abfb2e |
@@ -40,7 +40,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Spare cells | 2% of instances, every flop within 250 µm | partition 2.10%, 149.4 µm; chip 2.12% (1,197 of 56,586), 170.9 µm; both final | R15, own floorplan check |
 | Mutants caught | 26 of 30, 14 of 20 in control | chip 26 of 30, 18 of 20; partition 26 of 30 | CI, 264e9b3; R10, 5abfb2e |
 | Coverage | 90% of lines and branches | 99.1% and 98.0% | CI, 264e9b3 |
-| Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 1,780 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip after its tree (R12 netlist with the partition's final netlist in each copy) | R10 5abfb2e, R12 d0f5d66 |
+| Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 1,780 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip's final netlist with the partition's final netlist in each copy | R15 final, a61741c |
 | Flat timing across the hierarchy (own script) | met in every mode and corner | partition met (R10); chip on R13 final netlists and SPEF: func slow setup -1.545 ns (TNS -34.09 ns), fast -0.261 ns, shift slow -13.095 ns, hold met (+0.211 ns slow, +0.034 ns fast) | R10; R13, script at bf56231 |
 | Gate-level runs of the partition | every run from random starts | 24 of 24 | R10, 5abfb2e |
 | Chip routing | no overflow, no violation | global routing 0 overflow (12.4% of resources); detailed routing 0 violations after 22 iterations, and again after the routing ECO | R15, 4113971 |
@@ -109,7 +109,7 @@ The design is not signed off, and the items below are open. Misses of a level th
   that they reach gets a gate on scan_en when the chains are stitched (13 gates in R15), so that case analysis cuts
   in each mode the pad path that the mode never captures, without a timing exception. On R15 sign-off finds these
   paths met in every mode (R13: -0.71 ns in func at typical and -13.14 ns in shift).
-- **Size.** The chip level's own logic is 42,866 cells in the flow (buffers and ties aside) against the locked bar of
+- **Size.** The chip level's own logic is 42,808 cells on R15's final database (buffers and ties aside) against the locked bar of
   37,500 (1.5 times the planned 25,000), and each decoder 13,623 against a plan of 7,300. The estimates of the plan
   were low; the first synthesis (R02) and the cuts that followed are recorded.
 - **Utilisation.** The routed R13 chip filled 54.4% of its 2,720 µm core, above the target. The core is now 2,750 µm
