@@ -159,6 +159,11 @@ had passed structure 6/6, crossings 12/12, equiv 6/6, grid 11/11 and
 macros 11/11 at landing, with size open (42,808 cells against 37,500);
 routing, power and IR had not reported.
 
+The whole-die GDS with the kit's seal ring and the new fill
+(``make gemshorn_cdec-gds``, three threads) was written in 920 s, with
+178,219 Metal2 and 161,177 Metal3 pieces beside the squares. Its density
+check was running at landing.
+
 .. table:: Sign-off on the chip, R13 against R15
 
    ==========================  ==================  ==================
