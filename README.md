@@ -8,8 +8,9 @@ rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros (six 10
 partition is signed off on its own (`SIGNOFF PASS`, run R10, rebuilt figure for figure on a new machine in R15). The
 chip routes with no global-routing overflow and no detailed-routing violation, and a routing ECO on its extracted
 wires takes setup from -1.551 ns to -0.025 ns (R15). Sign-off on its final database passes clocks, constraints,
-corners and antenna and still finds setup, recovery and hold misses of up to 0.73 ns. The chip's GDS with seal ring
-and fill, DRC, LVS and a full sign-off run of R15 are not done yet; see the run record and the open items.
+corners and antenna and still finds setup, recovery and hold misses of up to 0.73 ns. The chip's whole-die GDS with
+seal ring and fill has been written; its density check, DRC, LVS and a full sign-off run of R15 are not done yet; see
+the run record and the open items.
 
 ![Chip after detailed routing (run R15, before the routing ECO): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner](runs/r15_chip_route.png)
 
@@ -91,7 +92,8 @@ The design is not signed off, and the items below are open. Misses of a level th
   routing ECO sizes up 15 cells, buffers 8 nets, places 224 antenna diodes and routes 212 nets again, after which
   setup is -0.025 ns (TNS -0.169 ns) and hold -0.102 ns on the flow's extraction, with 18 nets still over the antenna
   ratio. Two antenna rounds then leave none, and the final stage reports -0.06 ns setup (TNS -0.67 ns). The chip's
-  GDS with seal ring and fill, DRC, LVS and a full sign-off run of R15 had not finished at landing.
+  GDS with seal ring and fill was written in 920 s; its density check, DRC, LVS and a full sign-off run of R15 had
+  not finished at landing.
   Each antenna round takes all row fill out and places it again, and the next routing then starts from thousands of
   violations (8,540 after the ECO); taking the fill out only around the changed cells was tried on the partition and
   gave no fewer violations (828 against 665 at the first iteration), so it is not in the flow. See
