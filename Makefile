@@ -88,6 +88,14 @@ cdec_viterbi-check-faults:
 
 -include flow/gemshorn_cdec/rules.mk
 
+# Repair of the chip's final database against sign-off's parasitics. Its
+# folder holds the chip's final results, which the GDS assembly, the own
+# checks and sign-off read.
+include flow/eco/eco.mk
+CHIP_RUN              := $(CHIP_ECO)
+CHIP_FINAL            := $(CHIP_RUN)/6_final.odb
+FINAL_RUN_gemshorn_cdec := $(CHIP_RUN)
+
 # The project's own checks: floorplan and spares, scan shift, analysis and
 # GDS assembly
 include $(wildcard flow/common/scripts_*.mk)

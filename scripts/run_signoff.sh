@@ -27,7 +27,7 @@ run() {
   fi
 }
 
-rm -rf build/cdec_viterbi build/gemshorn_cdec
+rm -rf build/cdec_viterbi build/gemshorn_cdec build/gemshorn_cdec_eco
 
 # Decoder partition, with the views that the chip reads
 run cdec_viterbi_views make cdec_viterbi-views NUM_CORES="$cores"
@@ -35,8 +35,10 @@ run cdec_viterbi_signoff signoff run -j "$cores" signoff/cdec_viterbi.toml --out
 run cdec_viterbi_scripts make cdec_viterbi-scripts
 run cdec_viterbi_scan make scan-shift-cdec_viterbi
 
-# Chip, its GDS with seal ring and fill, then sign-off
+# Chip, its repair against sign-off's parasitics (flow/eco), its GDS with
+# seal ring and fill, then sign-off
 run gemshorn_cdec_final make gemshorn_cdec-final NUM_CORES="$cores"
+run gemshorn_cdec_eco make gemshorn_cdec-eco NUM_CORES="$cores"
 run gemshorn_cdec_gds make gemshorn_cdec-gds
 run gemshorn_cdec_signoff signoff run -j "$cores" signoff/gemshorn_cdec.toml --out build/signoff/gemshorn_cdec
 run gemshorn_cdec_scripts make gemshorn_cdec-scripts

@@ -21,19 +21,20 @@ density_check = $(KLAYOUT) -b -r $(DENSITY_DECK) -rd input=$(1) -rd topcell=$(2)
 # Chip
 # ----------------------------------------------------------------------------
 
-CHIP_FILLED = $(BUILD)/gemshorn_cdec/6_final_filled.gds
+CHIP_RUN   ?= $(BUILD)/gemshorn_cdec
+CHIP_FILLED = $(CHIP_RUN)/6_final_filled.gds
 
 .PHONY: gemshorn_cdec-gds gemshorn_cdec-keepout-view gds-check-faults
 
 # The partitions get no fill of their own. The kit's density rules are
 # the die's, and the chip fills over the partitions once they are merged.
 gemshorn_cdec-gds: $(CHIP_FILLED)
-	$(call density_check,$<,gemshorn_cdec,$(BUILD)/gemshorn_cdec/6_final_filled_density)
+	$(call density_check,$<,gemshorn_cdec,$(CHIP_RUN)/6_final_filled_density)
 
-$(CHIP_FILLED): $(BUILD)/gemshorn_cdec/6_final.gds $(BUILD)/gemshorn_cdec/6_final.def scripts/assemble_gds.py
+$(CHIP_FILLED): $(CHIP_RUN)/6_final.gds $(CHIP_RUN)/6_final.def scripts/assemble_gds.py
 	rm -f $@
 	$(KIT_KLAYOUT_RUN) -r scripts/assemble_gds.py -rd in_gds=$< -rd top=gemshorn_cdec \
-	  -rd die_def=$(BUILD)/gemshorn_cdec/6_final.def -rd out_gds=$(@:.gds=_part.gds) -rd threads=$(GDS_THREADS)
+	  -rd die_def=$(CHIP_RUN)/6_final.def -rd out_gds=$(@:.gds=_part.gds) -rd threads=$(GDS_THREADS)
 	mv $(@:.gds=_part.gds) $@
 
 # Black-box LEF and outline GDS of the process monitor and fuse bank, from
@@ -48,12 +49,12 @@ gemshorn_cdec-keepout-view: $(BUILD)/gemshorn_cdec/floorplan_summary.txt
 
 # A wrong top cell must stop the assembly, and one overfilled 800 um window
 # must fail the density check on exactly its rule.
-FAULT_BUILD = $(BUILD)/gemshorn_cdec/gds_faults
+FAULT_BUILD = $(CHIP_RUN)/gds_faults
 
 gds-check-faults: $(CHIP_FILLED)
 	mkdir -p $(FAULT_BUILD)
 	! $(KIT_KLAYOUT_RUN) -r scripts/assemble_gds.py -rd in_gds=$(CHIP_FILLED) -rd top=cdec_core \
-	  -rd die_def=$(BUILD)/gemshorn_cdec/6_final.def -rd out_gds=$(FAULT_BUILD)/wrong_top.gds
+	  -rd die_def=$(CHIP_RUN)/6_final.def -rd out_gds=$(FAULT_BUILD)/wrong_top.gds
 	test ! -e $(FAULT_BUILD)/wrong_top.gds
 	$(KLAYOUT) -b -r tests/cases/overfill_window.py -rd in_gds=$(CHIP_FILLED) -rd top=gemshorn_cdec \
 	  -rd out_gds=$(FAULT_BUILD)/overfilled.gds

@@ -2,7 +2,8 @@
 # scripts_scan.mk : scan shift simulation of a gate-level netlist
 # ============================================================================
 
-# SCAN_NETLIST is the level's netlist, the routed one unless given. At the
+# SCAN_NETLIST is the level's netlist, the routed one unless given (for the
+# chip, from its final run folder, FINAL_RUN_gemshorn_cdec). At the
 # chip the decoder's netlist (SCAN_PARTITION) is read beside it, and Icarus
 # then takes about ten minutes.
 SCAN_PARTITION  ?= $(BUILD)/cdec_viterbi/6_final.v
@@ -19,7 +20,7 @@ CHIP_CHAINS     = $(shell sed -n 's/^scan: chain \([0-9]\) *[a-z_]* *\([0-9]*\) 
 SCAN_EXPECT_cdec_viterbi  = 0=$(PARTITION_CHAIN)
 SCAN_EXPECT_gemshorn_cdec = 0=$(PARTITION_CHAIN) 1=$(PARTITION_CHAIN) 2=$(PARTITION_CHAIN) $(CHIP_CHAINS)
 
-scan_netlist = $(or $(SCAN_NETLIST),$(BUILD)/$(1)/6_final.v)
+scan_netlist = $(or $(SCAN_NETLIST),$(or $(FINAL_RUN_$(1)),$(BUILD)/$(1))/6_final.v)
 scan_shift   = scripts/scan_shift.py --level $(1) --netlist $(2) --partition $(SCAN_PARTITION) \
   --max-length $(SCAN_MAX_LENGTH) --expect $(or $(SCAN_EXPECT),$(SCAN_EXPECT_$(1))) --work $(BUILD)/scan/$(1)$(3)
 

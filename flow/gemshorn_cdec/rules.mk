@@ -58,10 +58,12 @@ gemshorn_cdec-early-synth:
 	  $(CHIP_CI_BUILD)/1_2_yosys.v $(CHIP_CI_BUILD)/early.v
 	$(SIGNOFF) signoff/gemshorn_cdec.toml --early $(CHIP_CI_BUILD)/early.v --out $(BUILD)/signoff/gemshorn_cdec.early_synth
 
-# Layout picture of the latest floorplan or routed design, for the documents.
+# Layout picture of the latest floorplan or routed design, for the documents;
+# CHIP_PICTURE_RUN names another run folder, such as the repaired chip's.
 CHIP_PICTURE_STAGE ?= 2_floorplan
+CHIP_PICTURE_RUN   ?= $(CHIP_BUILD)
 gemshorn_cdec-picture:
-	$(call orfs,gemshorn_cdec,run RUN_SCRIPT=$(CURDIR)/$(CHIP_FLOW)/write_def.tcl DEF_STAGE=$(CHIP_PICTURE_STAGE))
-	$(KLAYOUT) -zz -r $(CHIP_FLOW)/picture.py -rd layout=$(CHIP_BUILD)/$(CHIP_PICTURE_STAGE).def \
-	  -rd lefs="$$(cat $(CHIP_BUILD)/$(CHIP_PICTURE_STAGE).lefs)" -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-	  -rd out=$(CHIP_BUILD)/$(CHIP_PICTURE_STAGE).png
+	$(call orfs_at,gemshorn_cdec,$(CHIP_PICTURE_RUN),run RUN_SCRIPT=$(CURDIR)/$(CHIP_FLOW)/write_def.tcl DEF_STAGE=$(CHIP_PICTURE_STAGE))
+	$(KLAYOUT) -zz -r $(CHIP_FLOW)/picture.py -rd layout=$(CHIP_PICTURE_RUN)/$(CHIP_PICTURE_STAGE).def \
+	  -rd lefs="$$(cat $(CHIP_PICTURE_RUN)/$(CHIP_PICTURE_STAGE).lefs)" -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  -rd out=$(CHIP_PICTURE_RUN)/$(CHIP_PICTURE_STAGE).png

@@ -1,0 +1,78 @@
+# ============================================================================
+# eco.mk : repair of the chip's final database against sign-off's parasitics
+# ============================================================================
+
+# The chip's routed final database is repaired in a folder of its own
+# (flow/eco/signoff_eco.tcl), from which ORFS's final report and GDS steps
+# run again. The scripts live outside flow/gemshorn_cdec and flow/common,
+# so that a change here does not start the chip again from its floorplan.
+#
+#   make gemshorn_cdec-eco      sign-off's parasitics of the final database,
+#                               the repair, the final report and the GDS
+#   make gemshorn_cdec-eco-report   the repair's figures only, nothing written
+#   make gemshorn_cdec-eco-resume   the antenna rounds and final steps
+#                               from the routed repair
+
+CHIP_ECO        = $(BUILD)/gemshorn_cdec_eco
+CHIP_ECO_SPEF   = $(BUILD)/signoff/gemshorn_cdec.eco_in/parasitics
+ECO_HOLD_MARGIN ?= 0.05
+# Sign-off's parasitics of R15's final database hold this spare tie net as
+# two pieces of RC network with no resistor between them, though the
+# database holds its wires: it is routed again.
+ECO_REROUTE_NETS ?= spare_16_tielo_0_out
+ECO_ARGS = ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_SPEF_slow=$(CHIP_ECO_SPEF)/slow_1p08V_125C.spef \
+  ECO_SPEF_fast=$(CHIP_ECO_SPEF)/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+.PHONY: gemshorn_cdec-eco gemshorn_cdec-eco-input gemshorn_cdec-eco-report gemshorn_cdec-eco-final
+
+# Sign-off's extraction of the final database, one file a corner.
+gemshorn_cdec-eco-input:
+	$(SIGNOFF) signoff/gemshorn_cdec.toml --only parasitics -D run=$(BUILD)/gemshorn_cdec \
+	  --out $(BUILD)/signoff/gemshorn_cdec.eco_in
+	mkdir -p $(CHIP_ECO)
+	cp $(BUILD)/gemshorn_cdec/6_final.odb $(CHIP_ECO)/6_eco_in.odb
+	cp $(BUILD)/gemshorn_cdec/6_final.sdc $(CHIP_ECO)/6_eco_in.sdc
+
+gemshorn_cdec-eco-report:
+	$(call orfs_at,gemshorn_cdec,$(CHIP_ECO),run RUN_SCRIPT=$(CURDIR)/flow/eco/signoff_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_report ECO_REPORT_ONLY=1 $(ECO_ARGS))
+
+# The repair writes 6_eco_routed.odb; the antenna rounds, in a session of
+# their own, 6_1_fill.odb; the final report and GDS follow.
+gemshorn_cdec-eco-final:
+	rm -f $(CHIP_ECO)/6_eco_routed.odb $(CHIP_ECO)/6_1_fill.odb $(CHIP_ECO)/6_final.*
+	$(call orfs_at,gemshorn_cdec,$(CHIP_ECO),run RUN_SCRIPT=$(CURDIR)/flow/eco/signoff_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco $(ECO_ARGS))
+	$(MAKE) --no-print-directory gemshorn_cdec-eco-resume
+
+# The floorplan generator's output now, against what the run's floorplan
+# read. Where only the pad straps differ, the antenna session draws them
+# again (pad_straps.tcl, with its vias renamed beside the old definitions);
+# any other difference needs the chip built again from its floorplan.
+ECO_FLOORPLAN  = $(CHIP_ECO)/floorplan_now
+ECO_PAD_STRAPS = $(CHIP_ECO)/pad_straps.tcl
+.PHONY: gemshorn_cdec-eco-straps
+gemshorn_cdec-eco-straps:
+	rm -rf $(ECO_FLOORPLAN) $(ECO_PAD_STRAPS)
+	mkdir -p $(ECO_FLOORPLAN)
+	$(OPENROAD) -python -no_splash -exit $(CHIP_FLOW)/floorplan.py $(BUILD)/gemshorn_cdec/1_synth.odb \
+	  $(ECO_FLOORPLAN) > $(ECO_FLOORPLAN)/floorplan.log
+	for file in floorplan_macros.tcl floorplan_outline.mk floorplan_pads.tcl floorplan_pdn.tcl floorplan_rows.tcl; do \
+	  cmp $(ECO_FLOORPLAN)/$$file $(BUILD)/gemshorn_cdec/$$file || exit 1; \
+	done
+	cmp -s $(ECO_FLOORPLAN)/floorplan_pad_straps.tcl $(BUILD)/gemshorn_cdec/floorplan_pad_straps.tcl \
+	  || sed 's/pad_strap_via_/pad_strap_eco_via_/g' $(ECO_FLOORPLAN)/floorplan_pad_straps.tcl > $(ECO_PAD_STRAPS)
+
+# The antenna rounds and the final steps from the routed repair
+# (6_eco_routed.odb), also after a round that stopped.
+.PHONY: gemshorn_cdec-eco-resume
+gemshorn_cdec-eco-resume: gemshorn_cdec-eco-straps
+	$(call orfs_at,gemshorn_cdec,$(CHIP_ECO),run RUN_SCRIPT=$(CURDIR)/flow/eco/signoff_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_resume ECO_RESUME=1 ECO_PAD_STRAPS=$(ECO_PAD_STRAPS) $(ECO_ARGS))
+	cp $(CHIP_ECO)/6_1_fill.sdc $(CHIP_ECO)/6_final.sdc
+	cp $(BUILD)/gemshorn_cdec/1_2_yosys.v $(CHIP_ECO)/1_2_yosys.v
+	$(call orfs_at,gemshorn_cdec,$(CHIP_ECO),do-6_report do-gds)
+
+gemshorn_cdec-eco: gemshorn_cdec-final
+	$(MAKE) --no-print-directory gemshorn_cdec-eco-input
+	$(MAKE) --no-print-directory gemshorn_cdec-eco-final
