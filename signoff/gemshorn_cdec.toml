@@ -6,9 +6,11 @@ include  = "signoff/gemshorn_cdec.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The run folder and the stage that layout checks read, for -D while working.
+# The run folder and the stage that layout checks read, for -D while working:
+# the chip's final results are those of its repair against sign-off's
+# parasitics (flow/eco/eco.mk), in a folder of their own.
 [vars]
-run     = "build/gemshorn_cdec"
+run     = "build/gemshorn_cdec_eco"
 stage   = "6_final"
 viterbi = "build/cdec_viterbi/views"
 
@@ -209,5 +211,5 @@ reason = "the flow stitches the chip's own chains after global placement, replac
 # floorplan_sources.toml beside the floorplan).
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 314.29, 595.44], ["TopMetal2", 314.29, 2755.44], ["TopMetal2", 3145.63, 2335.44], ["TopMetal2", 1258.00, 3146.77], ["TopMetal2", 543.00, 314.47], ["TopMetal2", 2916.00, 314.47]]
-sources.VSS = [["TopMetal2", 332.54, 2361.22], ["TopMetal2", 3127.38, 570.72], ["TopMetal2", 3127.38, 2780.72], ["TopMetal1", 575.08, 3128.52], ["TopMetal1", 1895.08, 3128.52], ["TopMetal1", 1815.08, 332.72]]
+sources.VDD = [["TopMetal2", 314.29, 595.44], ["TopMetal2", 314.29, 2762.50], ["TopMetal2", 3175.75, 2335.44], ["TopMetal2", 1246.75, 3176.89], ["TopMetal2", 528.75, 314.47], ["TopMetal2", 2927.75, 314.47]]
+sources.VSS = [["TopMetal2", 332.54, 2365.44], ["TopMetal2", 3157.50, 566.00], ["TopMetal2", 3157.50, 2785.44], ["TopMetal1", 595.08, 3158.64], ["TopMetal1", 1895.08, 3158.64], ["TopMetal1", 1835.08, 332.72]]

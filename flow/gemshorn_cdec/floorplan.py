@@ -55,7 +55,10 @@ TM2_PITCH      = 60.0
 BANK_M5_WIDTH  = 3.0      # horizontal straps over each bank
 BANK_M5_PITCH  = 30.0     # every net crosses the 38.8 um periphery at least once
 BANK_M5_OFFSET = 4.0
-PAD_STRAP      = 40.0     # width of each pad's strap to the core ring
+PAD_STRAP      = 60.0     # width of each pad's strap to the core ring, before it is cut into fingers
+FINGER_WIDTH   = 28.0     # TopMetal2 over 30 um wide would need slits
+FINGER_GAP     = 5.0
+FINGER_MIN     = 5.0
 
 
 @dataclass
@@ -500,14 +503,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
     width = {"TopMetal1": TM1_WIDTH, "TopMetal2": TM2_WIDTH}
     pitch_of = {"TopMetal1": TM1_PITCH, "TopMetal2": TM2_PITCH}
 
+    def core_straps(side, layer, net, high):
+        """Centres of the net's core straps on the layer, along the row up to high."""
+        if (layer == "TopMetal2") != (side in ("w", "e")):
+            return                          # they run along this side and end short of it
+        centre = core_origin[side] + strap_offset[layer] + (0 if net == "VSS" else pitch_of[layer] / 2)
+        while centre - width[layer] < high + pitch_of[layer]:
+            yield centre
+            centre += pitch_of[layer]
+
     def free_span(side, layer, net, low, high):
         """The widest part of [low, high] along the row that clears the other net's core straps."""
-        other_first = net == "VDD"          # straps start with VSS
-        centre = core_origin[side] + strap_offset[layer] + (0 if other_first else pitch_of[layer] / 2)
-        blocked = []
-        while centre - width[layer] < high + pitch_of[layer]:
-            blocked.append((centre - width[layer] / 2 - spacing[layer], centre + width[layer] / 2 + spacing[layer]))
-            centre += pitch_of[layer]
+        other = "VSS" if net == "VDD" else "VDD"
+        blocked = [(centre - width[layer] / 2 - spacing[layer], centre + width[layer] / 2 + spacing[layer])
+                   for centre in core_straps(side, layer, other, high)]
         edges = sorted([low, high] + [v for b in blocked for v in b if low < v < high])
         best = (low, low)
         for a, b in zip(edges, edges[1:]):
@@ -517,6 +526,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
             sys.exit(f"floorplan: no room for a {net} pad connection on side {side} at {low:g}")
         middle, half = (best[0] + best[1]) / 2, min(PAD_STRAP / 2, (best[1] - best[0]) / 2)
         return round(middle - half, 3), round(middle + half, 3)
+
+    def split(low, high):
+        """Equal fingers across [low, high], none of them too narrow."""
+        if high - low < FINGER_MIN:
+            return []
+        count = math.ceil((high - low + FINGER_GAP) / (FINGER_WIDTH + FINGER_GAP) - 1e-9)
+        size = (high - low - (count - 1) * FINGER_GAP) / count
+        return [(round(low + k * (size + FINGER_GAP), 3), round(low + k * (size + FINGER_GAP) + size, 3))
+                for k in range(count)]
+
+    def fingers(side, layer, net, low, high):
+        """The pad strap over [low, high] as fingers that need no slits, the main one first."""
+        own = [centre for centre in core_straps(side, layer, net, high)
+               if low - width[layer] / 2 < centre < high + width[layer] / 2]
+        if not own:
+            return sorted(split(low, high), key=lambda piece: piece[0] - piece[1])
+
+        # A core strap of the same net merges with the pad strap where both
+        # reach the ring, so one finger is centred on it and covers it.
+        middle = min(max(own[0], low + FINGER_WIDTH / 2), high - FINGER_WIDTH / 2)
+        main = (round(max(low, middle - FINGER_WIDTH / 2), 3), round(min(high, middle + FINGER_WIDTH / 2), 3))
+        if own[0] - width[layer] / 2 < main[0] or own[0] + width[layer] / 2 > main[1]:
+            sys.exit(f"floorplan: the {net} pad strap on side {side} at {low:g} does not cover its core strap")
+        return [main] + split(low, main[0] - FINGER_GAP) + split(main[1] + FINGER_GAP, high)
 
     def die_rect(side, along0, along1, depth0, depth1):
         if side == "w":
@@ -541,21 +574,37 @@ set_voltage_domain -name CORE -power VDD -ground VSS
                     if vertical_ring else (position + vdd_pin[0] + 2.5, position + vdd_pin[2] - 2.5)
                 depth = (io_offset + vdd_pin[1], ring_outer[side][1])
                 if vertical_ring:
-                    vias.append((net, die_rect(side, *along, *ring_outer[side])))
+                    vias.append((net, side, layer, along, ring_outer[side], True))
             else:
                 layer = "TopMetal2" if vertical_ring else "TopMetal1"
                 rail = (io_offset + vss_pin[1], io_offset + vss_pin[3])
                 along = free_span(side, "TopMetal2" if vertical_ring else "TopMetal1", net,
                                   position + vss_pin[0] + 1.0, position + vss_pin[2] - 1.0)
                 depth = (rail[0], ring_inner[side][1])
-                vias.append((net, die_rect(side, *along, *ring_inner[side])))
+                vias.append((net, side, layer, along, ring_inner[side], True))
                 if vertical_ring:
-                    vias.append((net, die_rect(side, *along, *rail)))
-            box = die_rect(side, *along, *depth)
-            straps.append((net, layer, box))
+                    vias.append((net, side, layer, along, rail, False))
+            pieces = fingers(side, layer, net, *along)
+            for piece in pieces:
+                straps.append((net, layer, die_rect(side, *piece, *depth)))
+            box = die_rect(side, *pieces[0], *depth)
             sources.append((net, layer, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
 
+    # One TopVia2 array per finger. Where a core strap of the same net meets
+    # the ring, pdngen has placed its own array on another cut grid, so that
+    # band is left out, since overlapping cuts merge into odd sizes.
     cut, cut_space, enclosure = 0.9, 1.06, 0.5
+    arrays = []
+    for net, side, layer, along, depth, on_ring in vias:
+        pieces = fingers(side, layer, net, *along)
+        if on_ring:
+            for centre in core_straps(side, layer, net, along[1]):
+                band = (centre - width[layer] / 2 - cut_space, centre + width[layer] / 2 + cut_space)
+                pieces = [piece for low, high in pieces
+                          for piece in ((low, min(high, band[0])), (max(low, band[1]), high))
+                          if piece[1] - piece[0] >= cut + 2 * enclosure]
+        arrays += [(net, die_rect(side, *piece, *depth)) for piece in pieces]
+
     lines = [header, f"""\
 # Straps from the core supply pads to the core ring
 set block [ord::get_db_block]
@@ -567,7 +616,7 @@ set tech  [ord::get_db_tech]
         lines.append(f"odb::dbSBox_create $wire_{net} [$tech findLayer {layer}] "
                      f"{' '.join(str(round(v * dbu)) for v in box)} STRIPE\n")
     lines.append("\n# TopVia2 arrays where a strap meets its ring line or pad rail\n")
-    for k, (net, box) in enumerate(vias):
+    for k, (net, box) in enumerate(arrays):
         columns = int((box[2] - box[0] - 2 * enclosure - cut) / (cut + cut_space)) + 1
         rows = int((box[3] - box[1] - 2 * enclosure - cut) / (cut + cut_space)) + 1
         centre = (round((box[0] + box[2]) / 2 * dbu), round((box[1] + box[3]) / 2 * dbu))
