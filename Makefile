@@ -92,7 +92,7 @@ cdec_viterbi-check-faults:
 # folder holds the chip's final results, which the GDS assembly, the own
 # checks and sign-off read.
 include flow/eco/eco.mk
-CHIP_RUN              := $(CHIP_ECO)
+CHIP_RUN              := $(CHIP_ECO_PASS2)
 CHIP_FINAL            := $(CHIP_RUN)/6_final.odb
 FINAL_RUN_gemshorn_cdec := $(CHIP_RUN)
 

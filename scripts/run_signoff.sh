@@ -27,7 +27,7 @@ run() {
   fi
 }
 
-rm -rf build/cdec_viterbi build/gemshorn_cdec build/gemshorn_cdec_eco
+rm -rf build/cdec_viterbi build/gemshorn_cdec build/gemshorn_cdec_eco build/gemshorn_cdec_eco2
 
 # Decoder partition, with the views that the chip reads
 run cdec_viterbi_views make cdec_viterbi-views NUM_CORES="$cores"

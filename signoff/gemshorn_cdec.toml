@@ -7,10 +7,10 @@ design   = "design.json"
 patience = 4
 
 # The run folder and the stage that layout checks read, for -D while working:
-# the chip's final results are those of its repair against sign-off's
-# parasitics (flow/eco/eco.mk), in a folder of their own.
+# the chip's final results are those of the second pass of its repair
+# against sign-off's parasitics (flow/eco/eco.mk), in a folder of their own.
 [vars]
-run     = "build/gemshorn_cdec_eco"
+run     = "build/gemshorn_cdec_eco2"
 stage   = "6_final"
 viterbi = "build/cdec_viterbi/views"
 

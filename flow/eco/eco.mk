@@ -6,15 +6,23 @@
 # (flow/eco/signoff_eco.tcl), from which ORFS's final report and GDS steps
 # run again. The scripts live outside flow/gemshorn_cdec and flow/common,
 # so that a change here does not start the chip again from its floorplan.
+# A second pass repairs the first pass's result against sign-off's
+# parasitics of its new wires, without margins; it changes nothing where
+# nothing fails.
 #
-#   make gemshorn_cdec-eco      sign-off's parasitics of the final database,
-#                               the repair, the final report and the GDS
+#   make gemshorn_cdec-eco      both passes: sign-off's parasitics, the
+#                               repair, the final report and the GDS
 #   make gemshorn_cdec-eco-report   the repair's figures only, nothing written
 #   make gemshorn_cdec-eco-resume   the antenna rounds and final steps
 #                               from the routed repair
+#
+# One pass at a time is selected by CHIP_ECO (its folder), ECO_SOURCE (the
+# folder of its input), CHIP_ECO_SPEF and the margins.
 
-CHIP_ECO        = $(BUILD)/gemshorn_cdec_eco
-CHIP_ECO_SPEF   = $(BUILD)/signoff/gemshorn_cdec.eco_in/parasitics
+CHIP_ECO_PASS1  = $(BUILD)/gemshorn_cdec_eco
+CHIP_ECO_PASS2  = $(BUILD)/gemshorn_cdec_eco2
+CHIP_ECO        ?= $(CHIP_ECO_PASS1)
+CHIP_ECO_SPEF   ?= $(BUILD)/signoff/gemshorn_cdec.eco_in/parasitics
 ECO_HOLD_MARGIN ?= 0.05
 # Sign-off's parasitics of R15's final database hold this spare tie net as
 # two pieces of RC network with no resistor between them, though the
@@ -25,13 +33,15 @@ ECO_ARGS = ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_SPEF_slow=$(CHIP_ECO_SPEF)
 
 .PHONY: gemshorn_cdec-eco gemshorn_cdec-eco-input gemshorn_cdec-eco-report gemshorn_cdec-eco-final
 
-# Sign-off's extraction of the final database, one file a corner.
+# Sign-off's extraction of the final database, one file a corner. A
+# further pass takes another run folder as ECO_SOURCE.
+ECO_SOURCE ?= $(BUILD)/gemshorn_cdec
 gemshorn_cdec-eco-input:
-	$(SIGNOFF) signoff/gemshorn_cdec.toml --only parasitics -D run=$(BUILD)/gemshorn_cdec \
-	  --out $(BUILD)/signoff/gemshorn_cdec.eco_in
+	$(SIGNOFF) signoff/gemshorn_cdec.toml --only parasitics -D run=$(ECO_SOURCE) \
+	  --out $(CHIP_ECO_SPEF:/parasitics=)
 	mkdir -p $(CHIP_ECO)
-	cp $(BUILD)/gemshorn_cdec/6_final.odb $(CHIP_ECO)/6_eco_in.odb
-	cp $(BUILD)/gemshorn_cdec/6_final.sdc $(CHIP_ECO)/6_eco_in.sdc
+	cp $(ECO_SOURCE)/6_final.odb $(CHIP_ECO)/6_eco_in.odb
+	cp $(ECO_SOURCE)/6_final.sdc $(CHIP_ECO)/6_eco_in.sdc
 
 gemshorn_cdec-eco-report:
 	$(call orfs_at,gemshorn_cdec,$(CHIP_ECO),run RUN_SCRIPT=$(CURDIR)/flow/eco/signoff_eco.tcl \
@@ -45,12 +55,14 @@ gemshorn_cdec-eco-final:
 	  RUN_LOG_NAME_STEM=6_eco $(ECO_ARGS))
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-resume
 
-# The floorplan generator's output now, against what the run's floorplan
-# read. Where only the pad straps differ, the antenna session draws them
-# again (pad_straps.tcl, with its vias renamed beside the old definitions);
-# any other difference needs the chip built again from its floorplan.
-ECO_FLOORPLAN  = $(CHIP_ECO)/floorplan_now
-ECO_PAD_STRAPS = $(CHIP_ECO)/pad_straps.tcl
+# The floorplan generator's output now, against the pad straps that the
+# input database holds (ECO_INPUT_STRAPS, the run's floorplan script).
+# Where only the pad straps differ, the antenna session draws them again
+# (pad_straps.tcl, with its vias renamed beside the old definitions); any
+# other difference needs the chip built again from its floorplan.
+ECO_FLOORPLAN    = $(CHIP_ECO)/floorplan_now
+ECO_PAD_STRAPS   = $(CHIP_ECO)/pad_straps.tcl
+ECO_INPUT_STRAPS ?= $(BUILD)/gemshorn_cdec/floorplan_pad_straps.tcl
 .PHONY: gemshorn_cdec-eco-straps
 gemshorn_cdec-eco-straps:
 	rm -rf $(ECO_FLOORPLAN) $(ECO_PAD_STRAPS)
@@ -60,7 +72,7 @@ gemshorn_cdec-eco-straps:
 	for file in floorplan_macros.tcl floorplan_outline.mk floorplan_pads.tcl floorplan_pdn.tcl floorplan_rows.tcl; do \
 	  cmp $(ECO_FLOORPLAN)/$$file $(BUILD)/gemshorn_cdec/$$file || exit 1; \
 	done
-	cmp -s $(ECO_FLOORPLAN)/floorplan_pad_straps.tcl $(BUILD)/gemshorn_cdec/floorplan_pad_straps.tcl \
+	cmp -s $(ECO_FLOORPLAN)/floorplan_pad_straps.tcl $(ECO_INPUT_STRAPS) \
 	  || sed 's/pad_strap_via_/pad_strap_eco_via_/g' $(ECO_FLOORPLAN)/floorplan_pad_straps.tcl > $(ECO_PAD_STRAPS)
 
 # The antenna rounds and the final steps from the routed repair
@@ -73,6 +85,13 @@ gemshorn_cdec-eco-resume: gemshorn_cdec-eco-straps
 	cp $(BUILD)/gemshorn_cdec/1_2_yosys.v $(CHIP_ECO)/1_2_yosys.v
 	$(call orfs_at,gemshorn_cdec,$(CHIP_ECO),do-6_report do-gds)
 
+ECO_PASS2 = CHIP_ECO=$(CHIP_ECO_PASS2) ECO_SOURCE=$(CHIP_ECO_PASS1) \
+  CHIP_ECO_SPEF=$(BUILD)/signoff/gemshorn_cdec.eco2_in/parasitics \
+  ECO_INPUT_STRAPS=$(CHIP_ECO_PASS1)/floorplan_now/floorplan_pad_straps.tcl \
+  ECO_REROUTE_NETS= ROUTE_ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
+
 gemshorn_cdec-eco: gemshorn_cdec-final
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-input
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-final
+	$(MAKE) --no-print-directory gemshorn_cdec-eco-input $(ECO_PASS2)
+	$(MAKE) --no-print-directory gemshorn_cdec-eco-final $(ECO_PASS2)

@@ -168,13 +168,16 @@ proc signoff_eco::repair_limits {round} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     # A buffered net keeps the parasitics of its whole old wire in the
-    # timer until it is routed and extracted again, so a driver is changed
-    # once; a second round would stack buffers on a wire that is gone.
-    if {[dict exists $done [$inst getName]]} {
+    # timer until it is routed and extracted again, so each cell is sized
+    # and each driver pin buffered once; a second round would stack buffers
+    # on a wire that is gone. A macro drives many nets, so buffers count by
+    # driver pin, which keeps driving the new net on the buffer's input.
+    set bigger [stronger $master]
+    set key [expr {$bigger ne "" ? [$inst getName] : "[$inst getName]/[[$driver getMTerm] getName]"}]
+    if {[dict exists $done $key]} {
       continue
     }
-    dict set done [$inst getName] 1
-    set bigger [stronger $master]
+    dict set done $key 1
     if {$bigger ne "" && ![string match "sg13g2_IOPad*" $master]} {
       replace_cell [$inst getName] $bigger
       say "round $round: [$inst getName] $master -> $bigger, driving $net_name"
@@ -539,8 +542,11 @@ proc signoff_eco::replay_pad_straps {script} {
   }
   source $script
   foreach name {VDD VSS} {
-    set wires [[$block findNet $name] getSWires]
-    say "pad straps: $name special wire of [llength [[lindex $wires end] getWires]] shapes drawn"
+    foreach wire [[$block findNet $name] getSWires] {
+      if {[llength [$wire getWires]] <= 100} {
+        say "pad straps: $name special wire of [llength [$wire getWires]] shapes drawn"
+      }
+    }
   }
 }
 
