@@ -97,6 +97,14 @@ proc pad_net {net} {
     }
     return 0
 }
+# The reserved pads' nets join only a pad and its bond pad, by abutment.
+proc pad_only_net {net} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} { return 0 }
+        if {![regexp {^(sg13g2_IOPad|bondpad)} [get_property $cell ref_name]]} { return 0 }
+    }
+    return 1
+}
 proc crosses_partition {net} {
     foreach pin [get_pins -quiet -of_objects $net] {
         foreach partition $::partitions {
@@ -123,6 +131,7 @@ while {[gets $stream line] >= 0} {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} continue
         if {[get_ports -quiet -of_objects $net] ne "" && [pad_net $net]} continue
+        if {[pad_only_net $net]} continue
 
         # A top net into a partition has its top part in the top's SPEF and
         # the rest in the partition's, so its driver counts as partial.
@@ -134,10 +143,13 @@ close $stream
 set stream [open $out/unannotated_loaded.txt w]
 puts $stream [join $misses "\n"]
 close $stream
-if {[llength $misses] > 0} {
-    fail_now "[llength $misses] loaded drivers unannotated, first [lindex $misses 0], see $out/annotation.txt"
+# A miss fails the run, and the slacks are still reported.
+set unannotated [expr {[llength $misses] > 0}]
+if {$unannotated} {
+    puts "FAIL flat_timing $tag: [llength $misses] loaded drivers unannotated, first [lindex $misses 0], see $out/annotation.txt"
+} else {
+    puts "PASS flat_timing $tag: every loaded net annotated from $spef_count SPEF files"
 }
-puts "PASS flat_timing $tag: every loaded net annotated from $spef_count SPEF files"
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -154,7 +166,7 @@ check_setup -verbose > $out/check_setup.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold.txt
 
-set failed 0
+set failed $unannotated
 foreach {check path} {setup max hold min} {
     set wns [sta::worst_slack -$path]
     set tns [sta::total_negative_slack -$path]
