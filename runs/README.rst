@@ -34,6 +34,10 @@ areas of the level in µm².
    R14    d9b0d1a  chip          ECO (cut)     -1.28    -4.23     --       --        --     --
    R15    4113971  chip          route, ECO    -0.03    -0.17     -0.10    0         0      --
    R15    6dc237b  cdec_viterbi  sign-off      +0.63    0.00      +0.03    0         0      296,477
+   R15    92cb689  chip          sign-off      -0.73    -45.64    -0.08    --        177    956,820
+   R16a   --       chip          repair (1st)  -0.94    --        +0.07    --        --     --
+   R16    08c15e6  chip          repair, 1     +0.05    0.00      +0.07    --        --     --
+   R16    3d3f97b  chip          repair, 2     +0.05    0.00      +0.07    --        --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -73,6 +77,14 @@ The records are:
   chip row gives the flow's figures on extracted wires after the routing
   ECO; the partition row is sign-off's, the same as R10's.
 
+- ``r16_chip_eco.rst``: R15's full sign-off, why the flow's timer missed
+  its misses (sign-off's corners scale wire capacitance by 1.12 and 0.88),
+  and the repair stage on the final database in two passes, with the pad
+  straps drawn again. The R15 sign-off row and all R16 rows give sign-off's
+  figures (worst over three modes and three corners); the R15 DRC figure is
+  sign-off's marker count (9 Slt.c.TM2, 84 TV2.a, 84 TV2.b). R16a ran the
+  stage's first version, before d05533a, and was discarded.
+
 Overflow is the router's total of overflowed tracks, from the congestion
 report of the iteration named in the record; slack after global routing
 is the flow's own figure after the clock tree. Areas of the chip rows are
@@ -83,5 +95,7 @@ after it. The pictures are ``r03_viterbi_final.png`` (the routed
 partition), ``r05_chip_place.png`` and ``r07_chip_place.png`` (the placed
 chip), ``r12_chip_cts.png`` (the chip on its final floorplan after the
 clock tree) ``r13_chip_route.png`` (the chip after detailed routing
-and its antenna rounds) and ``r15_chip_route.png`` (the rebuilt chip after
-detailed routing, before its ECO).
+and its antenna rounds) ``r15_chip_route.png`` (the rebuilt chip after
+detailed routing, before its ECO) and ``r16_chip_final.png`` (the chip's
+final database after the repair stage, written by ``make
+gemshorn_cdec-picture`` on a copy of it).

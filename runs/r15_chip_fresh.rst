@@ -161,8 +161,12 @@ routing, power and IR had not reported.
 
 The whole-die GDS with the kit's seal ring and the new fill
 (``make gemshorn_cdec-gds``, three threads) was written in 920 s, with
-178,219 Metal2 and 161,177 Metal3 pieces beside the squares. Its density
-check was running at landing.
+178,219 Metal2 and 161,177 Metal3 pieces beside the squares. The kit's
+density deck (``make gemshorn_cdec-gds``, three threads, 1,506 s, run in
+the next session on the same GDS) finds 0 markers: Activ 39.51%, GatPoly
+18.13%, Metal1 41.75%, Metal2 37.96%, Metal3 51.53%, Metal4 45.71%,
+Metal5 46.68%, TopMetal1 36.80%, TopMetal2 41.81% over the die. R13's
+M2.j, M2Fil.h and M3Fil.h misses are gone.
 
 .. table:: Sign-off on the chip, R13 against R15
 
@@ -185,8 +189,16 @@ check was running at landing.
 The recovery misses run from the core reset synchroniser through the
 reset fanout buffers to the bank read registers. The flow's own figures
 (-0.025 ns after the ECO, -0.06 ns at the final stage) do not show them,
-so the ECO did not work on them; why the flow's timer and sign-off differ
-on these paths has not been read. The hold misses are scan paths between
+so the ECO did not work on them. Read in the next session: the flow's
+final report times the same path (the same cells and wires) at -0.06 ns.
+Sign-off's parasitics files carry ``*C_UNIT 1.12 PF`` at the slow corner
+and ``0.88 PF`` at the fast one, the flow's extraction ``1 PF`` at both:
+sign-off's corners scale the wire capacitance by 1.12 and 0.88, and the
+flow's do not. On this path fanout2404, a buf_1, drives 358 fF at
+sign-off against 320 fF in the flow (1.74 ns against 1.50 ns), and the
+buffers behind it lose the rest. The session's timer, reading sign-off's
+two files with ``read_spef -corner``, gives sign-off's -0.732 ns setup
+and recovery, -0.082 ns hold and the same failing pins (R16). The hold misses are scan paths between
 neighbouring bank registers, routed again after the ECO's last timing
 figure. Both are the next ECO's work. The GDS with seal
 ring and fill, DRC, LVS, IR and the other checks of a full sign-off run

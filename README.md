@@ -6,13 +6,12 @@ and bit interleaving, demaps each 64-QAM, 16-QAM or QPSK level, runs three punct
 rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros (six 1024x64 interleaver banks and three
 512x32 traceback memories) and a 64-pad ring sit in a square die. **The design is not signed off.** The decoder
 partition is signed off on its own (`SIGNOFF PASS`, run R10, rebuilt figure for figure on a new machine in R15). The
-chip routes with no global-routing overflow and no detailed-routing violation, and a routing ECO on its extracted
-wires takes setup from -1.551 ns to -0.025 ns (R15). Sign-off on its final database passes clocks, constraints,
-corners and antenna and still finds setup, recovery and hold misses of up to 0.73 ns. The chip's whole-die GDS with
-seal ring and fill has been written; its density check, DRC, LVS and a full sign-off run of R15 are not done yet; see
-the run record and the open items.
+chip routes with no global-routing overflow and no detailed-routing violation. A repair stage on its final database
+against sign-off's own parasitics (R16) closes setup, hold and recovery in every mode at every corner at sign-off
+(setup +0.053 ns, hold +0.072 ns). Sign-off of the chip is still open on a few slew and capacitance pins, DRC, the
+cell count and items where the `signoff` command cannot serve the design; see the open items.
 
-![Chip after detailed routing (run R15, before the routing ECO): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner](runs/r15_chip_route.png)
+![Chip after the repair stage (run R16, final database): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner](runs/r16_chip_final.png)
 
 ## Targets and results
 
@@ -29,23 +28,24 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +0.63 ns setup, +0.03 ns hold (sign-off) | R10, 5abfb2e |
 | core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -0.44 ns on the 2,400 µm core (R08); -1.06 ns on the 2,750 µm core (R15, ideal clocks, cell writer to output packer) | R08 a538d46, R15 b9a91b4 |
 | core_clk 100 MHz, chip, after the clock tree | met | +0.06 ns setup, +0.08 ns hold (flow, placement parasitics); after global routing and its repair +0.06 ns, +0.06 ns | R15, b9a91b4 |
-| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | sign-off on the final database: setup func/mbist slow -0.355 ns (2 endpoints), recovery -0.732 ns (137 endpoints), hold fast -0.082 ns (3 scan inputs) in func, shift and mbist; shift and scan-in setup met (R13: -13.14 ns and -0.71 ns) | R15, a61741c (sign-off --only) |
+| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | sign-off on the final database after the repair stage: setup +0.053 ns, hold +0.073 ns, recovery and removal met in func, shift and mbist at all three corners (R15 before it: setup -0.355 ns, recovery -0.732 ns, hold -0.082 ns) | R16 pass 2, 3d3f97b |
 | if_clk 50 MHz, ring_clk 25 MHz, chip | met | +0.54 ns, +8.73 ns after the tree | R12, d0f5d66 |
-| Cells, chip level's own | at most 37,500 (25,000 planned) | 42,808 on the final database, buffers and ties aside (sign-off size check: open) | R15, a61741c |
+| Cells, chip level's own | at most 37,500 (25,000 planned) | 42,808 in the synthesised netlist, buffers and ties aside (sign-off size check: open) | R16, 3d3f97b |
 | Cells, one decoder | -- | 10,797 (yosys generic), 13,623 in the flow | R02 1a1b6d2, R10 5abfb2e |
-| Core utilisation, flat | 54% | 53.4% final (51.7% placed) on the 2,750 µm core; R13 final 54.4% on the 2,720 µm core | R15 a61741c, R13 83adc3a, own floorplan check |
+| Core utilisation, flat | 54% | 53.4% final (51.7% placed) on the 2,750 µm core; R13 final 54.4% on the 2,720 µm core | R16 pass 2, R15, R13 83adc3a, own floorplan check |
 | Partition utilisation (own target) | at most 78% routed | 75.6% | R10, 5abfb2e |
 | DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass (R10, again in R15) | R10 5abfb2e, R15 6dc237b |
 | Static IR drop, decoder partition | 0.4% at workload power | passes sign-off's check | R10, 5abfb2e |
-| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip | partition VDD 0.147%, VSS 0.086%; chip VDD 1.448% (VSS not measured after the resistance fix), at RTL-activity power (estimate) | R10 database, R13 database, script at bf56231 |
-| Spare cells | 2% of instances, every flop within 250 µm | partition 2.10%, 149.4 µm; chip 2.12% (1,197 of 56,586), 170.9 µm; both final | R15, own floorplan check |
+| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip | chip VDD 1.390%, VSS 1.307% (R16 pass 2, with the new pad straps); partition VDD 0.147%, VSS 0.086% (rerun in the same session on the R15 partition); at RTL-activity power (estimate) | R16 3d3f97b |
+| Spare cells | 2% of instances, every flop within 250 µm | partition 2.10%, 149.4 µm; chip 2.11% (1,197 of 56,605), 170.9 µm; both final | R15 partition, R16 pass 2 chip, own floorplan check |
 | Mutants caught | 26 of 30, 14 of 20 in control | chip 26 of 30, 18 of 20; partition 26 of 30 | CI, 264e9b3; R10, 5abfb2e |
 | Coverage | 90% of lines and branches | 99.1% and 98.0% | CI, 264e9b3 |
-| Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 1,780 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip's final netlist with the partition's final netlist in each copy | R15 final, a61741c |
-| Flat timing across the hierarchy (own script) | met in every mode and corner | partition met (R10); chip on R13 final netlists and SPEF: func slow setup -1.545 ns (TNS -34.09 ns), fast -0.261 ns, shift slow -13.095 ns, hold met (+0.211 ns slow, +0.034 ns fast) | R10; R13, script at bf56231 |
+| Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 1,780 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip's final netlist with the partition's final netlist in each copy | R16 pass 2, 3d3f97b (R15 final too) |
+| Flat timing across the hierarchy (own script) | met in every mode and corner | chip on R16 pass 2 with the partition's netlist and SPEF in each copy: hold met everywhere (+0.211 ns slow, +0.029 ns fast), shift setup met; func and mbist setup -1.640 ns slow (TNS -3.857 ns) and -0.246 ns fast on the scan-in paths from the if_data pads to the partitions' first scan flops under the 10 ns crossing bound, which have no scan gate; the spare tie net of the parasitics row is unannotated (fails the run); partition met (R10) | R16 3d3f97b, script at the landing commit |
+| Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release | R16 session, RTL at the landing commit |
 | Gate-level runs of the partition | every run from random starts | 24 of 24 | R10, 5abfb2e |
-| Chip routing | no overflow, no violation | global routing 0 overflow (12.4% of resources); detailed routing 0 violations after 22 iterations, and again after the routing ECO | R15, 4113971 |
-| Chip antenna | no violation | sign-off antenna check clean on the final database (74 nets after detailed routing, 0 after the ECO's diodes and two rounds) | R15, a61741c |
+| Chip routing | no overflow, no violation | global routing 0 overflow (12.4% of resources); detailed routing 0 violations after 22 iterations (R15), and after each repair pass (R16) | R15 4113971, R16 3d3f97b |
+| Chip antenna | no violation | sign-off antenna check clean on the final database (R15: 74 nets after detailed routing, 0 after the ECO's diodes and two rounds; R16: one round of 2 diodes in pass 1, none needed in pass 2) | R15 a61741c, R16 3d3f97b |
 | Chip GDS, DRC, LVS, full sign-off in every mode | clean | R15: clocks, sdc, constrained, exceptions and corners pass; slack, electrical (30 slew and 18 capacitance pins at slow) and parasitics (one spare tie net) open; GDS with fill, DRC, LVS, IR and the other checks not ended at landing. R13: density and LVS failures (runs/r13_chip_route.rst) | R15 a61741c, R13 83adc3a |
 
 ## Documents
@@ -85,38 +85,46 @@ views as they stand once they exist; `make cdec_viterbi-views` brings them up to
 The design is not signed off, and the items below are open. Misses of a level that has a sign-off run stand in
 `signoff/pending`; the partition has none left.
 
-- **Chip routing and sign-off.** R15 rebuilt the chip from the repository on the 2,750 µm core. Global routing
-  ends with no overflow; a second repair on the final global routes (post-global-route hook) takes the worst setup
-  from -1.11 ns to +0.06 ns, since the stock repair's rerouted nets detour around the bank columns. Detailed routing
-  ends with no violation after 22 iterations. On the extracted wires setup is then -1.551 ns (TNS -48.0 ns); the
-  routing ECO sizes up 15 cells, buffers 8 nets, places 224 antenna diodes and routes 212 nets again, after which
-  setup is -0.025 ns (TNS -0.169 ns) and hold -0.102 ns on the flow's extraction, with 18 nets still over the antenna
-  ratio. Two antenna rounds then leave none, and the final stage reports -0.06 ns setup (TNS -0.67 ns). The chip's
-  GDS with seal ring and fill was written in 920 s; its density check, DRC, LVS and a full sign-off run of R15 had
-  not finished at landing.
-  Each antenna round takes all row fill out and places it again, and the next routing then starts from thousands of
-  violations (8,540 after the ECO); taking the fill out only around the changed cells was tried on the partition and
-  gave no fewer violations (828 against 665 at the first iteration), so it is not in the flow. See
-  runs/r15_chip_fresh.rst.
-- **Chip sign-off results so far.** On R15's final database (`signoff --only
-  slack,electrical,clocks,antenna,parasitics,sdc,constrained,exceptions,corners`): clocks, sdc, constrained,
-  exceptions, corners and antenna pass; setup misses by 0.355 ns on two output-packer endpoints, recovery by 0.732 ns
-  on 137 bank read flops behind the core reset synchroniser, hold by 0.082 ns at the fast corner on three scan inputs
-  in bank 3; 30 pins miss their slew limit and 18 their capacitance limit at the slow corner (R13: 221 and 75); one
-  spare tie net lacks full parasitics. From R13 (lost with its machine, runs/r13_chip_route.rst): LVS (two shorts at
-  the reserved pads, fixed in 6dc237b and b9a91b4, not yet run through LVS) and fill density (M2.j, M2Fil.h, M3Fil.h;
-  the fill now cuts the room between Metal2 and Metal3 wires into pieces, 727611c, checked on the partition only).
-  Each miss has its row in `signoff/pending`.
+- **Chip routing and repair.** R15 rebuilt the chip from the repository on the 2,750 µm core: global routing with
+  no overflow, detailed routing with no violation after 22 iterations, and a routing ECO in the route stage that took
+  setup on the flow's extraction from -1.551 ns to -0.025 ns. Sign-off then still found recovery -0.732 ns, setup
+  -0.355 ns, hold -0.082 ns and 48 slew and capacitance pins: its slow corner scales wire capacitance by 1.12 and its
+  fast corner by 0.88, and the flow's extraction is nominal at both. The repair stage (R16, `make gemshorn_cdec-eco`,
+  flow/eco/) reads sign-off's own parasitics of the final database, strengthens drivers, sizes paths, adds hold cells,
+  takes fill out only around the 46 changed cells and routes them again. The incremental global route detoured the
+  repaired long nets up to four times their length in a first pass; the route stage's guides are now given back to
+  them. After R16 setup is +0.053 ns, hold +0.072 ns and recovery +0.281 ns at sign-off, in every mode and corner.
+  The flow's own corners still lack the capacitance scaling, so the route stage cannot see these misses itself; see
+  runs/r16_chip_eco.rst.
+- **Chip sign-off results.** See the table of section "Targets and results" and `signoff/pending`, a row each. On
+  R16's final database slack and electrical pass in every mode and corner. Open: the cell count and DRC (see the
+  full sign-off in runs/r16_chip_eco.rst). The routing check's top layer counts the 34 signal ports on their bond
+  pads, which the kit draws on TopMetal2. The requirements route signals on Metal1 to Metal5, which the own check
+  holds on every wire, so the locked limit misstates the requirements for a padded chip (pending row).
+- **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
+  other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
+  wire assigned to itself, so the flattened final netlist does not build in Verilator: gatesim on the final netlist,
+  power and IR cannot run (the final netlist is proved equal to the synthesised one, which passes every bench run;
+  the own scan shift simulation runs on the final netlist; the own IR script gives the drop, an estimate). Its rtl
+  check reports 1,319 registers as differing where synthesis merged equal registers and removed constant ones; a
+  register cone evaluated over 3,000 random states matches the RTL from reset. Its extraction gives one spare tie
+  net in two pieces though the routing check finds no open, also after the net was routed again.
+- **Scan-in paths into the partitions.** The own flat timing finds func and mbist setup misses of -1.640 ns at slow
+  and -0.246 ns at fast on the paths from the if_data pads through each partition's scan_in pin to its first scan
+  flop, held to the 10 ns crossing bound that ignores clock latency. Sign-off times the same paths against the
+  partition's view, whose setup at the pin includes the partition's clock insertion, and passes them. The chip gives
+  a scan gate to its own flops' pad inputs only; one in front of each partition's scan_in pin would let case
+  analysis cut these paths in the functional modes. The flat run reads the flow's nominal SPEF at both corners.
 - **Scan-in paths.** The pads that carry the chains' inputs also feed the interface registers. Each scan flop input
   that they reach gets a gate on scan_en when the chains are stitched (13 gates in R15), so that case analysis cuts
-  in each mode the pad path that the mode never captures, without a timing exception. On R15 sign-off finds these
-  paths met in every mode (R13: -0.71 ns in func at typical and -13.14 ns in shift).
-- **Size.** The chip level's own logic is 42,808 cells on R15's final database (buffers and ties aside) against the locked bar of
+  in each mode the pad path that the mode never captures, without a timing exception. On R15 and R16 sign-off finds
+  these paths met in every mode (R13: -0.71 ns in func at typical and -13.14 ns in shift).
+- **Size.** The chip level's own logic is 42,808 cells in the synthesised netlist (buffers and ties aside) against the locked bar of
   37,500 (1.5 times the planned 25,000), and each decoder 13,623 against a plan of 7,300. The estimates of the plan
   were low; the first synthesis (R02) and the cuts that followed are recorded.
 - **Utilisation.** The routed R13 chip filled 54.4% of its 2,720 µm core, above the target. The core is now 2,750 µm
   (specification, section 10.1): R15 fills 51.7% placed and 53.4% final, and every floorplan, pad, keep-out and
-  spare target of its final database passes (41 of 41).
+  spare target of R16's final database passes (41 of 41).
 - **On-air bit interleaving.** The chip deinterleaves bits with the forward permutation (specification, section
   4.3). A DRM-conformant gather needs the inverse permutation, whose tables (about 200 kbit) do not fit beside the
   six frame regions; its generator is not built.
@@ -131,8 +139,12 @@ The design is not signed off, and the items below are open. Misses of a level th
   wires and add coupling that sign-off's extraction (without fill) does not see; the Metal4 fill stays at the
   squares' density, 34.6% on the partition against the 35% of M4.j, untested on the chip; the own IR script's thin
   links between overlapping cell pin shapes give a local spot in the partition; a spare prefix is written in several
-  files; the head of one chip chain sits far from its pad; the ECO and the antenna rounds of R15 ran on a fresh
-  build for the first time, and the hold of -0.102 ns after the ECO is not yet explained.
+  files; the head of one chip chain sits far from its pad. Since R16: the route stage's own ECO and repairs time nominal
+  wire capacitance, so they miss what sign-off's corners find and the repair stage has to follow; the repair's
+  incremental global route still detours long nets, and only the route stage's guides given back keep their wires
+  short; the new pad straps were drawn into R15's routed database by the repair stage, and a chip built from the
+  changed floorplan has not been run; the IR drop through the narrower pad straps has not been measured by sign-off
+  (its IR check cannot run) and only by the own script where the record says so.
 
 ## RTL freeze
 
