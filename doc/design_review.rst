@@ -56,13 +56,14 @@ are the ``+test=`` runs of ``tb/gemshorn_cdec_tb.sv``.
            and 2 queue behind packer reads.                           ahead of packer reads.                                latency figure
    DR-11   54% utilisation holds at neither level if measured  med.   Utilisation counted flat over the core less the       Project utilisation script on the placed and
            per level.                                                 keep-out; core grown to 2,750 µm after the routed     final databases (chip final R13: 54.4%,
-                                                                      chip reached 54.4% on 2,720 µm.                       failed; R15 final: 53.4%, passed)
+                                                                      chip reached 54.4% on 2,720 µm.                       failed; R16 final: 53.4%, passed)
    DR-12   A 350 µm spare grid leaves bank registers 270 µm    med.   Clusters placed from the flop map; every flop's       Spare checks of ``check_floorplan.py``
-           from a cluster.                                            distance checked.                                     (partition final R10; chip final R15:
-                                                                                                                            2.12%, 170.9 µm, passed)
+           from a cluster.                                            distance checked.                                     (partition final R10; chip final R16:
+                                                                                                                            2.11%, 170.9 µm, passed)
    DR-13   SRAM input hold (1.03 ns) is missed by 0.78 ns at   low    Hold repair at the macro inputs, budgeted in each     Partition sign-off hold (R10); chip sign-off
            the slow corner without delay cells.                       wrapper's area.                                       hold on R13 met everywhere; R15 final
-                                                                                                                            misses by 0.082 ns on three scan inputs
+                                                                                                                            misses by 0.082 ns on three scan inputs;
+                                                                                                                            R16 final met, +0.073 ns
    R2-1    The forward gather cannot decode an on-air DRM      high   Not fixed in this release; see DR-01.                 Open item in the specification and README
            signal; model and bench share the convention.
    R2-2    New puncturing or lengths applied at frame 100      high   A new configuration is taken only at a frame start    Bench run ``apply`` (8 frames skipped, no

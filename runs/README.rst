@@ -37,7 +37,7 @@ areas of the level in µm².
    R15    92cb689  chip          sign-off      -0.73    -45.64    -0.08    --        177    956,820
    R16a   --       chip          repair (1st)  -0.94    --        +0.07    --        --     --
    R16    08c15e6  chip          repair, 1     +0.05    0.00      +0.07    --        --     --
-   R16    3d3f97b  chip          repair, 2     +0.05    0.00      +0.07    --        --     --
+   R16    3d3f97b  chip          sign-off      +0.05    0.00      +0.07    --        0      957,308
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:

@@ -169,4 +169,61 @@ filled GDS. The full sign-off runs are in section 7.
 7. Full sign-off
 ================
 
-To be completed from the runs.
+R15's final database was signed off in full at the start of the session
+(``signoff run``, six threads, 5,206 s). It failed slack, electrical and
+parasitics (section 2), DRC at the pad straps (section 5: 9 Slt.c.TM2, 84
+TV2.a, 84 TV2.b), the routing check's top layer, gatesim, power, IR and
+rtl, and passed LVS, so the pending row kept from R13 went.
+
+The final database of pass 2 was signed off in full (``signoff run
+--record``, eight threads, 4,006 s), with the 6_final_filled.gds written
+by ``make gemshorn_cdec-gds``:
+
+.. code-block:: text
+
+   PASS  lock, design, bench 17/17, structure, placement, crossings, equiv, antenna,
+         electrical 28/28, slack 60/60, corners, coverage, clocks, constrained, sdc,
+         exceptions, grid 11/11, macros 11/11, mutants, lvs 26/26, levels, goals
+   FAIL  drc          3 of 4   nothing fails under the pending row gemshorn_cdec:drc: remove the row
+   OPEN  size         42808 cells (at most 37500)
+   OPEN  routing      top_layer: 34 nets above Metal5 (the ports on their bond pads)
+   OPEN  gatesim      12 of 13 (final netlist does not build: wire x=x at the analog pads)
+   OPEN  power, ir    the bench does not build, same cause
+   OPEN  rtl          4 of 6 (1,319 registers, 5 A_BIST_EN pins; 1,987 s)
+   OPEN  parasitics   spare_16_tielo_0_out in two pieces
+   SIGNOFF FAIL gemshorn_cdec (not signed off): 22 passed; failed: drc; open: gatesim,
+         size, rtl, routing, power, ir, parasitics
+
+DRC is clean on the whole die; the only failing item is the pending row
+that R13's density misses had left, which is now removed, so the verdict
+with the present rows would be OPEN. That was not run again. The run
+wrote the chip's figures to runs/signoff.csv. Pass 1's full sign-off was
+stopped during its DRC, once pass 2 was ready; up to then it had passed
+the same checks as pass 2 but electrical and found the same open items.
+
+The kit's density deck passes pass 1's and pass 2's filled GDS with 0
+markers. The own checks on pass 2's database: floorplan, pad, keep-out
+and spare targets 41 of 41; scan shift through all eight chains of the
+final netlist; IR at 1.25 times the bench power VDD 1.390% and VSS
+1.307% against the chip's share of 1.5% (RTL-activity power, an
+estimate); the four-state reset check (102 chip signals, 2,504 in the
+partition); flat timing, which meets hold everywhere and shift setup but
+misses func and mbist setup by 1.640 ns at slow and 0.246 ns at fast on
+the scan-in paths into the partitions (section 8), and fails on the split
+tie net. The planted faults of the IR, reset and flat-timing scripts still
+fail them (``make analysis-faults``).
+
+8. Open after R16
+=================
+
+- The partitions' scan_in pins have no scan gate, so the flat run holds
+  the if_data pads' paths to each partition's first scan flop to the
+  10 ns crossing bound in the functional modes (-1.640 ns); sign-off,
+  reading the partition's view, passes them.
+- The flow's own timer still reads nominal capacitance at both corners,
+  so the route stage's repairs miss what sign-off finds, and the repair
+  stage has to follow; the flat timing reads the same nominal SPEF.
+- The pad straps of R16 were drawn into R15's routed database. A chip
+  built from the changed floorplan generator has not been run.
+- The tool rows (gatesim, power, IR, rtl, parasitics), the size limit and
+  the routing check's top layer stay in signoff/pending.

@@ -2,32 +2,13 @@
 # signoff_eco.tcl : repair of a final database against sign-off's parasitics
 # ============================================================================
 
-# Runs through ORFS's run target in the ECO folder of a level (rules.mk,
-# LEVEL-eco). It reads the level's final database (copied there as
-# 6_eco_in.odb with its constraints) and the parasitics that sign-off
-# extracted from it, one file a corner: sign-off scales the wire capacitance
-# by 1.12 at the slow corner and by 0.88 at the fast one, where the flow's
-# own extraction is nominal at both, so the flow's timer reads the slow
-# corner's weak drivers as faster than sign-off does (run R15: recovery
-# -0.06 ns in the flow, -0.73 ns at sign-off, on the same wires).
-#
-#   1. Every net whose driver or a load misses the slew or capacitance limit
-#      gets a stronger driver of the same function, or a buffer at its
-#      driver where there is none.
-#   2. Setup and recovery paths that still fail are repaired by sizing.
-#   3. Hold paths that fail get delay cells.
-#   4. Row fill comes out only around the new and resized cells, which are
-#      legalised with every other cell locked; the gaps are filled again.
-#   5. The nets of the new, moved and resized cells lose their wires and are
-#      routed again, globally and in detail, and the result is written as
-#      6_eco_routed.odb.
-#   6. In a second session (ECO_RESUME=1), antenna rounds, each taking fill
-#      out only beside the gates of the failing nets, and the result is
-#      written as 6_1_fill.odb, from which ORFS's final report and GDS
-#      steps run as for any level.
-#
-# The figures before and after each step, and every change, go to the log
-# and to reports/6_eco.rpt (6_eco_resume.rpt for the second session).
+# Sign-off scales wire capacitance by 1.12 at its slow corner and by 0.88
+# at its fast one, and the flow's extraction is nominal at both, so the flow
+# timed R15's weak drivers as faster than sign-off did (recovery -0.06 ns
+# against -0.73 ns on the same wires). The chip's final database is
+# repaired here against sign-off's own parasitics (flow/eco/eco.mk). The
+# antenna rounds run in a second session (ECO_RESUME=1), since in the
+# repair's session the detailed router's second run stopped with DRT-0352.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {[env_var_equals ECO_RESUME 1]} {
@@ -136,7 +117,7 @@ proc signoff_eco::dont_use {name} {
   return 0
 }
 
-# Step 1: each failing net's driver made stronger, or buffered at the driver.
+# Each failing net's driver made stronger, or buffered at the driver.
 proc signoff_eco::repair_limits {round} {
   variable block
   variable dbu
@@ -291,7 +272,7 @@ proc signoff_eco::changed_cells {before} {
 
 # The incremental global route loads every net's guides as usage, and
 # guides are wider than the wires, so it sees congestion that the route
-# stage did not and detours long nets (run R16, first pass: flight_tag[16]
+# stage did not and detours long nets (run R16a: flight_tag[16]
 # of level 1 got guides over 7,654 um against 1,750 um, and 5,483 um of
 # wire against 1,345 um). The route stage's guides of each net routed again
 # are kept and given back beside the new ones, so that the detailed router
