@@ -601,7 +601,11 @@ north side between the bank columns and the keep-out. Signals route on
 Metal1 to Metal5. The grid uses TopMetal1 vertical and TopMetal2
 horizontal straps, the kit's preferred directions, over a core ring and
 Metal1 rails. Horizontal Metal5 straps cross every SRAM's vertical Metal4
-supply pins and join the TopMetal1 straps.
+supply pins and join the TopMetal1 straps. Each core supply pad reaches
+the ring through TopMetal2 fingers at most 28 µm wide with 5 µm gaps,
+since wider TopMetal2 needs slits (Slt.c.TM2), and the fingers' TopVia2
+arrays stay clear of the grid's own arrays where a core strap of the same
+net meets the ring (run R16).
 
 The keep-out is delivered as the black-box macro ``cdec_monitor_fuse``
 for the process monitor and fuse bank that are added at assembly. Its LEF
