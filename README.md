@@ -95,7 +95,7 @@ The design is not signed off, and the items below are open. Misses of a level th
   flow/eco/) reads sign-off's own parasitics of the final database, strengthens drivers, sizes paths, adds hold cells,
   takes fill out only around the 46 changed cells and routes them again. The incremental global route detoured the
   repaired long nets up to four times their length in a first pass; the route stage's guides are now given back to
-  them. After R16 setup is +0.053 ns, hold +0.072 ns and recovery +0.281 ns at sign-off, in every mode and corner.
+  them. After R16 setup is +0.053 ns, hold +0.073 ns and recovery met at sign-off, in every mode and corner.
   The flow's own corners still lack the capacitance scaling, so the route stage cannot see these misses itself; see
   runs/r16_chip_eco.rst.
 - **Chip sign-off results.** See the table of section "Targets and results" and `signoff/pending`, a row each. On
@@ -139,7 +139,8 @@ The design is not signed off, and the items below are open. Misses of a level th
   flow still reruns a stage by dates, which are now restored by content from the build folder's record, but a
   change to any flow script still starts a level again from its floorplan; the fill pieces sit 0.42 µm from signal
   wires and add coupling that sign-off's extraction (without fill) does not see; the Metal4 fill stays at the
-  squares' density, 34.6% on the partition against the 35% of M4.j, untested on the chip; the own IR script's thin
+  squares' density, 34.6% on the partition against the 35% of M4.j (on the chip the kit's density deck passes, with
+  Metal4 at 45.7% over R15's die); the own IR script's thin
   links between overlapping cell pin shapes give a local spot in the partition; a spare prefix is written in several
   files; the head of one chip chain sits far from its pad. Since R16: the route stage's own ECO and repairs time nominal
   wire capacitance, so they miss what sign-off's corners find and the repair stage has to follow; the repair's
