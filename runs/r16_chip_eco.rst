@@ -9,8 +9,12 @@ R16 starts from R15's final chip database (runs/r15_chip_fresh.rst) and
 repairs it in a stage of its own (``make gemshorn_cdec-eco``,
 flow/eco/signoff_eco.tcl), whose second pass holds the chip's final
 results. A first attempt (R16a) was discarded; pass 1 ran at eight
-threads and pass 2 at six. The same session ran R15's full sign-off and
-its density check.
+threads and pass 2 at six. Pass 2 ran from the working tree that became
+3d3f97b, in a folder of another name with sign-off's parasitics of pass 1
+from a timing run, and the folders were renamed to those of eco.mk
+afterwards; ``make gemshorn_cdec-eco`` from a clean build, both passes in
+one command, has not been run. The same session ran R15's full sign-off
+and its density check.
 
 2. Why the flow's timer missed R15's sign-off misses
 ====================================================
@@ -64,8 +68,11 @@ parasitics, then:
    sized    setup WNS 0.053 ns, TNS 0.000 ns; hold WNS -0.082 ns; 34 pins over the slew or capacitance limit
    hold     setup WNS 0.053 ns, TNS 0.000 ns; hold WNS 0.071 ns; 34 pins over the slew or capacitance limit
 
-The 34 pins left are on nets that got a buffer: until they are routed and
-extracted again, the timer keeps the old wire's parasitics on them.
+Of the 34 pins left, 14 are the output pads' pins, which face the board
+and which sign-off does not judge for slew; the rest are on nets that got
+a buffer, whose old wire's parasitics the timer keeps until they are
+routed and extracted again. Of the 62 pins before, 48 are sign-off's
+slow, typical and fast misses and 14 the same pad pins.
 
 4. First attempt: the incremental global route detoured the repaired nets
 =========================================================================
@@ -85,18 +92,21 @@ the die.
    Net                  Pins' HPWL  R15 guides  R16a guides  Wire, R15 / R16a
    ===================  ==========  ==========  ===========  ================
    flight_tag[16], L1   918 µm      1,750 µm    7,654 µm     1,345 / 5,483 µm
-   net10078             692 µm      1,022 µm    4,421 µm     803 / 3,041 µm
+   net10078             692 µm      1,022 µm    --           803 / 3,041 µm
    ===================  ==========  ==========  ===========  ================
 
-Setting the global router's layer adjustments to zero for the repair did
-not help (guides of 6,854 µm for flight_tag[16]). Pass 1 keeps the route
+The guide and wire lengths were read with a probe script on R15's and
+R16a's final databases (not committed); the net10078 guides of R16a were
+not read. Setting the global router's layer adjustments to zero for the
+repair did not help (guides of 6,854 µm for flight_tag[16], from the
+stage's detour report of that try, whose log was overwritten). Pass 1 keeps the route
 stage's guides of each net that is routed again and gives them back
 beside the new ones, so that the detailed router can take the old
 corridor while the new guides still reach moved and new pins. The repair's
 global route still detoured 14 of 108 nets, but the wires came out as
 before: flight_tag[16] 1,358 µm, net10078 815 µm, req_addr[0] of level 2
 1,156 µm (R15 1,139 µm). The first routing iteration had 852 violations
-(first attempt 2,725), and the repair routed clean in 23 minutes.
+(first attempt 1,743), and the repair routed clean in 24 minutes.
 
 In the first attempt the detailed router's second run in the repair's
 session stopped with DRT-0352 (congested guides); the same database read
@@ -130,7 +140,8 @@ timing on its final database:
 
 .. code-block:: text
 
-   PASS  slack        60 of 61   setup +0.052686 ns, hold +0.071536 ns, recovery +0.28071 ns
+   FAIL  slack        60 of 61   nothing fails under the pending row gemshorn_cdec:slack: remove the row
+                                 (setup +0.052686 ns, hold +0.071536 ns; recovery +0.28071 ns in report.json)
    OPEN  electrical   16 of 28   slow: 1 slew pin (wire9351/A 2.53 ns, at most 2.507),
                                  4 capacitance pins (banks[0] A_DOUT[47] 81.23 fF, at most 64)
 
@@ -144,7 +155,7 @@ at the end, no antenna violation).
 .. code-block:: text
 
    PASS  slack        60 of 60   setup +0.052681 ns, hold +0.072703 ns
-   PASS  electrical   28 of 28   (the pending row for it fails as no longer needed)
+   FAIL  electrical   28 of 29   nothing fails under the pending row gemshorn_cdec:electrical: remove the row
    OPEN  parasitics    0 of 3    spare_16_tielo_0_out in two pieces, as before
 
 .. table:: Sign-off on the chip, R15 against R16
@@ -170,10 +181,12 @@ filled GDS. The full sign-off runs are in section 7.
 ================
 
 R15's final database was signed off in full at the start of the session
-(``signoff run``, six threads, 5,206 s). It failed slack, electrical and
-parasitics (section 2), DRC at the pad straps (section 5: 9 Slt.c.TM2, 84
-TV2.a, 84 TV2.b), the routing check's top layer, gatesim, power, IR and
-rtl, and passed LVS, so the pending row kept from R13 went.
+(``signoff run``, six threads, 5,206 s). It left slack, electrical and
+parasitics (section 2) and DRC at the pad straps (section 5: 9
+Slt.c.TM2, 84 TV2.a, 84 TV2.b) open under their pending rows, and failed
+the routing check's top layer, gatesim, power, IR, rtl, record (runs/
+signoff.csv had no chip row) and LVS, which failed only on R13's pending
+row, since its 26 items passed; that row went.
 
 The final database of pass 2 was signed off in full (``signoff run
 --record``, eight threads, 4,006 s), with the 6_final_filled.gds written
@@ -201,8 +214,7 @@ wrote the chip's figures to runs/signoff.csv. Pass 1's full sign-off was
 stopped during its DRC, once pass 2 was ready; up to then it had passed
 the same checks as pass 2 but electrical and found the same open items.
 
-The kit's density deck passes pass 1's and pass 2's filled GDS with 0
-markers. The own checks on pass 2's database: floorplan, pad, keep-out
+The own checks on pass 2's database: floorplan, pad, keep-out
 and spare targets 41 of 41; scan shift through all eight chains of the
 final netlist; IR at 1.25 times the bench power VDD 1.390% and VSS
 1.307% against the chip's share of 1.5% (RTL-activity power, an

@@ -8,26 +8,18 @@
 # so that a change here does not start the chip again from its floorplan.
 # A second pass repairs the first pass's result against sign-off's
 # parasitics of its new wires, without margins; it changes nothing where
-# nothing fails.
-#
-#   make gemshorn_cdec-eco      both passes: sign-off's parasitics, the
-#                               repair, the final report and the GDS
-#   make gemshorn_cdec-eco-report   the repair's figures only, nothing written
-#   make gemshorn_cdec-eco-resume   the antenna rounds and final steps
-#                               from the routed repair
-#
-# One pass at a time is selected by CHIP_ECO (its folder), ECO_SOURCE (the
-# folder of its input), CHIP_ECO_SPEF and the margins.
+# nothing fails. One pass is selected by CHIP_ECO (its folder), ECO_SOURCE
+# (the folder of its input), CHIP_ECO_SPEF and the margins.
 
 CHIP_ECO_PASS1  = $(BUILD)/gemshorn_cdec_eco
 CHIP_ECO_PASS2  = $(BUILD)/gemshorn_cdec_eco2
 CHIP_ECO        ?= $(CHIP_ECO_PASS1)
 CHIP_ECO_SPEF   ?= $(BUILD)/signoff/gemshorn_cdec.eco_in/parasitics
 ECO_HOLD_MARGIN ?= 0.05
-# Sign-off's parasitics of R15's final database hold this spare tie net as
-# two pieces of RC network with no resistor between them, though the
-# database holds its wires: it is routed again.
-ECO_REROUTE_NETS ?= spare_16_tielo_0_out
+# Nets to route again besides the repaired ones, by name. R16 routed the
+# spare tie net that extraction gives in two pieces (spare_16_tielo_0_out)
+# again, and it still came out in two pieces.
+ECO_REROUTE_NETS ?=
 ECO_ARGS = ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_SPEF_slow=$(CHIP_ECO_SPEF)/slow_1p08V_125C.spef \
   ECO_SPEF_fast=$(CHIP_ECO_SPEF)/fast_1p32V_m40C.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
@@ -36,9 +28,12 @@ ECO_ARGS = ECO_REROUTE_NETS="$(ECO_REROUTE_NETS)" ECO_SPEF_slow=$(CHIP_ECO_SPEF)
 # Sign-off's extraction of the final database, one file a corner. A
 # further pass takes another run folder as ECO_SOURCE.
 ECO_SOURCE ?= $(BUILD)/gemshorn_cdec
+# The check's verdict on the input is not the point here, and a pending
+# row can turn a clean input into a failure, so only the files are needed.
 gemshorn_cdec-eco-input:
 	$(SIGNOFF) signoff/gemshorn_cdec.toml --only parasitics -D run=$(ECO_SOURCE) \
-	  --out $(CHIP_ECO_SPEF:/parasitics=)
+	  --out $(CHIP_ECO_SPEF:/parasitics=) || true
+	test -s $(CHIP_ECO_SPEF)/slow_1p08V_125C.spef && test -s $(CHIP_ECO_SPEF)/fast_1p32V_m40C.spef
 	mkdir -p $(CHIP_ECO)
 	cp $(ECO_SOURCE)/6_final.odb $(CHIP_ECO)/6_eco_in.odb
 	cp $(ECO_SOURCE)/6_final.sdc $(CHIP_ECO)/6_eco_in.sdc

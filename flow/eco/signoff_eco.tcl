@@ -273,8 +273,7 @@ proc signoff_eco::changed_cells {before} {
 # The incremental global route loads every net's guides as usage, and
 # guides are wider than the wires, so it sees congestion that the route
 # stage did not and detours long nets (run R16a: flight_tag[16]
-# of level 1 got guides over 7,654 um against 1,750 um, and 5,483 um of
-# wire against 1,345 um). The route stage's guides of each net routed again
+# of level 1 got 5,483 um of wire against 1,345 um). The route stage's guides of each net routed again
 # are kept and given back beside the new ones, so that the detailed router
 # can take the old corridor; the new guides still reach moved and new pins.
 proc signoff_eco::save_guides {nets} {
@@ -363,7 +362,7 @@ proc signoff_eco::run {} {
     say "nothing to repair"
     orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
     close $report
-    return 0
+    return
   }
 
   set before [route_eco::cell_state]
@@ -448,7 +447,6 @@ proc signoff_eco::run {} {
   # session routed (run R16).
   orfs_write_db $::env(RESULTS_DIR)/6_eco_routed.odb
   close $report
-  return 1
 }
 
 # Antenna rounds: fill out beside the failing nets' gates, diodes in, cells
@@ -507,7 +505,7 @@ proc signoff_eco::replay_pad_straps {script} {
     foreach wire [[$block findNet $name] getSWires] {
       set straps 0
       foreach box [$wire getWires] {
-        if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match pad_strap_via_* [[$box getBlockVia] getName]]} {
+        if {[$box isVia] && [$box getBlockVia] ne "NULL" && [regexp {^pad_strap_(eco_)?via_} [[$box getBlockVia] getName]]} {
           incr straps
         }
       }
@@ -534,16 +532,13 @@ proc signoff_eco::replay_pad_straps {script} {
 if {[env_var_equals ECO_RESUME 1]} {
   # The antenna rounds on the routed repair (6_eco_routed.odb).
   set signoff_eco::report [open $::env(REPORTS_DIR)/6_eco_resume.rpt w]
-  ord::get_db_block
   signoff_eco::antenna_rounds [signoff_eco::route_args]
   if {[file exists $::env(ECO_PAD_STRAPS)]} {
     signoff_eco::replay_pad_straps $::env(ECO_PAD_STRAPS)
   }
   close $signoff_eco::report
-} else {
-  signoff_eco::run
-}
-if {[env_var_equals ECO_RESUME 1]} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+  signoff_eco::run
 }

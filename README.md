@@ -8,7 +8,8 @@ rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros (six 10
 partition is signed off on its own (`SIGNOFF PASS`, run R10, rebuilt figure for figure on a new machine in R15). The
 chip routes with no global-routing overflow and no detailed-routing violation. A repair stage on its final database
 against sign-off's own parasitics (R16) closes setup, hold and recovery in every mode at every corner at sign-off
-(setup +0.053 ns, hold +0.073 ns), and a full sign-off run of the chip passes DRC, LVS, slack and electrical. It is
+(setup +0.053 ns, hold +0.073 ns). In a full sign-off run of the chip LVS, slack and electrical pass and DRC finds no
+marker; the run's verdict is FAIL, only because DRC's pending row had nothing left under it (removed since). It is
 still open on the cell count, on the routing check's top layer at the bond pads, and on items where the `signoff`
 command cannot serve the design; see the open items.
 
@@ -47,7 +48,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Gate-level runs of the partition | every run from random starts | 24 of 24 | R10, 5abfb2e |
 | Chip routing | no overflow, no violation | global routing 0 overflow (12.4% of resources); detailed routing 0 violations after 22 iterations (R15), and after each repair pass (R16) | R15 4113971, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on the final database (R15: 74 nets after detailed routing, 0 after the ECO's diodes and two rounds; R16: one round of 2 diodes in pass 1, none needed in pass 2) | R15 a61741c, R16 3d3f97b |
-| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R16 pass 2 (`signoff run --record`, 4,006 s): 22 checks pass, DRC clean on the whole-die GDS with seal ring and fill (R15: 9 Slt.c.TM2 and 84 each of TV2.a and TV2.b at the pad straps), LVS 26 of 26, slack, electrical, clocks, sdc, antenna, grid, macros, equiv, mutants and bench pass; open: size (locked limit), routing top layer (the ports on their bond pads, limit misstated for a padded chip), and gatesim, power, IR, rtl and one net's parasitics, where the command cannot serve the chip (`tool:` rows); the kit's density deck 0 markers | R16 3d3f97b |
+| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R16 pass 2 (`signoff run --record`, 4,006 s): 22 checks pass, DRC finds no marker on the whole-die GDS with seal ring and fill and fails only on its stale pending row, removed since (R15: 9 Slt.c.TM2 and 84 each of TV2.a and TV2.b at the pad straps), LVS 26 of 26, slack, electrical, clocks, sdc, antenna, grid, macros, equiv, mutants and bench pass; open: size (locked limit), routing top layer (the ports on their bond pads, limit misstated for a padded chip), and gatesim, power, IR, rtl and one net's parasitics, where the command cannot serve the chip (`tool:` rows); the kit's density deck 0 markers | R16 3d3f97b |
 
 ## Documents
 
@@ -99,7 +100,7 @@ The design is not signed off, and the items below are open. Misses of a level th
   The flow's own corners still lack the capacitance scaling, so the route stage cannot see these misses itself; see
   runs/r16_chip_eco.rst.
 - **Chip sign-off results.** See the table of section "Targets and results" and `signoff/pending`, a row each. On
-  R16's final database slack and electrical pass in every mode and corner, DRC is clean and LVS passes. Open: the
+  R16's final database slack and electrical pass in every mode and corner, DRC finds no marker and LVS passes. Open: the
   cell count (see the full sign-off in runs/r16_chip_eco.rst). The routing check's top layer counts the 34 signal ports on their bond
   pads, which the kit draws on TopMetal2. The requirements route signals on Metal1 to Metal5, which the own check
   holds on every wire, so the locked limit misstates the requirements for a padded chip (pending row).
