@@ -100,6 +100,9 @@ FINAL_RUN_gemshorn_cdec := $(CHIP_RUN)
 # GDS assembly
 include $(wildcard flow/common/scripts_*.mk)
 
+# Views, pinout, register map and spare lists for chip integration
+include scripts/handoff.mk
+
 # ----------------------------------------------------------------------------
 # Every level, one stage
 # ----------------------------------------------------------------------------

@@ -24,7 +24,7 @@ density_check = $(KLAYOUT) -b -r $(DENSITY_DECK) -rd input=$(1) -rd topcell=$(2)
 CHIP_RUN   ?= $(BUILD)/gemshorn_cdec
 CHIP_FILLED = $(CHIP_RUN)/6_final_filled.gds
 
-.PHONY: gemshorn_cdec-gds gemshorn_cdec-keepout-view gds-check-faults
+.PHONY: gemshorn_cdec-gds gds-check-faults
 
 # The partitions get no fill of their own. The kit's density rules are
 # the die's, and the chip fills over the partitions once they are merged.
@@ -36,12 +36,6 @@ $(CHIP_FILLED): $(CHIP_RUN)/6_final.gds $(CHIP_RUN)/6_final.def scripts/assemble
 	$(KIT_KLAYOUT_RUN) -r scripts/assemble_gds.py -rd in_gds=$< -rd top=gemshorn_cdec \
 	  -rd die_def=$(CHIP_RUN)/6_final.def -rd out_gds=$(@:.gds=_part.gds) -rd threads=$(GDS_THREADS)
 	mv $(@:.gds=_part.gds) $@
-
-# Black-box LEF and outline GDS of the process monitor and fuse bank, from
-# the chip floorplan generator's output.
-gemshorn_cdec-keepout-view: $(BUILD)/gemshorn_cdec/floorplan_summary.txt
-	python3 scripts/keepout_view.py $(BUILD)/gemshorn_cdec $(BUILD)/gemshorn_cdec/keepout_view \
-	  --pad-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
 
 # ----------------------------------------------------------------------------
 # Planted faults
