@@ -17,6 +17,11 @@
     "rtl/cdec_viterbi.sv",
     "rtl/cdec_bank_arbiter.sv",
     "rtl/cdec_level_reader.sv",
+    "rtl/cdec_inverse_table.sv",
+    "rtl/cdec_inverse_skips.sv",
+    "rtl/cdec_inverse_lane.sv",
+    "rtl/cdec_inverse_builder.sv",
+    "rtl/cdec_inverse_block.sv",
     "rtl/cdec_demapper.sv",
     "rtl/cdec_cell_writer.sv",
     "rtl/cdec_frame_sequencer.sv",

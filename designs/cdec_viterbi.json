@@ -25,61 +25,26 @@
     "sync": false
   },
   "bench": {
-    "top": "gemshorn_cdec_tb",
+    "top": "cdec_viterbi_tb",
     "files": [
-      "rtl/cdec_sync.sv",
-      "rtl/cdec_reset_sync.sv",
-      "rtl/cdec_scan_tap.sv",
-      "rtl/cdec_sram_bank.sv",
-      "rtl/cdec_permutation.sv",
-      "rtl/cdec_bank_arbiter.sv",
-      "rtl/cdec_level_reader.sv",
-      "rtl/cdec_demapper.sv",
-      "rtl/cdec_cell_writer.sv",
-      "rtl/cdec_frame_sequencer.sv",
-      "rtl/cdec_output_packer.sv",
-      "rtl/cdec_async_fifo.sv",
-      "rtl/cdec_fifo_reset.sv",
-      "rtl/cdec_reset_control.sv",
-      "rtl/cdec_input_port.sv",
-      "rtl/cdec_output_port.sv",
-      "rtl/cdec_ring.sv",
-      "rtl/cdec_registers.sv",
-      "rtl/cdec_core.sv",
-      "rtl/gemshorn_cdec.sv",
-      "tb/gemshorn_cdec_tb.sv"
+      "tests/unit/cdec_viterbi_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/workload.hex",
-      "tests/cases/lowrate.hex",
-      "tests/cases/uep.hex",
-      "tests/cases/reset_chip.hex",
-      "tests/cases/reset_core.hex",
-      "tests/cases/reset_if.hex",
-      "tests/cases/apply.hex",
-      "tests/cases/mbist.hex",
-      "tests/cases/ring.hex",
-      "tests/cases/framing.hex",
-      "tests/cases/test_mode.hex",
-      "tests/cases/reset_decode.hex"
+      "tests/cases/viterbi_cases.txt"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lowrate",
-      "+test=uep",
-      "+test=reset_chip",
-      "+test=reset_core",
-      "+test=reset_if",
-      "+test=apply",
-      "+test=mbist",
-      "+test=ring",
-      "+test=framing",
-      "+test=test_mode",
-      "+test=reset_decode"
-    ],
-    "instance": "dut.u_core.u_viterbi_0"
+      "+test=rates",
+      "+test=lengths",
+      "+test=noise",
+      "+test=restart",
+      "+test=bist",
+      "+test=idle",
+      "+test=saturate",
+      "+test=reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cdec_model.py",

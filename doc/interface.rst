@@ -145,9 +145,11 @@ before the next edge.
 
 The configuration registers live on ``ring_clk``. The core works from its
 own copy, which is loaded only through ``APPLY``. Writing 1 to
-``CONTROL.APPLY`` sets ``STATUS.APPLY_PENDING``. The core takes the copy
-at the next frame-start marker that arrives while no decode is running,
-or at once if no frame has started since the last restart. It then
+``CONTROL.APPLY`` sets ``STATUS.APPLY_PENDING``. The same write also
+stores ``CORE_RESET`` and ``IF_RESET``, so the host writes 0x0010 to
+apply with both soft resets released. The core takes the copy at the next
+frame-start marker that arrives while no decode is running or waiting to
+start, or at once if no frame has started since the last restart. It then
 restarts, and ``APPLY_PENDING`` clears. Writes to configuration registers
 while ``APPLY_PENDING`` is set are ignored. The host should apply only
 after a change, because each apply skips the frames in the interleaver.

@@ -131,13 +131,14 @@ specification for a length ``xin``:
    Π(0) = 0
    Π(i) = (t0 · Π(i − 1) + q) mod s, applied again while Π(i) ≥ xin
 
-with ``t0 = 5`` for cells and ``t0 = 13`` for bits. The recurrence is
-defined for ``xin`` of 5 or more. For lengths 1 to 4 the permutation is the
-identity, ``Π(i) = i``. In the level readers the generator is unrolled, so
-that skipped values cost no cycle. The cell writer needs a position every
-fourth cycle at most, and its generator takes one step a cycle into a queue
-of four positions, which covers the longest run of skipped cell values (14,
-at ``N_MUX`` = 2,135).
+with ``t0 = 5`` for cells, and ``t0 = 13`` (interleaver I0) or
+``t0 = 21`` (interleaver I1) for bits. The recurrence is defined for
+``xin`` of 5 or more. For lengths 1 to 4 the permutation is the identity,
+``Π(i) = i``. The cell writer needs a position every fourth cycle at most,
+and its generator takes one step a cycle into a queue of four positions,
+which covers the longest run of skipped cell values (14, at ``N_MUX`` =
+2,135). The bit deinterleavers need the inverse permutation, which section
+4.4 derives.
 
 4.2 Cell interleaving
 ---------------------
@@ -152,32 +153,313 @@ multiplex frame ``n − Γ(i)``. SDC cells are not cell interleaved.
 4.3 Bit interleaving
 --------------------
 
-Each level that is bit interleaved is interleaved separately in part A
-(``xin = 2 N1``) and part B (``xin = 2 (N_MUX − N1)``, or ``2 N_SDC``). The
-reader of such a level delivers, for coded bit ``j`` of a part, channel
-bit ``Π(j)`` of that part. The levels that are interleaved are listed
+Bit interleaving follows the DRM system specification (clause on
+bit-wise interleaving). Channel bit ``i`` of a part carries coded bit
+``Π(i)``, so coded bit ``j`` lies at channel bit ``Π⁻¹(j)``. Part A
+(``xin = 2 N1``), part B (``xin = 2 (N_MUX − N1)``) and the SDC
+(``xin = 2 N_SDC``, all in part B) are interleaved on their own. Every
+level of a stream has the same part lengths, because each level carries
+two channel bits a cell. The interleaver of each level is listed below.
+
+.. table:: Bit interleaving by stream and level
+
+   ===================  ===============  ===============  ===============
+   Stream               Level 0          Level 1          Level 2
+   ===================  ===============  ===============  ===============
+   MSC 64-QAM SM        none             I0 (t0 = 13)     I1 (t0 = 21)
+   MSC 16-QAM SM        I0 (t0 = 13)     I1 (t0 = 21)     --
+   SDC 16-QAM           I0 (t0 = 13)     I1 (t0 = 21)     --
+   SDC QPSK             I1 (t0 = 21)     --               --
+   ===================  ===============  ===============  ===============
+
+A reader gathers the coded bits of its level in order, so for coded bit
+``j`` of a part it reads channel bit ``Π⁻¹(j)`` of that part. The
+addresses come from two inverse address blocks (section 4.4), one for each
+interleaver, and each block serves one reader at a time. The block of
+each reader is fixed for a decode by the stream and modulation, as listed
 below.
 
-.. table:: Bit interleaving by modulation
+.. table:: Inverse address block of each reader
 
-   ===================  ===========  ===========  ===========
-   Stream               Level 0      Level 1      Level 2
-   ===================  ===========  ===========  ===========
-   MSC 64-QAM SM        none         Π            Π
-   MSC 16-QAM           none         Π            --
-   SDC 16-QAM           none         Π            --
-   SDC QPSK             Π            --           --
-   ===================  ===========  ===========  ===========
+   ===================  ====================  ====================  ====================
+   Stream               Reader 0              Reader 1              Reader 2
+   ===================  ====================  ====================  ====================
+   MSC 64-QAM SM        words, no block       I0 block              I1 block
+   MSC 16-QAM SM        I0 block, two lanes   I1 block              --
+   SDC 16-QAM           I0 block, two lanes   I1 block              --
+   SDC QPSK             I1 block              --                    --
+   ===================  ====================  ====================  ====================
 
-Note that the DRM system specification defines bit interleaving the other
-way round: channel bit ``i`` carries coded bit ``Π(i)``, so coded bit
-``j`` lies at ``Π⁻¹(j)``. The chip gathers with the forward permutation,
-which is the convention of this specification, of the reference model and
-of the testbench. A DRM-conformant gather needs ``Π⁻¹``, which has no
-recurrence. Its tables (two permutations of up to 7,680 entries of 13
-bits, about 200 kbit) do not fit in the six banks beside the frame
-regions. Decoding of on-air DRM bit interleaving is therefore an open
-item of this release.
+Level 0 of 64-QAM is not bit interleaved, and reader 0 reads it by words,
+so one read serves up to eight channel bits.
+
+4.4 Inverse bit addresses
+-------------------------
+
+A reader of a bit-interleaved level gathers coded bits ``j = 0, 1, 2, ...``
+of a part and fetches channel bit ``Π⁻¹(j)`` for each. No table of ``Π⁻¹``
+fits beside the frame regions, so each bit interleaver has an inverse
+address block (``cdec_inverse_block``) that computes ``Π⁻¹(j)`` from the
+length of the part. The t0 = 13 block has two lanes and the t0 = 21 block
+one. A block builds checkpoint tables for MSC part A, MSC part B and the
+SDC from the core's copy of the configuration, and then streams
+``Π⁻¹(0), Π⁻¹(1), ...`` of one part at a time to the reader that the mode
+routes to it.
+
+4.4.1 Orbit index
+~~~~~~~~~~~~~~~~~
+
+Without the skip rule, the recurrence ``y(k + 1) = (t0 y(k) + q) mod s``
+from ``y(0) = 0`` visits all ``s`` values, because ``t0 = 1 mod 4`` and
+``q`` is odd. ``Π(i)`` is the ``i``-th value of this orbit below ``xin``,
+so for the orbit index ``k(j)`` of ``j``, with ``y(k(j)) = j``:
+
+.. code-block:: text
+
+   Π⁻¹(j) = k(j) − S(k(j))
+   S(k)   = number of values of at least xin among y(0) .. y(k − 1)
+
+Summing the recurrence gives ``y(k) = q (t0^k − 1) / (t0 − 1) mod s``, so
+the orbit index is a discrete logarithm:
+
+.. code-block:: text
+
+   t0^k(j) = z (mod 4 s),   z = 1 + 4 w,   w = G j mod s
+   G       = q⁻¹ (t0 − 1) / 4 mod s,       q⁻¹ = −(1 + s/4 + s²/16) mod s
+
+The term ``s²/16`` matters only at ``s = 8``. Because the lanes take ``j``
+in order, ``w`` is kept in an accumulator that adds ``LANES · G`` for each
+group of values.
+
+4.4.2 Discrete logarithm
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane multiplies ``z`` (taken modulo 2^15) by factors ``(1 − 2^i)``,
+``i = 2 .. 7``, until it is 1 modulo 2^8. While ``z = 1`` modulo ``2^a``,
+the factor ``(1 − 2^i)`` with ``a ≤ i < 2a`` clears bit ``i`` of ``z`` and
+changes no other bit below ``2a``. The digits ``d2`` and ``d3`` are
+therefore bits 2 and 3 of ``z``, and ``d4`` to ``d7`` are bits 4 to 7 of
+``z`` after the first two factors. What remains is ``z' = 1 + 2^8 x`` with
+a 7-bit ``x``, and its logarithm is linear in ``x``, because
+``(1 + 2^8 a)(1 + 2^8 b) = 1 + 2^8 (a + b)`` modulo 2^15. With logarithms
+to the base ``t0`` modulo 2^15:
+
+.. code-block:: text
+
+   k = (d2 λ2 + d3 λ3 + ... + d7 λ7 + 64 (μ x mod 128)) mod 2^13,  then k mod s
+   λi = −log(1 − 2^i) mod 2^13,   μ = log(257) / 64
+
+Each stage costs one or a few subtractions of shifted copies of ``z`` and
+no general multiplication, and ``k mod 64`` is known after the second
+stage, because the ``x`` term is a multiple of 64. The constants are listed
+below.
+
+.. table:: Logarithm constants
+
+   ======  ======  ======  ======  ======  ======  ======  ======
+   t0      λ2      λ3      λ4      λ5      λ6      λ7      μ
+   ======  ======  ======  ======  ======  ======  ======  ======
+   13      1,907   7,210   100     3,336   2,832   6,688   17
+   21      3,505   4,686   4,428   6,488   3,504   1,888   123
+   ======  ======  ======  ======  ======  ======  ======  ======
+
+4.4.3 Skip count
+~~~~~~~~~~~~~~~~
+
+``S(k)`` is taken from a checkpoint table at every 64th orbit index and a
+partial count over the orbit values between the checkpoint and ``k``:
+
+.. code-block:: text
+
+   S(k) = T[c] + P,   c = floor(k / 64),   m = k mod 64
+   T[c] = S(64 c)
+   P    = number of r in 1 .. m with y(k − r) ≥ xin
+
+Stepping back from ``y(k) = j`` gives values that are affine in ``j``:
+
+.. code-block:: text
+
+   y(k − r) = (A_r j + C_r) mod s
+   A_r = t0^−r,   H_r = t0^−1 + ... + t0^−r,   C_r = H_r − (s/4) (H_r mod 4)   (mod 2^13)
+
+A window of 63 accumulators holds ``A_r j + C_r`` modulo 2^13 for
+``r = 1 .. 63`` and the group of values in the first lane stage. Each adds
+``LANES · A_r`` when a group enters the lanes, so no product is formed. The
+second lane compares the accumulator plus ``A_r``. Each entry is masked to
+``s`` and compared with ``xin``, the compares for ``r ≤ m`` are counted in
+four groups of 16 in the second lane stage, and the groups are added in
+the third. At a start the window is loaded for ``j = −LANES``. Its start
+values differ from constants only in the two bits below the top bit of
+``s``.
+
+4.4.4 Checkpoint table
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each entry holds the checkpoint as an offset from the straight line
+through ``S(0) = 0`` and ``S(s) = s − xin``:
+
+.. code-block:: text
+
+   E[c] = T[c] − floor(c (s − xin) / (s / 64)) + 37
+
+Over every length from 5 to 8,192 and both t0, ``T[c]`` lies within −37
+and +71 of the line, so ``E[c]`` is 0 to 108 and fits in 7 bits.
+``T[0] = 0`` is not stored. A lane forms the line as
+``floor(c g / 128)``, where ``g`` is ``s − xin`` shifted left until the
+top bit of ``s − 1`` lies in bit 12, so that the shift does not depend on
+``s``. The larger MSC part takes the table from index 0 and the smaller
+one from index ``s_large / 64``, a power of two above every checkpoint of
+the smaller part, so the index is the region base ORed with ``c``. The
+sizes are given below.
+
+.. table:: Checkpoint table of one block
+
+   ============================  ===========  =======
+   Region                        Base         Entries
+   ============================  ===========  =======
+   Larger MSC part, s ≤ 8,192    0            127
+   Smaller MSC part, s ≤ 4,096   s_large/64   63
+   SDC, s ≤ 2,048                192          31
+   Indices, held in flops        --           224, 222 x 7 bits
+   ============================  ===========  =======
+
+Indices 0 and 192 only ever stand for checkpoint 0, which is 0 and is
+never read, so they hold no flops.
+
+The larger and smaller MSC parts together need at most 12,288 / 64 = 192
+indices whenever ``xin_a + xin_b ≤ 8,192``, which ``N_MUX ≤ 3,840``
+ensures.
+
+4.4.5 Table build
+~~~~~~~~~~~~~~~~~
+
+``build_start`` takes the three lengths and clears ``tables_ready``. The
+block then runs the forward recurrence over the orbit of part A, part B and
+the SDC in turn, eight orbit values a cycle, with jump constants ``t0^k``
+and offsets ``q (1 + t0 + ... + t0^(k−1)) = (s/4) (sum mod 4) − sum``
+(mod ``s``), so that no product with ``q`` is formed. Entry ``c`` is
+written in the cycle after the orbit values up to ``64 c − 1`` have been
+counted. A part of ``s ≥ 128`` takes ``8 (s/64 − 1) + 4`` cycles, any other
+part 3 cycles, and the build one cycle more. The largest configuration
+(``s`` of 8,192, 4,096 and 2,048) is built in 1,781 cycles.
+
+``tables_ready`` is low from reset and from ``build_start`` until the SDC
+table is complete. A ``start`` while ``tables_ready`` is low is ignored,
+and a ``build_start`` abandons the running part. The table, the window and
+every other flop of the block are reset by ``rst_n``.
+
+4.4.6 Pipeline and rates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycles of a part are listed below, counted from the cycle in which
+``start`` is high.
+
+.. table:: Pipeline of a part
+
+   ===============  ===================================================
+   Cycle            Work
+   ===============  ===================================================
+   0                ``start``: ``xin`` and ``part`` taken
+   1                mask ``s − 1``, aligned ``s − xin``, table region
+   2                window and lane arguments loaded
+   3 (issue)        stage 1 of the first group: digits ``d2``, ``d3``
+   issue + 1        stage 2: digits ``d4`` to ``d7``, ``k mod 64``, window compares counted
+   issue + 2        stage 3: ``k``, partial count ``P``
+   issue + 3        stage 4: table read, straight line
+   issue + 4        stage 5: ``k − line − E + 37 − P`` into the output queue
+   issue + 5        value offered
+   ===============  ===================================================
+
+The first value of a part is offered in cycle 8, and each value 5 cycles
+after its issue. Lengths 1 to 4 give the identity from the issue without
+the lanes, first offered in cycle 4. A length of 0 offers nothing.
+
+The lanes of a block run in step. Results enter an output queue of
+``2 · LANES`` values, from which ``value`` and ``count`` are driven. The
+pipeline moves only in cycles where the queue, after the previous cycle's
+take, has room for a whole group, and that decision is held in a flop, so
+``advance`` reaches only the queue. An ``advance`` above ``count`` is taken
+as ``count``. In steady state a block offers ``LANES`` values a cycle, the
+two-lane block in pairs ``j, j + 1``. A reader that takes everything
+receives the 7,680 values of the largest part in 3,847 cycles from the
+two-lane block and in 7,687 cycles from the one-lane block.
+
+The ports of a block are listed below.
+
+.. table:: Ports of cdec_inverse_block
+
+   ==================  =====  ======================  ===================================================
+   Port                Dir.   Width                   Function
+   ==================  =====  ======================  ===================================================
+   ``build_start``     in     1                       pulse, lengths taken in this cycle
+   ``build_xin_a``     in     13                      ``2 N1``
+   ``build_xin_b``     in     13                      ``2 (N_MUX − N1)``
+   ``build_xin_sdc``   in     13                      ``2 N_SDC``
+   ``tables_ready``    out    1                       all three tables built
+   ``start``           in     1                       pulse, ``part`` and ``xin`` taken in this cycle
+   ``part``            in     2                       0 MSC part A, 1 MSC part B, 2 SDC
+   ``xin``             in     13                      length of that part, as built
+   ``advance``         in     2                       values taken this cycle, at most ``count``
+   ``count``           out    2                       values offered, 0 to ``LANES``
+   ``value``           out    ``LANES`` x 13          ``value[0]`` = ``Π⁻¹`` of the oldest value not taken
+   ==================  =====  ======================  ===================================================
+
+Note that a length of 8,192 cannot be given on the 13-bit ports. The
+largest length that occurs is 7,680.
+
+4.4.7 Size and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The checkpoint spacing of 64 was chosen by synthesising one lane, made of
+its window, discrete logarithm, partial count and final subtraction
+without a table, at spacings 32 and 64, and the table with one and two
+read ports. Synthesis was Yosys (``read_slang``, ``synth -flatten``,
+``dfflibmap`` and ``abc`` against the slow library, 1.08 V and 125 C,
+``stat -liberty``), without wires, buffering or scan, so the figures are
+estimates of the flow's count. The results are given below.
+
+.. table:: Checkpoint spacing (Yosys, slow library, without wires)
+
+   ======================================  =================  =================
+   Part                                    Spacing 32         Spacing 64
+   ======================================  =================  =================
+   One lane with window, no table          4,790 cells        8,331 cells
+                                           506 flops          932 flops
+                                           64,549 µm²         113,754 µm²
+   Table, one read port                    9,747 cells        4,825 cells
+                                           3,122 flops        1,554 flops
+                                           254,306 µm²        127,201 µm²
+   Table, two read ports                   12,659 cells       6,280 cells
+                                           295,420 µm²        147,594 µm²
+   One lane and its table                  14,537 cells       13,156 cells
+                                           318,855 µm²        240,955 µm²
+   Both blocks                             47,138 cells       42,894 cells
+                                           792,579 µm²        630,837 µm²
+   ======================================  =================  =================
+
+Spacing 128 was not synthesised. By the trend above, its window would grow
+by more than its table shrinks. The two blocks at spacing 64 are listed
+below, from the same synthesis.
+
+.. table:: Inverse address blocks (Yosys, slow library, without wires)
+
+   =============================  =========  =======  ===========
+   Block                          Cells      Flops    Area (µm²)
+   =============================  =========  =======  ===========
+   t0 = 13, two lanes             24,603     2,795    350,138
+   t0 = 21, one lane              18,291     2,705    280,699
+   Total                          42,894     5,500    630,837
+   =============================  =========  =======  ===========
+
+In the t0 = 13 block the window takes 9,450 cells (757 flops), the table
+6,235 (1,554 flops), the build 2,539, each lane 1,620 and the queue and
+settings 1,477, from a synthesis that keeps the hierarchy. Timing was
+checked with OpenSTA on a second synthesis in which ``abc`` had a delay
+target of 10 ns and the flow's driver and load (26,495 and 19,625 cells),
+with the core clock at 10 ns and no wires. The worst setup slack is
+3.88 ns in the t0 = 13 block and 4.06 ns in the t0 = 21 block, on the
+build's compare flags. The second lane stage (window compares and counts)
+follows at 3.96 ns.
 
 5. Convolutional code
 =====================
@@ -301,8 +583,18 @@ frame-start marker are dropped and counted. A frame-start marker that
 arrives before the frame is complete ends it as incomplete.
 
 A restart happens after a chip reset, a core reset, an interface reset,
-a configuration apply or a memory BIST run. After a restart the input
-accepts cells only from the next frame-start marker, which begins
+a configuration apply or a memory BIST run. A restart of the core domain
+(all of these except the interface reset) also starts a build of the
+inverse address tables from the core's copy of the configuration (section
+4.4.5), and no decode starts until the build is complete. The largest
+build takes 1,781 cycles. A decode that falls due during a build waits
+for it and is never skipped for it. With the long interleaver the build
+ends long before the first frame that a restart lets through, but an SDC
+block or a short-interleaver frame can fall due during a build (an SDC
+block of 200 cells is complete about 800 cycles after the frame-start
+marker). A configuration is taken only while no decode is running or
+waiting (section 6.4), so a build never runs under a decode. After a
+restart the input accepts cells only from the next frame-start marker, which begins
 transmission frame 0. Multiplex frame ``m`` is decoded only when
 transmission frames ``m`` to ``m + D − 1`` (``D = 5`` with the long
 interleaver, 1 with the short) have all arrived complete since the
@@ -343,7 +635,10 @@ and independently, and levels 1 and 2 do not use level 0 decisions. An
 SDC decode starts when its block is complete and no MSC decode is
 running. An MSC decode that becomes due during an SDC decode waits for
 it. MSC and SDC decodes never overlap, and their bytes leave in the order
-in which the decodes started.
+in which the decodes started. A configuration apply is taken at a
+frame-start marker only while no decode is running or waiting, and no
+decode starts until the inverse address tables of the new configuration
+are built.
 
 With 64-QAM all three decoders run. With 16-QAM only decoders 0 and 1 run.
 The SDC uses decoder 0 (QPSK) or decoders 0 and 1 (16-QAM).
@@ -403,17 +698,20 @@ region port. The cell writer has the highest priority, because the input
 never stalls. The output region port comes next and serves decoder word
 writes ahead of packer reads. The six reader ports share the rest in
 round-robin order. A request that loses waits and is granted in a later
-cycle. A bank read returns its data four cycles after the grant (request
-register, macro access, read-data register at the macro, return
-register); for the readers the return register sits in the reader and
-keeps only the 10 bits of the component and weight that it needs. The
+cycle. A bank read returns its data at a reader port three cycles after
+the grant (request register, macro access and read-data register at the
+macro), and at the output region port four cycles after the grant,
+through one more return register in the arbiter. Each reader registers
+only the 10 bits of the component and weight that it needs. The
 cell writer writes one whole cell a request, and every write mask covers
 whole cells.
 
 8. Rates and latency
 ====================
 
-The budget is for ``ACS_UNITS = 32``. The sustained workload is 64-QAM SM
+The budget is for ``ACS_UNITS = 32``, for which the lanes of section
+4.4.6 are sized. With 64 units a step would take one cycle and would need
+twice the lanes. The sustained workload is 64-QAM SM
 with ``N_MUX = 3,840`` and the highest code rates (level 0 at 2/3, level 1
 at 4/5, level 2 at 8/9), all three decoders busy.
 
@@ -432,14 +730,17 @@ at 4/5, level 2 at 8/9), all three decoders busy.
 
 A decoder takes one step every two cycles at every code rate, so its
 reader must supply ``1 / R`` soft bits a step, or ``1 / (2 R)`` a cycle.
-Reader 0 has two request ports and two permutation lanes, and keeps pace
-down to R = 1/4, which the QPSK SDC needs. Readers 1 and 2 serve only
-bit-interleaved levels at R = 1/2 or higher in every mode of section 4.3,
-so they take one channel bit a cycle from one permutation lane. A level 1
-or 2 programmed below R = 1/2 still decodes correctly, at one channel bit
-a cycle. Where consecutive coded bits lie in one word, one read
-serves up to eight of them. The read loads of the worst cases are given
-below.
+The lowest code rates of DRM30 are 1/4 for 64-QAM level 0, which reader 0
+reads by words, 1/3 for 16-QAM level 0, which takes 1.5 soft bits a cycle
+from the two lanes of the I0 block, and 1/2 for the QPSK SDC, which takes
+one soft bit a cycle from the I1 block. Levels 1 and 2 of 64-QAM and level
+1 of 16-QAM run at R = 1/2 or higher and take at most one soft bit a cycle
+from one lane. A level programmed below the rate of its lanes still
+decodes correctly, at the lanes' rate. The QPSK SDC at 1/4 belongs to
+robustness mode E, which this chip does not serve. The bench decodes it
+bit-exact and reports its step figure (4,031 millicycles a step, one
+address a cycle), which lies outside the requirement. The read loads of
+the worst cases are given below.
 
 .. table:: Bank reads per core cycle
 
@@ -448,12 +749,12 @@ below.
    =================================================  ==============
    64-QAM, rates 2/3, 4/5, 8/9 (workload)             0.09 + 0.63 + 0.56 = 1.28
    64-QAM, rates 1/4, 1/2, 3/4, level 0 by words      0.25 + 1.0 + 0.67 = 1.92
-   16-QAM MSC or SDC at 1/3 and 2/3                   0.19 + 0.75 = 0.94
-   QPSK SDC at 1/4                                    2.0 on one reader
+   16-QAM MSC or SDC at 1/3 and 2/3                   1.5 + 0.75 = 2.25
+   QPSK SDC at 1/2                                    1.0 on one reader
    =================================================  ==============
 
-Level 0 of 64-QAM and 16-QAM is not bit interleaved, so one read serves
-eight channel bits. The cell writer adds at most 0.25 writes a cycle.
+Level 0 of 64-QAM is not bit interleaved, so one read serves up to eight
+channel bits. The cell writer adds at most 0.25 writes a cycle.
 
 The sustained workload draws the most power among the MSC cases that the
 bench runs, with all decoders busy. The low-rate frames read the banks
@@ -689,10 +990,8 @@ the packer splits parts A and B by ``STEPS_A``.
 
 The items below are known departures in this release:
 
-- Bit deinterleaving uses the forward permutation (section 4.3). Inverse
-  address generation, by inverting the recurrence bit by bit and
-  correcting with checkpointed counts of skipped values, is not built.
-- The keep-out's black-box view has no supply pins. How the process
-  monitor and fuse bank are powered is not specified.
+- The keep-out's black-box view has supply pins at the ends of the grid's
+  straps beside the keep-out, which no strap crosses. The straps must be
+  bridged to the block at assembly.
 - The chip level's own logic is about three times the plan's 12,500 cells
   (section 10.1), so the core grew from 2,400 to 2,750 µm to hold 54%.

@@ -36,7 +36,6 @@ MAX_STEPS = (1 << 13) - 1
 OUTPUT_REGION_BITS = {1: 6144, 2: 6912}
 
 CELL_T0 = 5
-BIT_T0 = 13
 LONG_DEPTH = 5
 
 GENERATORS = (0o133, 0o171, 0o145, 0o133)
@@ -49,12 +48,18 @@ METRIC_START = 128
 MSC_BASES = (0x20, 0x30, 0x40)
 SDC_BASES = (0x50, 0x60)
 
-# Levels whose reader gathers through the bit permutation, by (sdc, modulation)
+# Bit interleaver t0 of each level, by (sdc, modulation), None for a level
+# without bit interleaving
+BIT_INTERLEAVER_T0 = {
+    (False, QAM64): (None, 13, 21),
+    (False, QAM16): (13, 21),
+    (True, QAM16):  (13, 21),
+    (True, QPSK):   (21,),
+}
+
 INTERLEAVED_LEVELS = {
-    (False, QAM64): (1, 2),
-    (False, QAM16): (1,),
-    (True, QAM16): (1,),
-    (True, QPSK): (0,),
+    stream: tuple(level for level, t0 in enumerate(levels) if t0 is not None)
+    for stream, levels in BIT_INTERLEAVER_T0.items()
 }
 
 
@@ -94,6 +99,20 @@ def _permutation(xin, t0):
 def permutation(xin, t0):
     """Values Pi(0) .. Pi(xin - 1) of the DRM permutation generator."""
     return _permutation(int(xin), int(t0)).tolist()
+
+
+@functools.lru_cache(maxsize=128)
+def _inverse_permutation(xin, t0):
+    forward = _permutation(xin, t0)
+    result = np.empty(xin, dtype=np.int64)
+    result[forward] = np.arange(xin, dtype=np.int64)
+    result.flags.writeable = False
+    return result
+
+
+def inverse_permutation(xin, t0):
+    """Values Pi^-1(0) .. Pi^-1(xin - 1): the channel bit of each coded bit."""
+    return _inverse_permutation(int(xin), int(t0)).tolist()
 
 
 def _gamma(index, long_interleave):
@@ -617,17 +636,32 @@ def encode_level(bits, level_cfg):
 # Transmitter
 # ------------------------------------------------------------------------------
 
-def _interleave(coded, xin, interleaved):
-    # Channel bit Pi(j) carries coded bit j, so the forward gather restores it.
+# Bit interleavers of the standard by stream and level. The table is kept
+# apart from BIT_INTERLEAVER_T0, which the receiver reads, so that a wrong
+# entry in either shows as a failed round trip.
+_STANDARD_T0 = {"I0": 13, "I1": 21}
+_STANDARD_INTERLEAVERS = {
+    "msc 64qam": (None, "I0", "I1"),
+    "msc 16qam": ("I0", "I1"),
+    "sdc 16qam": ("I0", "I1"),
+    "sdc qpsk":  ("I1",),
+}
+
+
+def _standard_t0(stream, level):
+    name = _STANDARD_INTERLEAVERS[stream][level]
+    return None if name is None else _STANDARD_T0[name]
+
+
+def _interleave(coded, xin, t0):
+    # Channel bit i carries coded bit Pi(i), y(i) = x(Pi(i)).
     coded = np.asarray(coded, dtype=np.int8)
-    if not interleaved:
+    if t0 is None:
         return coded
-    channel = np.empty(xin, dtype=np.int8)
-    channel[_permutation(xin, BIT_T0)] = coded
-    return channel
+    return coded[_permutation(xin, t0)]
 
 
-def _level_channel_bits(coded, parts, interleaved):
+def _level_channel_bits(coded, parts, t0):
     coded = np.asarray(coded, dtype=np.int8)
     total = sum(parts)
     stream = np.zeros(total, dtype=np.int8)
@@ -635,7 +669,7 @@ def _level_channel_bits(coded, parts, interleaved):
     pieces = []
     start = 0
     for xin in parts:
-        pieces.append(_interleave(stream[start:start + xin], xin, interleaved))
+        pieces.append(_interleave(stream[start:start + xin], xin, t0))
         start += xin
     return np.concatenate(pieces) if pieces else stream
 
@@ -676,11 +710,11 @@ def msc_mux_frame(cfg, payload_bits_a, payload_bits_b, channel=None):
 
     # Encode and interleave each level
     parts = (2 * cfg.n1, 2 * cfg.n2)
-    interleaved = INTERLEAVED_LEVELS[(False, cfg.msc_modulation)]
+    stream_name = "msc 64qam" if cfg.msc_qam64 else "msc 16qam"
     level_bits = []
     for index, level in enumerate(levels):
         coded = encode_level(split_a[index] + split_b[index], level)
-        level_bits.append(_level_channel_bits(coded, parts, index in interleaved))
+        level_bits.append(_level_channel_bits(coded, parts, _standard_t0(stream_name, index)))
 
     return _map_cells(level_bits, cfg.msc_modulation, channel)
 
@@ -696,11 +730,11 @@ def sdc_block(cfg, payload_bits, channel=None):
     stream = scramble(payload_bits)
     split = _split_levels(stream, [level.steps for level in levels])
 
-    interleaved = INTERLEAVED_LEVELS[(True, cfg.sdc_modulation)]
+    stream_name = "sdc 16qam" if cfg.sdc_qam16 else "sdc qpsk"
     level_bits = []
     for index, level in enumerate(levels):
         coded = encode_level(split[index], level)
-        level_bits.append(_level_channel_bits(coded, (2 * cfg.n_sdc,), index in interleaved))
+        level_bits.append(_level_channel_bits(coded, (2 * cfg.n_sdc,), _standard_t0(stream_name, index)))
 
     return _map_cells(level_bits, cfg.sdc_modulation, channel)
 
@@ -759,7 +793,7 @@ def scatter(cfg, tx_frames):
 # Level reader
 # ------------------------------------------------------------------------------
 
-def _read_level_array(cfg, cells, level, sdc):
+def _read_level_array(cfg, cells, level, sdc, gather=_inverse_permutation):
     cells = np.asarray(cells, dtype=np.int64)
     if sdc:
         modulation = cfg.sdc_modulation
@@ -772,12 +806,12 @@ def _read_level_array(cfg, cells, level, sdc):
     if not 0 <= level < LABEL_BITS[modulation]:
         raise ValueError(f"level {level} does not exist in modulation {modulation}")
 
-    # Channel bit addresses in coded order
-    interleaved = level in INTERLEAVED_LEVELS[(sdc, modulation)]
+    # Channel bit of each coded bit, Pi^-1(j) within its part
+    t0 = BIT_INTERLEAVER_T0[(sdc, modulation)][level]
     addresses = []
     base = 0
     for xin in parts:
-        offsets = _permutation(xin, BIT_T0) if interleaved else np.arange(xin, dtype=np.int64)
+        offsets = np.arange(xin, dtype=np.int64) if t0 is None else gather(xin, t0)
         addresses.append(base + offsets)
         base += xin
     addresses = np.concatenate(addresses)

@@ -97,7 +97,7 @@ def test_permutation_hand_cases():
 def test_permutation_is_permutation():
     lengths = list(range(5, 300)) + [704, 1408, 2 * 1921, 3840, 5000, 7680]
     for xin in lengths:
-        for t0 in (model.CELL_T0, model.BIT_T0):
+        for t0 in (model.CELL_T0, 13, 21):
             values = model.permutation(xin, t0)
             assert sorted(values) == list(range(xin)), (xin, t0)
 
@@ -112,6 +112,35 @@ def test_permutation_short_lengths_are_identity():
     for xin in (1, 2, 3, 4):
         assert model.permutation(xin, 13) == list(range(xin))
         assert model.permutation(xin, 5) == list(range(xin))
+
+
+def test_inverse_permutation():
+    assert model.inverse_permutation(0, 21) == []
+    assert model.inverse_permutation(4, 21) == [0, 1, 2, 3]
+    assert model.inverse_permutation(10, 13) == [0, 9, 7, 1, 3, 2, 8, 4, 6, 5]
+    assert model.inverse_permutation(7680, 13)[1] == 2721
+    assert model.inverse_permutation(7680, 21)[1] == 3494
+    lengths = [2, 4, 6, 8, 10, 130, 514, 1408, 4098, 7680, 8190, 8192]
+    for xin in lengths:
+        for t0 in (13, 21):
+            forward = model.permutation(xin, t0)
+            inverse = model.inverse_permutation(xin, t0)
+            assert all(forward[inverse[j]] == j for j in range(xin)), (xin, t0)
+
+
+def test_bit_interleaver_table():
+    assert model.BIT_INTERLEAVER_T0 == {
+        (False, model.QAM64): (None, 13, 21),
+        (False, model.QAM16): (13, 21),
+        (True, model.QAM16): (13, 21),
+        (True, model.QPSK): (21,),
+    }
+    assert model.INTERLEAVED_LEVELS == {
+        (False, model.QAM64): (1, 2),
+        (False, model.QAM16): (0, 1),
+        (True, model.QAM16): (0, 1),
+        (True, model.QPSK): (0,),
+    }
 
 
 def test_prbs_prefix_and_period():
@@ -314,28 +343,112 @@ def test_rate_8_9_short_convergence():
     assert model.viterbi(softs, level) == reference_viterbi(softs, level)
 
 
-def test_forward_gather_inverts_interleaver():
-    cfg = model.Config.build(msc="64qam", rates_a=("1/2", "3/4", "8/9"), n_mux=3840,
-                             n1=model.Config.fit_n1(("1/2", "3/4", "8/9"), 700))
-    random = np.random.default_rng(40)
-    channel = model.Channel()
-    coded = [np.array(random_bits(random, 2 * cfg.n_mux), dtype=np.int8) for _ in range(3)]
-    interleaved = model.INTERLEAVED_LEVELS[(False, model.QAM64)]
-    level_bits = [model._level_channel_bits(bits, (2 * cfg.n1, 2 * cfg.n2), level in interleaved)
-                  for level, bits in enumerate(coded)]
-    cells = model._map_cells(level_bits, model.QAM64, channel)
-    for level in range(3):
-        hard = [int(soft < 0) for soft in model.read_level(cfg, cells, level)]
-        assert hard == coded[level].tolist(), level
+def coded_levels(cfg, payload_a, payload_b=None, sdc=False):
+    """Coded bits of every level of a frame or SDC block, as the encoder gives them."""
+    if sdc:
+        levels = cfg.sdc_levels[:cfg.sdc_level_count]
+        stream = model.scramble(payload_a)
+        sizes = [level.steps for level in levels]
+        pieces = [stream[sum(sizes[:k]):sum(sizes[:k + 1])] for k in range(len(levels))]
+        return [model.encode_level(piece, level) for piece, level in zip(pieces, levels)]
+    levels = cfg.msc_levels[:cfg.msc_level_count]
+    stream = model.scramble(list(payload_a) + list(payload_b))
+    size_a = len(payload_a)
+    coded = []
+    first_a = first_b = 0
+    for level in levels:
+        bits = stream[first_a:first_a + level.steps_a] + stream[size_a + first_b:size_a + first_b + level.steps_b]
+        coded.append(model.encode_level(bits, level))
+        first_a += level.steps_a
+        first_b += level.steps_b
+    return coded
 
-    # Bits placed by the DRM convention (channel bit i carries coded bit Pi(i))
-    # are not recovered by the forward gather.
-    order = np.array(model.permutation(2 * cfg.n2, 13))
-    drm_bits = [level_bits[0], level_bits[1],
-                np.concatenate([level_bits[2][:2 * cfg.n1], coded[2][2 * cfg.n1:][order]])]
-    cells = model._map_cells(drm_bits, model.QAM64, channel)
-    hard = [int(soft < 0) for soft in model.read_level(cfg, cells, 2)]
-    assert hard[2 * cfg.n1:] != coded[2][2 * cfg.n1:].tolist()
+
+def standard_frames():
+    """Noiseless frames of every stream from the transmitter, with their coded bits.
+
+    Yields (name, cfg, cells, sdc, coded bits of each level).
+    """
+    random = np.random.default_rng(45)
+    msc_cases = [
+        ("64-QAM, N1 unaligned", "64qam", ("1/2", "3/4", "8/9"), ("2/3", "4/5", "8/9"), 3840, 701),
+        ("64-QAM, N1 = N_MUX", "64qam", ("1/2", "3/4", "7/8"), ("1/2", "3/4", "7/8"), 2049, 2049),
+        ("16-QAM, N1 unaligned", "16qam", ("1/3", "2/3"), ("1/2", "3/4"), 2500, 333),
+        ("16-QAM, N1 = 0", "16qam", ("1/3", "2/3"), ("1/3", "2/3"), 1500, 0),
+    ]
+    for name, msc, rates_a, rates_b, n_mux, n1 in msc_cases:
+        n1 = model.Config.fit_n1(rates_a, n1) if 0 < n1 < n_mux else n1
+        cfg = model.Config.build(msc=msc, rates_a=rates_a, rates_b=rates_b, n_mux=n_mux, n1=n1)
+        size_a, size_b = model.payload_sizes(cfg)
+        payload_a = random_bits(random, size_a)
+        payload_b = random_bits(random, size_b)
+        cells = model.msc_mux_frame(cfg, payload_a, payload_b)
+        yield name, cfg, cells, False, coded_levels(cfg, payload_a, payload_b)
+
+    sdc_cases = [
+        ("SDC 16-QAM", "16qam", ("1/3", "2/3"), 673),
+        ("SDC QPSK", "qpsk", ("1/2",), 704),
+        ("SDC QPSK, short", "qpsk", ("1/4",), 130),
+    ]
+    for name, sdc, rates, n_sdc in sdc_cases:
+        cfg = model.Config.build(msc="64qam", n_mux=3840, sdc=sdc, sdc_rates=rates, n_sdc=n_sdc)
+        payload = random_bits(random, model.sdc_payload_size(cfg))
+        cells = model.sdc_block(cfg, payload)
+        yield name, cfg, cells, True, coded_levels(cfg, payload, sdc=True)
+
+
+def test_transmitter_follows_standard():
+    # Channel bit i carries coded bit Pi(i) of its part, for the t0 of the level
+    random = np.random.default_rng(41)
+    parts = (2 * 701, 2 * 3139)
+    coded = random_bits(random, sum(parts))
+    for t0 in (13, 21):
+        channel = model._level_channel_bits(coded, parts, t0).tolist()
+        base = 0
+        for xin in parts:
+            order = model.permutation(xin, t0)
+            assert all(channel[base + i] == coded[base + order[i]] for i in range(xin)), (t0, xin)
+            base += xin
+
+    # Coded bit 1 of part B alone set: level 1 (I0) puts it at channel bit
+    # 2,721 and level 2 (I1) at 3,494, level 0 leaves it in place
+    cfg = model.Config.build(msc="64qam", rates_b=("1/2", "3/4", "8/9"), n_mux=3840, n1=0)
+    impulse = [0, 1] + [0] * (2 * cfg.n_mux - 2)
+    level_bits = [model._level_channel_bits(impulse, (0, 2 * cfg.n_mux), model._standard_t0("msc 64qam", level))
+                  for level in range(3)]
+    assert [np.flatnonzero(bits).tolist() for bits in level_bits] == [[1], [2721], [3494]]
+
+
+def test_forward_gather_fails_on_standard_frame():
+    # Gathering coded bit j at channel bit Pi(j), or with t0 13 on every
+    # level, does not recover a frame interleaved by the standard
+    for name, cfg, cells, sdc, coded in standard_frames():
+        modulation = cfg.sdc_modulation if sdc else cfg.msc_modulation
+        for level, t0 in enumerate(model.BIT_INTERLEAVER_T0[(sdc, modulation)]):
+            if t0 is None:
+                continue
+            forward = model._read_level_array(cfg, cells, level, sdc, gather=model._permutation)
+            wrong = np.count_nonzero((forward < 0).astype(int) != np.array(coded[level]))
+            assert wrong > len(coded[level]) // 4, (name, level, wrong)
+            if t0 != 13:
+                single = model._read_level_array(cfg, cells, level, sdc,
+                                                 gather=lambda xin, t0: model._inverse_permutation(xin, 13))
+                wrong = np.count_nonzero((single < 0).astype(int) != np.array(coded[level]))
+                assert wrong > len(coded[level]) // 4, (name, level, wrong)
+
+
+def test_inverse_gather_recovers_standard_frames():
+    seen = set()
+    for name, cfg, cells, sdc, coded in standard_frames():
+        modulation = cfg.sdc_modulation if sdc else cfg.msc_modulation
+        for level in range(len(coded)):
+            softs = model.read_level(cfg, cells, level, sdc)
+            assert len(softs) == len(coded[level]), (name, level)
+            assert all(soft != 0 for soft in softs), (name, level)
+            assert [int(soft < 0) for soft in softs] == coded[level], (name, level)
+            seen.add((sdc, modulation, level))
+    assert seen == {(sdc, modulation, level) for (sdc, modulation), levels in model.BIT_INTERLEAVER_T0.items()
+                    for level in range(len(levels))}
 
 
 def test_scatter_round_trip():

@@ -95,9 +95,7 @@ module cdec_cell_writer (
     // Cells arrive one in four cycles at most, so the generator can take a
     // cycle for every skipped value.
     cdec_permutation #(
-        .T0         (5),
-        .LANES      (1),
-        .HIDE_SKIPS (1'b0)
+        .T0 (5)
     ) u_permutation (
         .core_clk (core_clk),
         .rst_n    (rst_n),

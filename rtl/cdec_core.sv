@@ -23,6 +23,8 @@ module cdec_core (
     output logic       mbist_fail
 );
 
+    // grant to data at a reader port: request register, macro access and
+    // read-data register at the macro
     localparam int BANK_READ_LATENCY = 3;
 
     // ------------------------------------------------------------------------
@@ -264,10 +266,18 @@ module cdec_core (
     logic [2:0]           rd_stop;
     logic [2:0][9:0]      rd_base;
     logic [2:0]           rd_interleaved;
+    logic [2:0]           rd_sdc;
     logic [2:0][12:0]     rd_bits_a;
     logic [2:0][12:0]     rd_bits_b;
     logic [2:0][1:0]      rd_modulation;
     logic [2:0][1:0]      rd_level;
+    logic                 build_start;
+    logic [12:0]          build_xin_a;
+    logic [12:0]          build_xin_b;
+    logic [12:0]          build_xin_sdc;
+    logic                 tables_ready;
+    logic [2:0]           inverse_13_reader;
+    logic [2:0]           inverse_21_reader;
     logic [2:0]           dec_start;
     logic [2:0][12:0]     dec_steps_a;
     logic [2:0][12:0]     dec_steps_b;
@@ -321,10 +331,18 @@ module cdec_core (
         .rd_stop             (rd_stop),
         .rd_base             (rd_base),
         .rd_interleaved      (rd_interleaved),
+        .rd_sdc              (rd_sdc),
         .rd_bits_a           (rd_bits_a),
         .rd_bits_b           (rd_bits_b),
         .rd_modulation       (rd_modulation),
         .rd_level            (rd_level),
+        .build_start         (build_start),
+        .build_xin_a         (build_xin_a),
+        .build_xin_b         (build_xin_b),
+        .build_xin_sdc       (build_xin_sdc),
+        .tables_ready        (tables_ready),
+        .inverse_13_reader   (inverse_13_reader),
+        .inverse_21_reader   (inverse_21_reader),
         .dec_start           (dec_start),
         .dec_steps_a         (dec_steps_a),
         .dec_steps_b         (dec_steps_b),
@@ -350,6 +368,120 @@ module cdec_core (
     );
 
     // ------------------------------------------------------------------------
+    // Inverse address blocks
+    // ------------------------------------------------------------------------
+
+    logic [2:0]            addr_start;
+    logic [2:0][1:0]       addr_part;
+    logic [2:0][12:0]      addr_xin;
+    logic [2:0][1:0]       addr_advance;
+    logic [2:0][1:0]       addr_count;
+    logic [2:0][1:0][12:0] addr_value;
+
+    logic                  inverse_13_start;
+    logic [1:0]            inverse_13_part;
+    logic [12:0]           inverse_13_xin;
+    logic [1:0]            inverse_13_advance;
+    logic [1:0]            inverse_13_count;
+    logic [1:0][12:0]      inverse_13_value;
+    logic                  inverse_13_ready;
+
+    logic                  inverse_21_start;
+    logic [1:0]            inverse_21_part;
+    logic [12:0]           inverse_21_xin;
+    logic [1:0]            inverse_21_advance;
+    logic [1:0]            inverse_21_count;
+    logic [0:0][12:0]      inverse_21_value;
+    logic                  inverse_21_ready;
+
+    cdec_inverse_block #(
+        .T0    (13),
+        .LANES (2)
+    ) u_inverse_13 (
+        .core_clk      (core_clk),
+        .rst_n         (core_rst_n),
+        .build_start   (build_start),
+        .build_xin_a   (build_xin_a),
+        .build_xin_b   (build_xin_b),
+        .build_xin_sdc (build_xin_sdc),
+        .tables_ready  (inverse_13_ready),
+        .start         (inverse_13_start),
+        .part          (inverse_13_part),
+        .xin           (inverse_13_xin),
+        .advance       (inverse_13_advance),
+        .count         (inverse_13_count),
+        .value         (inverse_13_value)
+    );
+
+    cdec_inverse_block #(
+        .T0    (21),
+        .LANES (1)
+    ) u_inverse_21 (
+        .core_clk      (core_clk),
+        .rst_n         (core_rst_n),
+        .build_start   (build_start),
+        .build_xin_a   (build_xin_a),
+        .build_xin_b   (build_xin_b),
+        .build_xin_sdc (build_xin_sdc),
+        .tables_ready  (inverse_21_ready),
+        .start         (inverse_21_start),
+        .part          (inverse_21_part),
+        .xin           (inverse_21_xin),
+        .advance       (inverse_21_advance),
+        .count         (inverse_21_count),
+        .value         (inverse_21_value)
+    );
+
+    assign tables_ready = inverse_13_ready && inverse_21_ready;
+
+    // Each block serves at most one reader, chosen by the sequencer's flops
+    // at the start of a decode. A reader that no block serves sees a count
+    // of 0.
+    always_comb begin
+        inverse_13_start   = 1'b0;
+        inverse_13_part    = '0;
+        inverse_13_xin     = '0;
+        inverse_13_advance = '0;
+        inverse_21_start   = 1'b0;
+        inverse_21_part    = '0;
+        inverse_21_xin     = '0;
+        inverse_21_advance = '0;
+        for (int p = 0; p < 3; p++) begin
+            if (inverse_13_reader[p]) begin
+                inverse_13_start   = inverse_13_start | addr_start[p];
+                inverse_13_part    = inverse_13_part | addr_part[p];
+                inverse_13_xin     = inverse_13_xin | addr_xin[p];
+                inverse_13_advance = inverse_13_advance | addr_advance[p];
+            end
+            if (inverse_21_reader[p]) begin
+                inverse_21_start   = inverse_21_start | addr_start[p];
+                inverse_21_part    = inverse_21_part | addr_part[p];
+                inverse_21_xin     = inverse_21_xin | addr_xin[p];
+                inverse_21_advance = inverse_21_advance | addr_advance[p];
+            end
+        end
+    end
+
+    always_comb begin
+        for (int p = 0; p < 3; p++) begin
+            addr_count[p] = '0;
+            addr_value[p] = '0;
+            if (inverse_13_reader[p]) begin
+                addr_count[p] = addr_count[p] | inverse_13_count;
+                addr_value[p] = addr_value[p] | inverse_13_value;
+            end
+            if (inverse_21_reader[p]) begin
+                addr_count[p]    = addr_count[p] | inverse_21_count;
+                addr_value[p][0] = addr_value[p][0] | inverse_21_value[0];
+            end
+        end
+    end
+
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+        $countones(inverse_13_reader) <= 1 && $countones(inverse_21_reader) <= 1
+        && (inverse_13_reader & inverse_21_reader) == '0);
+
+    // ------------------------------------------------------------------------
     // Level readers and decoders
     // ------------------------------------------------------------------------
 
@@ -361,14 +493,16 @@ module cdec_core (
     logic [2:0]           dec_valid;
     logic [2:0]           dec_ready;
     logic [2:0]           scan_out;
+    logic [2:0]           decoder_scan_in;
     logic [2:0]           decoder_mbist_done;
     logic [2:0]           decoder_mbist_fail;
 
     for (genvar p = 0; p < 3; p++) begin : level
         // Levels 1 and 2 are bit interleaved at code rates of 1/2 and more,
-        // so one permutation value a cycle keeps their decoders fed.
+        // so one address a cycle keeps their decoders fed.
         cdec_level_reader #(
-            .LANES ((p == 0) ? 2 : 1)
+            .LANES        ((p == 0) ? 2 : 1),
+            .READ_LATENCY (BANK_READ_LATENCY)
         ) u_level_reader (
             .core_clk       (core_clk),
             .rst_n          (core_rst_n),
@@ -376,10 +510,17 @@ module cdec_core (
             .rd_stop        (rd_stop[p]),
             .rd_base        (rd_base[p]),
             .rd_interleaved (rd_interleaved[p]),
+            .rd_sdc         (rd_sdc[p]),
             .rd_bits_a      (rd_bits_a[p]),
             .rd_bits_b      (rd_bits_b[p]),
             .rd_modulation  (rd_modulation[p]),
             .rd_level       (rd_level[p]),
+            .addr_start     (addr_start[p]),
+            .addr_part      (addr_part[p]),
+            .addr_xin       (addr_xin[p]),
+            .addr_advance   (addr_advance[p]),
+            .addr_count     (addr_count[p]),
+            .addr_value     (addr_value[p]),
             .req_valid      (req_valid[2 + 2 * p +: 2]),
             .req_bank       (req_bank[2 + 2 * p +: 2]),
             .req_addr       (req_addr[2 + 2 * p +: 2]),
@@ -396,13 +537,19 @@ module cdec_core (
         assign req_wmask[2 + 2 * p +: 2] = '0;
     end
 
+    // Each decoder's chain enters on its if_data pad, which also feeds the
+    // input port. The gate on scan_en lets case analysis hold scan_in low in
+    // the functional and BIST modes, so that no pad path into the partition
+    // is timed there.
+    assign decoder_scan_in = if_data[2:0] & {3{scan_en}};
+
     // Instance names stay flat because the decoder is a hardened block
     // placed three times by name.
     cdec_viterbi u_viterbi_0 (
         .core_clk     (core_clk),
         .rst_n        (memory_rst_n),
         .scan_en      (scan_en),
-        .scan_in      (if_data[0]),
+        .scan_in      (decoder_scan_in[0]),
         .scan_out     (scan_out[0]),
         .mbist_en     (core_mbist_en),
         .mbist_done   (decoder_mbist_done[0]),
@@ -431,7 +578,7 @@ module cdec_core (
         .core_clk     (core_clk),
         .rst_n        (memory_rst_n),
         .scan_en      (scan_en),
-        .scan_in      (if_data[1]),
+        .scan_in      (decoder_scan_in[1]),
         .scan_out     (scan_out[1]),
         .mbist_en     (core_mbist_en),
         .mbist_done   (decoder_mbist_done[1]),
@@ -460,7 +607,7 @@ module cdec_core (
         .core_clk     (core_clk),
         .rst_n        (memory_rst_n),
         .scan_en      (scan_en),
-        .scan_in      (if_data[2]),
+        .scan_in      (decoder_scan_in[2]),
         .scan_out     (scan_out[2]),
         .mbist_en     (core_mbist_en),
         .mbist_done   (decoder_mbist_done[2]),

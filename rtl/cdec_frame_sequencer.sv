@@ -44,10 +44,20 @@ module cdec_frame_sequencer (
     output logic [2:0]           rd_stop,
     output logic [2:0][9:0]      rd_base,
     output logic [2:0]           rd_interleaved,
+    output logic [2:0]           rd_sdc,
     output logic [2:0][12:0]     rd_bits_a,
     output logic [2:0][12:0]     rd_bits_b,
     output logic [2:0][1:0]      rd_modulation,
     output logic [2:0][1:0]      rd_level,
+
+    // inverse address blocks: tables, and the reader each block serves
+    output logic                 build_start,
+    output logic [12:0]          build_xin_a,
+    output logic [12:0]          build_xin_b,
+    output logic [12:0]          build_xin_sdc,
+    input  logic                 tables_ready,
+    output logic [2:0]           inverse_13_reader,
+    output logic [2:0]           inverse_21_reader,
 
     // decoders
     output logic [2:0]           dec_start,
@@ -85,6 +95,7 @@ module cdec_frame_sequencer (
     localparam logic [9:0] SDC_BASE = 10'd960;
 
     logic restarting;
+    logic tables_usable;
 
     // ------------------------------------------------------------------------
     // Decode state
@@ -230,9 +241,11 @@ module cdec_frame_sequencer (
     // ------------------------------------------------------------------------
 
     // Decodes run one at a time, in the order in which they became due, and
-    // the next one waits until the packer has drained the output regions.
-    assign start_msc = !active && take_state == TAKE_IDLE && msc_pending && (!sdc_pending || !sdc_first);
-    assign start_sdc = !active && take_state == TAKE_IDLE && sdc_pending && !start_msc;
+    // the next one waits until the packer has drained the output regions and
+    // the inverse address tables are complete.
+    assign start_msc = !active && take_state == TAKE_IDLE && tables_usable && msc_pending
+                    && (!sdc_pending || !sdc_first);
+    assign start_sdc = !active && take_state == TAKE_IDLE && tables_usable && sdc_pending && !start_msc;
     // The decoders raise dec_busy a few cycles after their start, so the end
     // of a decode is not looked for until settle has run out.
     assign finish    = active && settle == 3'd0 && packer_finished && dec_busy == 3'b000;
@@ -407,6 +420,8 @@ module cdec_frame_sequencer (
     logic [12:0]      read_bits_b;
     logic [1:0]       read_modulation;
     logic [2:0]       read_interleaved;
+    logic [2:0]       read_inverse_13;
+    logic [2:0]       read_inverse_21;
     logic             pack_sdc_q;
     logic [2:0][12:0] pack_steps_a_q;
     logic [2:0][12:0] pack_steps_b_q;
@@ -418,6 +433,8 @@ module cdec_frame_sequencer (
             read_bits_b      <= '0;
             read_modulation  <= '0;
             read_interleaved <= '0;
+            read_inverse_13  <= '0;
+            read_inverse_21  <= '0;
             pack_sdc_q       <= 1'b0;
             pack_steps_a_q   <= '0;
             pack_steps_b_q   <= '0;
@@ -426,7 +443,9 @@ module cdec_frame_sequencer (
             read_bits_a      <= msc_bits_a;
             read_bits_b      <= msc_bits_b;
             read_modulation  <= cfg_msc_qam64 ? QAM64 : QAM16;
-            read_interleaved <= 3'b110;
+            read_interleaved <= cfg_msc_qam64 ? 3'b110 : 3'b011;
+            read_inverse_13  <= cfg_msc_qam64 ? 3'b010 : 3'b001;
+            read_inverse_21  <= cfg_msc_qam64 ? 3'b100 : 3'b010;
             pack_sdc_q       <= 1'b0;
             for (int p = 0; p < 3; p++) begin
                 pack_steps_a_q[p] <= cfg_steps_a[p];
@@ -437,7 +456,9 @@ module cdec_frame_sequencer (
             read_bits_a      <= '0;
             read_bits_b      <= sdc_bits;
             read_modulation  <= cfg_sdc_qam16 ? QAM16 : QPSK;
-            read_interleaved <= cfg_sdc_qam16 ? 3'b010 : 3'b001;
+            read_interleaved <= cfg_sdc_qam16 ? 3'b011 : 3'b001;
+            read_inverse_13  <= cfg_sdc_qam16 ? 3'b001 : 3'b000;
+            read_inverse_21  <= cfg_sdc_qam16 ? 3'b010 : 3'b001;
             pack_sdc_q       <= 1'b1;
             for (int p = 0; p < 2; p++) begin
                 pack_steps_a_q[p] <= cfg_steps_a[3 + p];
@@ -454,13 +475,49 @@ module cdec_frame_sequencer (
             rd_bits_b[p]      = read_bits_b;
             rd_modulation[p]  = read_modulation;
             rd_interleaved[p] = read_interleaved[p];
+            rd_sdc[p]         = pack_sdc_q;
             pack_steps_a[p]   = pack_steps_a_q[p];
             pack_steps_b[p]   = pack_steps_b_q[p];
         end
     end
 
-    assign pack_sdc    = pack_sdc_q;
-    assign pack_levels = active_levels;
+    assign pack_sdc          = pack_sdc_q;
+    assign pack_levels       = active_levels;
+    assign inverse_13_reader = read_inverse_13;
+    assign inverse_21_reader = read_inverse_21;
+
+    // ------------------------------------------------------------------------
+    // Inverse address tables
+    // ------------------------------------------------------------------------
+
+    // The tables are built at every restart of the core domain: the release
+    // of its reset (chip reset, core soft reset, or the end of a BIST run,
+    // which holds the core in reset) and every configuration take. The
+    // request waits a cycle for the copy that the take loads, so the build
+    // reads the configuration of the decodes that follow. The blocks lower
+    // tables_ready only in the cycle after build_start, so the request and
+    // the start hold decodes off themselves.
+    logic build_request;
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            build_request <= 1'b1;
+            build_start   <= 1'b0;
+            build_xin_a   <= '0;
+            build_xin_b   <= '0;
+            build_xin_sdc <= '0;
+        end else begin
+            build_request <= apply_take;
+            build_start   <= build_request;
+            if (build_request) begin
+                build_xin_a   <= msc_bits_a;
+                build_xin_b   <= msc_bits_b;
+                build_xin_sdc <= sdc_bits;
+            end
+        end
+    end
+
+    assign tables_usable = tables_ready && !build_request && !build_start;
 
     // ------------------------------------------------------------------------
     // Status counters

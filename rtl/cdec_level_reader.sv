@@ -3,9 +3,11 @@
 // ============================================================================
 
 module cdec_level_reader #(
-    // permutation values a cycle; 2 keeps pace with rate 1/4 on a
-    // bit-interleaved level, 1 down to rate 1/2
-    parameter int LANES = 2
+    // inverse addresses taken a cycle; 2 for level 0 (16-QAM at rate 1/3
+    // needs 1.5), 1 for levels 1 and 2 at rates of 1/2 and above
+    parameter int LANES        = 2,
+    // cycles from a bank grant to its data on rsp_data
+    parameter int READ_LATENCY = 3
 ) (
     input  logic             core_clk,
     input  logic             rst_n,
@@ -15,12 +17,22 @@ module cdec_level_reader #(
     input  logic             rd_stop,
     input  logic [9:0]       rd_base,
     input  logic             rd_interleaved,
+    input  logic             rd_sdc,
     input  logic [12:0]      rd_bits_a,
     input  logic [12:0]      rd_bits_b,
     input  logic [1:0]       rd_modulation,
     input  logic [1:0]       rd_level,
 
-    // two read ports to the bank arbiter, data three cycles after the grant
+    // address stream of the inverse address block routed to this reader
+    output logic             addr_start,
+    output logic [1:0]       addr_part,
+    output logic [12:0]      addr_xin,
+    output logic [1:0]       addr_advance,
+    input  logic [1:0]       addr_count,
+    input  logic [1:0][12:0] addr_value,
+
+    // two read ports to the bank arbiter, data READ_LATENCY cycles after the
+    // grant
     output logic [1:0]       req_valid,
     output logic [1:0][2:0]  req_bank,
     output logic [1:0][9:0]  req_addr,
@@ -38,17 +50,16 @@ module cdec_level_reader #(
     // in coded order in a ring of slots, one channel bit a slot, or one cell
     // a slot for a level read by words.
     //
-    // Only reader 0 reads by words (level 0 of 64-QAM and 16-QAM), and only
-    // reader 0 needs two lanes (QPSK SDC, rate 1/4), so a reader of one lane
-    // is built without the word path.
+    // Only reader 0 reads by words (level 0 of 64-QAM), and only reader 0
+    // takes two addresses a cycle (level 0 of 16-QAM and of the SDC), so a
+    // reader of one lane is built without the word path.
     localparam bit WORDS      = LANES == 2;
     localparam int SLOTS      = 16;
     localparam int SLOT_BITS  = $clog2(SLOTS);
     localparam int SEQ_BITS   = 6;
-    localparam int DELAY      = 3;
 
     // Six pool entries let two ports a cycle pick around each other's banks;
-    // one permutation lane needs three.
+    // one address a cycle needs three.
     localparam int POOL       = (LANES == 1) ? 3 : 6;
 
     // Start and stop are taken into flops here with the settings of the
@@ -63,6 +74,7 @@ module cdec_level_reader #(
     logic        live_next;
     logic        interleaved;
     logic        interleaved_q;
+    logic        sdc;
     logic        ring_interleaved;
     logic        ring_interleaved_q;
     logic [1:0]  modulation;
@@ -81,6 +93,7 @@ module cdec_level_reader #(
             restart       <= 1'b0;
             start         <= 1'b0;
             interleaved_q <= 1'b0;
+            sdc           <= 1'b0;
             modulation    <= '0;
             level         <= '0;
             base          <= '0;
@@ -91,6 +104,7 @@ module cdec_level_reader #(
             start   <= rd_start;
             if (rd_start) begin
                 interleaved_q <= rd_interleaved;
+                sdc           <= rd_sdc;
                 modulation    <= rd_modulation;
                 level         <= rd_level;
                 base          <= rd_base;
@@ -139,33 +153,25 @@ module cdec_level_reader #(
     // ========================================================================
 
     // ------------------------------------------------------------------------
-    // Bit permutation, restarted for part B
+    // Inverse addresses, restarted for part B
     // ------------------------------------------------------------------------
 
-    logic                           permutation_start;
-    logic [$clog2(LANES + 1) - 1:0] permutation_take;
-    logic                           permutation_valid;
-    logic [LANES-1:0][12:0]         permutation_value;
-    logic                           part_b;
-    logic                           interleaved_active;
-    logic [12:0]                    part_left;
-    logic                           part_one;
-    logic                           part_end;
+    // The block takes the part and its length only with addr_start, and
+    // part_left holds the length of the part in exactly that cycle. The SDC
+    // is part B of its decode and has tables of its own.
+    logic        address_start;
+    logic        part_b;
+    logic        interleaved_active;
+    logic [12:0] part_left;
+    logic        part_one;
+    logic        part_two;
+    logic        part_end;
+    logic [1:0]  take_count;
 
-    // The generator takes its length only with start, and part_left holds
-    // the length of the part in exactly that cycle.
-    cdec_permutation #(
-        .T0    (13),
-        .LANES (LANES)
-    ) u_permutation (
-        .core_clk (core_clk),
-        .rst_n    (rst_n),
-        .xin      (part_left),
-        .start    (permutation_start),
-        .advance  (permutation_take),
-        .valid    (permutation_valid),
-        .value    (permutation_value)
-    );
+    assign addr_start   = address_start;
+    assign addr_part    = sdc ? 2'd2 : {1'b0, part_b};
+    assign addr_xin     = part_left;
+    assign addr_advance = take_count;
 
     // ------------------------------------------------------------------------
     // Stage 1: cell and slot sequence of each read
@@ -183,30 +189,30 @@ module cdec_level_reader #(
     logic [SEQ_BITS-1:0]        alloc_seq;
     logic [11:0]                word_cell;
     logic [11:0]                word_left;
-    logic [1:0]                 take_count;
     logic [2:0]                 word_count;
     logic [11:0]                part_base_cell;
 
     assign stage_free     = (stage_valid == 2'b00) || stage_accept;
     assign part_base_cell = part_b ? bits_a[12:1] : 12'd0;
 
+    // The block's count in the cycle of a start still belongs to the part
+    // before, so nothing is taken then.
     always_comb begin
         take_count = 2'd0;
-        if (interleaved_active && !permutation_start && permutation_valid && stage_free) begin
-            take_count = (LANES == 1 || part_one) ? 2'd1 : 2'd2;
+        if (interleaved_active && !address_start && addr_count != 2'd0 && stage_free) begin
+            take_count = (LANES == 1 || addr_count == 2'd1 || part_one) ? 2'd1 : 2'd2;
         end
-        permutation_take = ($clog2(LANES + 1))'(take_count);
     end
 
-    // A take of two values leaves one only from three, and a take ends the
-    // part from one value, or from two with two lanes. The flag and the
-    // compare stand for the count at the take, to keep it out of the
-    // generator's advance and of the part's own update.
-    assign part_end = part_one || (LANES != 1 && part_left == 13'd2);
+    // The flags stand for the length compares, to keep them out of the
+    // block's advance and of the part's own update.
+    assign part_end = part_one || (part_two && take_count == 2'd2);
 
     assert property (@(posedge core_clk) disable iff (!rst_n) part_one == (part_left == 13'd1));
+    assert property (@(posedge core_clk) disable iff (!rst_n) part_two == (part_left == 13'd2));
     assert property (@(posedge core_clk) disable iff (!rst_n)
         take_count == 2'd0 || part_end == (part_left == 13'(take_count)));
+    assert property (@(posedge core_clk) disable iff (!rst_n) addr_advance <= addr_count);
 
     always_comb begin
         logic [2:0] room;
@@ -227,53 +233,62 @@ module cdec_level_reader #(
             end
             stage_seq          <= '0;
             alloc_seq          <= '0;
-            permutation_start  <= 1'b0;
+            address_start      <= 1'b0;
             part_b             <= 1'b0;
             interleaved_active <= 1'b0;
             part_left          <= '0;
             part_one           <= 1'b0;
+            part_two           <= 1'b0;
             word_cell          <= '0;
             word_left          <= '0;
         end else if (restart) begin
             stage_valid        <= '0;
             alloc_seq          <= '0;
-            permutation_start  <= start && interleaved_q;
+            address_start      <= start && interleaved_q;
             part_b             <= (bits_a == 13'd0);
             interleaved_active <= start && interleaved_q
                                   && (bits_a != 13'd0 || bits_b != 13'd0);
             part_left          <= (bits_a != 13'd0) ? bits_a : bits_b;
             part_one           <= ((bits_a != 13'd0) ? bits_a : bits_b) == 13'd1;
+            part_two           <= ((bits_a != 13'd0) ? bits_a : bits_b) == 13'd2;
             word_cell          <= '0;
             word_left          <= '0;
             if (WORDS && start && !interleaved_q) begin
                 word_left <= 12'((14'(bits_a) + 14'(bits_b)) >> 1);
             end
         end else begin
-            permutation_start <= 1'b0;
+            address_start <= 1'b0;
 
             if (stage_free) begin
                 stage_valid <= '0;
             end
 
-            // interleaved level: one or two permutation values
+            // interleaved level: one or two channel bit addresses
             if (take_count != 2'd0) begin
                 stage_valid <= (take_count == 2'd2) ? 2'b11 : 2'b01;
                 for (int lane = 0; lane < 2; lane++) begin
                     logic [12:0] value;
-                    value = permutation_value[(LANES == 1) ? 0 : lane];
+                    value = addr_value[(LANES == 1) ? 0 : lane];
                     stage_cell[lane] <= part_base_cell + value[12:1];
                     stage_info[lane] <= {1'b0, value[0]};
                 end
                 stage_seq <= alloc_seq;
                 alloc_seq <= alloc_seq + SEQ_BITS'(take_count);
                 part_left <= part_left - 13'(take_count);
-                part_one  <= part_left == ((LANES == 1) ? 13'd2 : 13'd3);
+                if (take_count == 2'd2) begin
+                    part_one <= part_left == 13'd3;
+                    part_two <= part_left == 13'd4;
+                end else begin
+                    part_one <= part_two;
+                    part_two <= part_left == 13'd3;
+                end
                 if (part_end) begin
                     if (!part_b && bits_b != 13'd0) begin
-                        part_b            <= 1'b1;
-                        part_left         <= bits_b;
-                        part_one          <= bits_b == 13'd1;
-                        permutation_start <= 1'b1;
+                        part_b        <= 1'b1;
+                        part_left     <= bits_b;
+                        part_one      <= bits_b == 13'd1;
+                        part_two      <= bits_b == 13'd2;
+                        address_start <= 1'b1;
                     end else begin
                         interleaved_active <= 1'b0;
                     end
@@ -701,18 +716,18 @@ module cdec_level_reader #(
     // ========================================================================
 
     // ------------------------------------------------------------------------
-    // Reads in flight, three cycles from grant to data
+    // Reads in flight from grant to data
     // ------------------------------------------------------------------------
 
     // Each stage holds the slot, lane and info of a read, {slot, lane, info}.
     localparam int TAG_BITS = SLOT_BITS + 4;
 
-    logic [DELAY-1:0]          flight_valid [2];
-    logic [DELAY*TAG_BITS-1:0] flight_tag [2];
-    logic [1:0]                returned;
-    logic [SLOT_BITS-1:0]      return_slot [2];
-    logic [1:0]                return_lane [2];
-    logic [1:0]                return_info [2];
+    logic [READ_LATENCY-1:0]          flight_valid [2];
+    logic [READ_LATENCY*TAG_BITS-1:0] flight_tag [2];
+    logic [1:0]                       returned;
+    logic [SLOT_BITS-1:0]             return_slot [2];
+    logic [1:0]                       return_lane [2];
+    logic [1:0]                       return_info [2];
 
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -722,8 +737,8 @@ module cdec_level_reader #(
             end
         end else begin
             for (int q = 0; q < 2; q++) begin
-                flight_valid[q] <= {flight_valid[q][DELAY-2:0], port_valid[q] & req_grant[q]};
-                flight_tag[q]   <= {flight_tag[q][(DELAY-1)*TAG_BITS-1:0], port_slot[q], port_lane[q], port_info[q]};
+                flight_valid[q] <= {flight_valid[q][READ_LATENCY-2:0], port_valid[q] & req_grant[q]};
+                flight_tag[q]   <= {flight_tag[q][(READ_LATENCY-1)*TAG_BITS-1:0], port_slot[q], port_lane[q], port_info[q]};
                 if (restart) begin
                     flight_valid[q] <= '0;
                 end
@@ -734,8 +749,8 @@ module cdec_level_reader #(
     always_comb begin
         for (int q = 0; q < 2; q++) begin
             logic [TAG_BITS-1:0] tag;
-            tag            = flight_tag[q][DELAY*TAG_BITS-1 -: TAG_BITS];
-            returned[q]    = flight_valid[q][DELAY-1];
+            tag            = flight_tag[q][READ_LATENCY*TAG_BITS-1 -: TAG_BITS];
+            returned[q]    = flight_valid[q][READ_LATENCY-1];
             return_slot[q] = tag[TAG_BITS-1:4];
             return_lane[q] = tag[3:2];
             return_info[q] = tag[1:0];
@@ -745,7 +760,7 @@ module cdec_level_reader #(
     // A read returns exactly when its flight ends, so the arbiter's valid is
     // only checked here and stays out of the slot writes.
     for (genvar q = 0; q < 2; q++) begin : returns
-        assert property (@(posedge core_clk) disable iff (!rst_n) !flight_valid[q][DELAY-1] || rsp_valid[q]);
+        assert property (@(posedge core_clk) disable iff (!rst_n) !flight_valid[q][READ_LATENCY-1] || rsp_valid[q]);
     end
 
     // ------------------------------------------------------------------------

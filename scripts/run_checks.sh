@@ -49,12 +49,22 @@ chip=$!
 # Reference model and the bench's case files
 run model python3 model/test_model.py
 run cases python3 tests/gen_cases.py --check
+run viterbi_cases python3 tests/unit/cdec_viterbi_case.py --check
 
 # Chip bench; coverage and mutants once the bench passes
 if run bench signoff run -j "$signoff_cores" signoff/gemshorn_cdec.toml --only lock,design,bench --out build/signoff/gemshorn_cdec.bench; then
   run coverage signoff run -j "$signoff_cores" signoff/gemshorn_cdec.toml --only coverage --out build/signoff/gemshorn_cdec.coverage
   run mutants signoff run -j "$signoff_cores" signoff/gemshorn_cdec.toml --only mutants --out build/signoff/gemshorn_cdec.mutants
 fi
+
+# Decoder partition's own bench, with its coverage and mutants
+if run viterbi_bench signoff run -j "$signoff_cores" signoff/cdec_viterbi.toml --only lock,design,bench --out build/signoff/cdec_viterbi.bench; then
+  run viterbi_coverage signoff run -j "$signoff_cores" signoff/cdec_viterbi.toml --only coverage --out build/signoff/cdec_viterbi.coverage
+  run viterbi_mutants signoff run -j "$signoff_cores" signoff/cdec_viterbi.toml --only mutants --out build/signoff/cdec_viterbi.mutants
+fi
+
+# Inverse bit address blocks against the model's inverse permutation
+run inverse_block env BANK_BUILD=build/bank sh tests/unit/run_cdec_inverse_block.sh
 
 wait "$place"
 record cdec_viterbi_place $? "$place_start"

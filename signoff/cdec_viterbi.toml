@@ -58,25 +58,17 @@ stage  = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chain after global placement"
 
 # ----------------------------------------------------------------------------
-# Cells of the bench
+# Corners
 # ----------------------------------------------------------------------------
-
-# The partition is tested where it stands, in the chip's bench, which also
-# simulates the six banks and the pads.
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[corner]]
 name      = "slow_1p08V_125C"
 role      = "slow"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
 role      = "typical"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
 role      = "fast"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]

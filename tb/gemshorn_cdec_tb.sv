@@ -57,6 +57,12 @@ module gemshorn_cdec_tb;
     localparam int MILLICYCLES_GOAL = 2222;
     localparam int LATENCY_GOAL     = 16000;
     localparam int FRAME_SPACING    = 16200;
+    localparam int WORKLOAD_FRAMES  = 3;
+
+    // A restart meant to land in a table build comes at most this many core
+    // cycles after the frame start that takes the configuration. The build
+    // of the longest orbits takes about 2,000.
+    localparam int BUILD_HIT_LIMIT  = 600;
 
     // Window after a reset ends in which the chip may still be in reset inside
     localparam int RELEASE_WINDOW   = 16;
@@ -137,17 +143,17 @@ module gemshorn_cdec_tb;
     // against each other through the run.
     task automatic choose_clocks();
         case (test_name)
-            "workload":     begin if_period = 20.000; ring_period = 40.000; if_phase = 3.1;  ring_phase = 7.3;  watchdog_us = 1500.0; end
-            "lowrate":      begin if_period = 20.013; ring_period = 39.971; if_phase = 6.7;  ring_phase = 13.9; watchdog_us = 1000.0; end
+            "workload":     begin if_period = 20.000; ring_period = 40.000; if_phase = 3.1;  ring_phase = 7.3;  watchdog_us = 2000.0; end
+            "lowrate":      begin if_period = 20.013; ring_period = 39.971; if_phase = 6.7;  ring_phase = 13.9; watchdog_us = 1500.0; end
             "uep":          begin if_period = 19.987; ring_period = 40.029; if_phase = 1.3;  ring_phase = 29.1; watchdog_us = 600.0;  end
             "reset_chip":   begin if_period = 20.031; ring_period = 40.043; if_phase = 11.9; ring_phase = 2.2;  watchdog_us = 750.0;  end
-            "reset_core":   begin if_period = 19.969; ring_period = 39.957; if_phase = 4.4;  ring_phase = 17.5; watchdog_us = 500.0;  end
+            "reset_core":   begin if_period = 19.969; ring_period = 39.957; if_phase = 4.4;  ring_phase = 17.5; watchdog_us = 900.0;  end
             "reset_if":     begin if_period = 20.023; ring_period = 40.011; if_phase = 8.8;  ring_phase = 35.6; watchdog_us = 550.0;  end
             "apply":        begin if_period = 19.991; ring_period = 40.037; if_phase = 15.2; ring_phase = 21.4; watchdog_us = 1200.0; end
-            "mbist":        begin if_period = 20.007; ring_period = 39.989; if_phase = 2.9;  ring_phase = 9.7;  watchdog_us = 500.0;  end
+            "mbist":        begin if_period = 20.007; ring_period = 39.989; if_phase = 2.9;  ring_phase = 9.7;  watchdog_us = 1100.0; end
             "ring":         begin if_period = 20.019; ring_period = 40.053; if_phase = 17.1; ring_phase = 0.9;  watchdog_us = 1300.0; end
             "framing":      begin if_period = 19.977; ring_period = 40.021; if_phase = 9.4;  ring_phase = 25.8; watchdog_us = 450.0;  end
-            "test_mode":    begin if_period = 20.017; ring_period = 39.983; if_phase = 5.5;  ring_phase = 11.1; watchdog_us = 900.0;  end
+            "test_mode":    begin if_period = 20.017; ring_period = 39.983; if_phase = 5.5;  ring_phase = 11.1; watchdog_us = 1300.0; end
             "reset_decode": begin if_period = 19.993; ring_period = 40.047; if_phase = 13.3; ring_phase = 3.7;  watchdog_us = 1600.0; end
             default:        fail($sformatf("unknown test '%s'", test_name));
         endcase
@@ -989,14 +995,18 @@ module gemshorn_cdec_tb;
     // Step rate
     // ========================================================================
 
-    int worst_millicycles = 0;
+    int worst_millicycles    = 0;
+    int reported_millicycles = 0;
 
     // Busy cycles per trellis step of each decoder in its last decode. Two
     // cycles a step is the floor, so a lower count means a dead register.
-    task automatic do_check_step_rate(input int config_index, input logic [7:0] first_level, input int levels);
+    // A rate outside the requirement (asserted low) is only reported.
+    task automatic do_check_step_rate(input int config_index, input logic [7:0] first_level, input int levels,
+                                      input bit asserted);
         logic [15:0] cycles;
         int          steps;
         int          millicycles;
+        reported_millicycles = 0;
         for (int level = 0; level < levels; level++) begin
             steps = level_steps(config_index, first_level + 8'(16 * level));
             do_ring_read(REG_CYCLES_L0 + 8'(level), cycles);
@@ -1009,6 +1019,10 @@ module gemshorn_cdec_tb;
                            cycles, steps, millicycles));
             if (int'(cycles) < 2 * steps - 2)
                 fail($sformatf("CYCLES_L%0d reads %0d, below two cycles a step", level, cycles));
+            if (millicycles > reported_millicycles)
+                reported_millicycles = millicycles;
+            if (!asserted)
+                continue;
             if (millicycles > MILLICYCLES_GOAL)
                 fail($sformatf("decoder %0d takes %0d millicycles a step, above %0d", level, millicycles,
                                MILLICYCLES_GOAL));
@@ -1026,18 +1040,29 @@ module gemshorn_cdec_tb;
     // but a scan-inserted netlist shows its chain, so the pins are checked
     // only after every chain has been flushed with zeros. One decoder has
     // about 2,500 flops.
+    //
+    // A byte at the port while scan_en is high must not reach out_data[2:0].
+    // The RTL keeps decoding in scan mode, so the run raises scan_en early in
+    // a long decode and bytes reach the port all through the check. In a
+    // scan-stitched netlist the port's flops shift with their chain and no
+    // byte comes, there or after the window. Bytes after the window without
+    // bytes in it mean the check saw nothing it could judge, which fails.
     localparam int SCAN_FLUSH_CYCLES = 4096;
+    localparam int SCAN_CHECK_CYCLES = 400;
+    localparam int SCAN_AFTER_CYCLES = 200;
 
-    task automatic do_check_scan_outputs(input int cycles);
+    task automatic do_check_scan_outputs();
         int faults;
         int valid_cycles;
+        int valid_after;
         faults       = 0;
         valid_cycles = 0;
+        valid_after  = 0;
         input_quiet  = 1'b1;
         test_mode    = 1'b1;
         scan_en      = 1'b1;
         wait_core_cycles(SCAN_FLUSH_CYCLES);
-        repeat (cycles) begin
+        repeat (SCAN_CHECK_CYCLES) begin
             @(posedge if_clk);
             #(if_period * 0.75);
             if (out_valid === 1'b1)
@@ -1045,13 +1070,25 @@ module gemshorn_cdec_tb;
             if (out_data[2:0] !== 3'b000) begin
                 faults++;
                 if (faults <= 4)
-                    fail($sformatf("out_data[2:0] reads %03b with scan_en high", out_data[2:0]));
+                    fail($sformatf("out_data[2:0] reads %03b with scan_en high (out_valid %0b)", out_data[2:0],
+                                   out_valid));
+                else
+                    error_count++;
             end
         end
-        note($sformatf("%0d if_clk cycles checked after %0d core cycles of flush, %0d with out_valid high, %0d faults",
-                       cycles, SCAN_FLUSH_CYCLES, valid_cycles, faults));
-        scan_en     = 1'b0;
-        test_mode   = 1'b0;
+        scan_en   = 1'b0;
+        test_mode = 1'b0;
+        repeat (SCAN_AFTER_CYCLES) begin
+            @(posedge if_clk);
+            #(if_period * 0.75);
+            if (out_valid === 1'b1)
+                valid_after++;
+        end
+        note($sformatf("%0d if_clk cycles checked after %0d core cycles of flush, %0d with a byte at the port, %0d faults",
+                       SCAN_CHECK_CYCLES, SCAN_FLUSH_CYCLES, valid_cycles, faults));
+        note($sformatf("%0d bytes in the %0d if_clk cycles after scan_en fell", valid_after, SCAN_AFTER_CYCLES));
+        if (valid_cycles == 0 && valid_after > 0)
+            fail("the decode streamed after the scan window but not in it, so no leak could be seen");
         input_quiet = 1'b0;
     endtask
 
@@ -1194,10 +1231,10 @@ module gemshorn_cdec_tb;
                 DO_CHIP_RESET:       do_chip_reset(operation_a);
                 DO_CHIP_RELEASE:     do_chip_release(operation_a != 0);
                 DO_WAIT_MID_TRAFFIC: do_wait_mid_traffic(operation_a, operation_b, operation_c);
-                DO_CHECK_STEP_RATE:  do_check_step_rate(operation_a, 8'(operation_b), operation_c);
+                DO_CHECK_STEP_RATE:  do_check_step_rate(operation_a, 8'(operation_b), operation_c, operation_d != 0);
                 DO_WAIT_STREAMING:   do_wait_streaming(operation_a, operation_b, operation_c);
                 DO_WAIT_REGISTER:    do_wait_register(8'(operation_a), 16'(operation_b), operation_c);
-                DO_CHECK_SCAN:       do_check_scan_outputs(operation_a);
+                DO_CHECK_SCAN:       do_check_scan_outputs();
                 DO_RING_RELEASE: begin
                     do_ring_release(operation_a != 0, count);
                     operation_result = 32'(count);
@@ -1308,8 +1345,9 @@ module gemshorn_cdec_tb;
         run_operation(DO_WAIT_MID_TRAFFIC, decode, frame, cells);
     endtask
 
-    task automatic check_step_rate(input int config_index, input logic [7:0] first_level, input int levels);
-        run_operation(DO_CHECK_STEP_RATE, config_index, int'(first_level), levels);
+    task automatic check_step_rate(input int config_index, input logic [7:0] first_level, input int levels,
+                                   input bit asserted = 1'b1);
+        run_operation(DO_CHECK_STEP_RATE, config_index, int'(first_level), levels, int'(asserted));
     endtask
 
     task automatic wait_streaming(input int index, input int bytes, input int timeout_cycles);
@@ -1320,8 +1358,8 @@ module gemshorn_cdec_tb;
         run_operation(DO_WAIT_REGISTER, int'(address), int'(expected), tries);
     endtask
 
-    task automatic check_scan_outputs(input int cycles);
-        run_operation(DO_CHECK_SCAN, cycles);
+    task automatic check_scan_outputs();
+        run_operation(DO_CHECK_SCAN);
     endtask
 
     task automatic ring_release(input bit bypass, output int ones);
@@ -1341,7 +1379,9 @@ module gemshorn_cdec_tb;
     logic [7:0] unmapped_addresses [8] = '{8'h0B, 8'h0F, 8'h14, 8'h1F, 8'h29, 8'h3F, 8'h69, 8'hFF};
 
     // Sustained workload: 64-QAM, 3,840 cells, rates 2/3, 4/5 and 8/9, frames
-    // back to back at 16,200 core cycles from last cell to last cell
+    // back to back at 16,200 core cycles from last cell to last cell. Then an
+    // SDC block arrives while an MSC decode runs, and the next frame must
+    // still leave within the latency goal.
     task automatic run_workload();
         int      gap;
         int      latency;
@@ -1352,22 +1392,22 @@ module gemshorn_cdec_tb;
         load_config(0);
         apply_config(1);
 
-        for (int f = 0; f < frame_count; f++) begin
+        for (int f = 0; f < WORKLOAD_FRAMES; f++) begin
             push_frame(f);
             expect_decode(f);
             gap = int'($ceil(FRAME_SPACING * core_period / if_period)) - frame_beats(f);
             push_idle(gap);
         end
 
-        for (int f = 0; f < frame_count; f++) begin
+        for (int f = 0; f < WORKLOAD_FRAMES; f++) begin
             wait_decode(f, 40000);
             check_step_rate(0, LEVEL_MSC_0, 3);
         end
         wait_input_drained();
-        check_counters(frame_count, 0, 0, 0, 0, 0);
+        check_counters(WORKLOAD_FRAMES, 0, 0, 0, 0, 0);
 
         worst_latency = 0;
-        for (int f = 0; f < frame_count; f++) begin
+        for (int f = 0; f < WORKLOAD_FRAMES; f++) begin
             if (f > 0) begin
                 spacing = int'((frame_last_time[f] - frame_last_time[f - 1]) / core_period);
                 if (spacing < LATENCY_GOAL)
@@ -1388,11 +1428,32 @@ module gemshorn_cdec_tb;
         $display("FIGURE millicycles_per_step %0d", worst_millicycles);
         $display("FIGURE frame_latency_cycles %0d", worst_latency);
         $display("FIGURE busy_from_ns %0d", int'(frame_last_time[0]));
-        $display("FIGURE busy_to_ns %0d", int'(decode_done_time[frame_count - 1]));
+        $display("FIGURE busy_to_ns %0d", int'(decode_done_time[WORKLOAD_FRAMES - 1]));
+
+        // SDC block during an MSC decode
+        for (int f = WORKLOAD_FRAMES; f < WORKLOAD_FRAMES + 3; f++) begin
+            push_frame(f);
+            expect_decode(f);
+        end
+        wait_decode(WORKLOAD_FRAMES + 2, 60000);
+        wait_input_drained();
+        check_counters(WORKLOAD_FRAMES + 2, 0, 0, 0, 1, 0);
+        if (!decode_done[WORKLOAD_FRAMES] ||
+            frame_last_time[WORKLOAD_FRAMES + 1] >= decode_done_time[WORKLOAD_FRAMES])
+            fail("the SDC block was not complete while the MSC decode before it ran");
+        latency = int'($ceil((decode_done_time[WORKLOAD_FRAMES + 2] - frame_last_time[WORKLOAD_FRAMES + 2]) /
+                             core_period));
+        note($sformatf("frame after the SDC block: %0d core cycles from last cell to last byte", latency));
+        if (!decode_done[WORKLOAD_FRAMES + 2] || latency > LATENCY_GOAL)
+            fail($sformatf("frame latency after an SDC block %0d core cycles, above %0d", latency, LATENCY_GOAL));
+        $display("FIGURE sdc_during_msc_latency_cycles %0d", latency);
     endtask
 
-    // Low code rates: 16-QAM MSC at 1/3 and 2/3, a QPSK SDC block at 1/4,
-    // then 64-QAM at 1/4, 1/2 and 3/4, the heaviest read load
+    // Low code rates, each asserted at the step rate: 16-QAM MSC at 1/3 and
+    // 2/3, a QPSK SDC block at 1/2, a 16-QAM SDC block at 1/3 and 2/3, and
+    // 64-QAM at 1/4, 1/2 and 3/4, the heaviest read load, last. A QPSK SDC
+    // block at 1/4, a rate outside DRM30, is decoded exactly and its step
+    // figure is reported, not asserted.
     task automatic run_lowrate();
         start_chip();
         load_config(0);
@@ -1415,6 +1476,7 @@ module gemshorn_cdec_tb;
         wait_input_drained();
         check_counters(2, 0, 0, 0, 1, 0);
 
+        // 16-QAM SDC
         load_config(1);
         apply_config(0);
         push_frame(3);
@@ -1423,7 +1485,32 @@ module gemshorn_cdec_tb;
         push_frame(4);
         expect_decode(3);
         wait_decode(3, 30000);
-        check_step_rate(1, LEVEL_MSC_0, 3);
+        check_step_rate(1, LEVEL_SDC_0, 2);
+
+        // QPSK SDC at 1/4
+        load_config(2);
+        apply_config(0);
+        push_frame(5);
+        wait_input_drained();
+        wait_apply_taken();
+        push_frame(6);
+        expect_decode(4);
+        wait_decode(4, 30000);
+        check_step_rate(2, LEVEL_SDC_0, 1, 1'b0);
+        note($sformatf("QPSK SDC at 1/4: %0d millicycles a step, outside DRM30 and the step-rate requirement",
+                       reported_millicycles));
+        $display("FIGURE sdc_qpsk_1_4_millicycles_per_step_outside_requirement %0d", reported_millicycles);
+
+        // 64-QAM protection level 0
+        load_config(3);
+        apply_config(0);
+        push_frame(7);
+        wait_input_drained();
+        wait_apply_taken();
+        push_frame(8);
+        expect_decode(5);
+        wait_decode(5, 30000);
+        check_step_rate(3, LEVEL_MSC_0, 3);
         $display("FIGURE lowrate_millicycles_per_step %0d", worst_millicycles);
     endtask
 
@@ -1513,8 +1600,10 @@ module gemshorn_cdec_tb;
     endtask
 
     // CORE_RESET in mid-traffic: the decode is abandoned, counters clear, the
-    // configuration stays, and the next complete frame decodes exactly
+    // configuration stays, and the next complete frame decodes exactly. Then
+    // CORE_RESET during the table build that follows an apply.
     task automatic run_reset_core();
+        int since;
         start_chip();
         load_config(0);
         apply_config(1);
@@ -1556,6 +1645,29 @@ module gemshorn_cdec_tb;
         push_frame(6);
         expect_decode(4);
         wait_decodes_out(30000);
+        wait_input_drained();
+        close_release_window();
+        check_counters(1, 0, dropped_low_total, dropped_high_total, 0, 0);
+
+        // Reset during a table build
+        dropped_low_total  = 0;
+        dropped_high_total = 0;
+        load_config(1);
+        apply_config(0);
+        expect_register(REG_STATUS, 16'h0001, 16'h0001);
+        push_frame(7);
+        wait_input_drained();
+        soft_reset(CONTROL_CORE);
+        since = int'(($realtime - RELEASE_WINDOW * if_period - frame_last_time[7]) / core_period);
+        note($sformatf("CORE_RESET written %0d core cycles after the frame start that takes configuration 1", since));
+        if (since > BUILD_HIT_LIMIT)
+            fail($sformatf("CORE_RESET came %0d core cycles after the apply, not during the table build", since));
+        soft_release(1'b0);
+        expect_register(REG_STATUS, 16'h0000, 16'h0007);
+        expect_register(REG_MODE, 16'(config_value(1, REG_MODE)));
+        push_frame(8);
+        expect_decode(5);
+        wait_decodes_out(40000);
         wait_input_drained();
         close_release_window();
         check_counters(1, 0, dropped_low_total, dropped_high_total, 0, 0);
@@ -1652,9 +1764,11 @@ module gemshorn_cdec_tb;
         check_counters(2 * (half - 4), 8, 0, 0, 0, 0);
     endtask
 
-    // Memory BIST started while a decode streams out and a frame comes in
+    // Memory BIST started while a decode streams out and a frame comes in,
+    // then again during the table build that follows an apply
     task automatic run_mbist();
         int waited;
+        int since;
 
         start_chip();
         load_config(0);
@@ -1707,6 +1821,38 @@ module gemshorn_cdec_tb;
         wait_input_drained();
         close_release_window();
         check_counters(2, 0, dropped_low_total, dropped_high_total, 0, 0);
+
+        // BIST during a table build
+        load_config(1);
+        apply_config(0);
+        expect_register(REG_STATUS, 16'h0001, 16'h0001);
+        push_frame(4);
+        wait_input_drained();
+        wait_core_cycles(50);
+        mbist_en = 1'b1;
+        since = int'(($realtime - frame_last_time[4]) / core_period);
+        note($sformatf("mbist_en raised %0d core cycles after the frame start that takes configuration 1", since));
+        if (since > BUILD_HIT_LIMIT)
+            fail($sformatf("BIST started %0d core cycles after the apply, not during the table build", since));
+        wait_if_cycles(RELEASE_WINDOW);
+        reset_quiet = 1'b1;
+        waited = 0;
+        while (mbist_done !== 1'b1 && waited < 60000) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+            fail($sformatf("BIST during the table build: mbist_done %0b, mbist_fail %0b after %0d core cycles",
+                           mbist_done, mbist_fail, waited));
+        mbist_en    = 1'b0;
+        reset_quiet = 1'b0;
+        wait_core_cycles(20);
+        expect_register(REG_STATUS, 16'h0000, 16'h0003);
+        push_frame(5);
+        expect_decode(3);
+        wait_decodes_out(40000);
+        wait_input_drained();
+        check_counters(1, 0, 0, 0, 0, 0);
     endtask
 
     // Register ring: reset values, field widths and limits, read-only and
@@ -1931,11 +2077,12 @@ module gemshorn_cdec_tb;
         return count;
     endfunction
 
-    // Scan and test pins between decodes. scan_en is raised while a decode
-    // streams out. With test_mode high the reset synchronisers are bypassed,
-    // so rst_n acts on the ring and the core at once: the ring keeps the bits
-    // of its first edge after the release, which it loses otherwise, and the
-    // BIST ends sooner after the release. A chip reset and a decode follow.
+    // Scan and test pins between decodes. scan_en is raised early in a long
+    // decode, while its bytes stream out. With test_mode high the reset
+    // synchronisers are bypassed, so rst_n acts on the ring and the core at
+    // once: the ring keeps the bits of its first edge after the release,
+    // which it loses otherwise, and the BIST ends sooner after the release.
+    // A chip reset and a decode follow.
     task automatic run_test_mode();
         int ones_synchronised;
         int ones_bypassed;
@@ -1948,14 +2095,20 @@ module gemshorn_cdec_tb;
 
         push_frame(0);
         expect_decode(0);
-        push_frame(1);
-        expect_decode(1);
         wait_decode(0, 30000);
+
+        load_config(1);
+        apply_config(0);
+        push_frame(1);
+        wait_input_drained();
+        wait_apply_taken();
+        push_frame(2);
+        expect_decode(1);
         wait_streaming(1, 4, 30000);
 
         monitor_enabled = 1'b0;
         abandon_decode(1);
-        check_scan_outputs(120);
+        check_scan_outputs();
         rst_n = 1'b0;
 
         ring_release(1'b0, ones_synchronised);
@@ -1979,7 +2132,7 @@ module gemshorn_cdec_tb;
         start_chip();
         load_config(0);
         apply_config(1);
-        push_frame(2);
+        push_frame(3);
         expect_decode(2);
         wait_decodes_out(30000);
         wait_input_drained();

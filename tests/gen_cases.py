@@ -187,56 +187,91 @@ def check_replay(receiver, case, first_decode, counters):
 # ------------------------------------------------------------------------------
 
 def case_workload():
-    """Configuration 0; frames 0 to 2 and decodes 0 to 2, one for each frame."""
-    case = Case("workload", "sustained workload: 64-QAM, 3,840 cells, rates 2/3, 4/5, 8/9")
+    """Configuration 0. Frames 0 to 2 are the sustained workload, decodes 0 to 2
+    one for each. Then an SDC block that arrives while an MSC decode runs:
+    frame 3 MSC, 4 SDC block, 5 MSC, and decodes 3 to 5 one for each.
+    """
+    case = Case("workload", "sustained workload: 64-QAM, 3,840 cells, rates 2/3, 4/5, 8/9, "
+                            "then an SDC block during a decode")
     cfg = model.Config.build(msc="64qam", rates_b=("2/3", "4/5", "8/9"), n_mux=3840, n1=0,
                              sdc="qpsk", sdc_rates=("1/2",), n_sdc=704, long_interleave=False)
     random = np.random.default_rng(1001)
     channel = model.Channel(snr_db=24.0, seed=11, weight="random")
-    cells, decodes = msc_frames(cfg, 3, random, channel)
-    case.config(cfg, "64-QAM, equal protection, short interleaver")
-    for index, frame in enumerate(model.transmission_frames(cfg, cells)):
-        case.frame(msc_ops(frame), f"transmission frame {index}")
-    for index, pairs in enumerate(decodes):
-        case.decode(DECODE_MSC, index, pairs, f"multiplex frame {index}")
+    cells, decodes = msc_frames(cfg, 5, random, channel)
+    sdc_cells, sdc_decodes = sdc_blocks(cfg, 1, random, channel)
+    frames = model.transmission_frames(cfg, cells)
+
+    case.config(cfg, "64-QAM, equal protection, QPSK SDC of 704 cells at 1/2, short interleaver")
+    for index in range(3):
+        case.frame(msc_ops(frames[index]), f"transmission frame {index}")
+    case.frame(msc_ops(frames[3]), "transmission frame 3")
+    case.frame(sdc_ops(sdc_cells[0]), "SDC block, while multiplex frame 3 is decoded")
+    case.frame(msc_ops(frames[4]), "transmission frame 4")
+    for index in range(4):
+        case.decode(DECODE_MSC, index, decodes[index], f"multiplex frame {index}")
+    case.decode(DECODE_SDC, 0, sdc_decodes[0], "SDC block")
+    case.decode(DECODE_MSC, 4, decodes[4], "multiplex frame 4")
 
     receiver = model.Receiver(cfg)
     for ops in case.frames:
         replay(receiver, ops)
-    check_replay(receiver, case, 0, {"FRAMES_DECODED": 3, "CELLS_DROPPED": 0})
+    check_replay(receiver, case, 0, {"FRAMES_DECODED": 5, "CELLS_DROPPED": 0, "SDC_DECODED": 1})
     return case
 
 
 def case_lowrate():
-    """Configurations 0 (16-QAM and QPSK SDC) and 1 (64-QAM at 1/4, 1/2, 3/4).
+    """Configurations, each taken at a lone frame-start cell of its own:
 
-    Frames: 0 MSC, 1 SDC block, 2 MSC under configuration 0; 3 a lone
-    frame-start cell, at which configuration 1 is taken; 4 MSC under
-    configuration 1. Decodes: one for each of frames 0, 1, 2 and 4.
+    0  16-QAM MSC at 1/3 and 2/3, QPSK SDC at 1/2
+    1  the same MSC, 16-QAM SDC at 1/3 and 2/3
+    2  the same MSC, QPSK SDC at 1/4, outside the DRM30 rates
+    3  64-QAM at 1/4, 1/2 and 3/4, the heaviest read load
+
+    Frames: 0 MSC, 1 SDC block, 2 MSC under configuration 0; 3 lone start,
+    4 SDC block; 5 lone start, 6 SDC block; 7 lone start, 8 MSC. Decodes: one
+    for each of frames 0, 1, 2, 4, 6 and 8.
     """
-    case = Case("lowrate", "low rates: 16-QAM MSC at 1/3 and 2/3, QPSK SDC at 1/4, 64-QAM at 1/4, 1/2, 3/4")
+    case = Case("lowrate", "low rates: 16-QAM MSC and SDC at 1/3 and 2/3, QPSK SDC at 1/2 and 1/4, "
+                           "64-QAM at 1/4, 1/2, 3/4")
     cfg = model.Config.build(msc="16qam", rates_b=("1/3", "2/3"), n_mux=1500, n1=0,
-                             sdc="qpsk", sdc_rates=("1/4",), n_sdc=704, long_interleave=False)
+                             sdc="qpsk", sdc_rates=("1/2",), n_sdc=704, long_interleave=False)
+    sdc_16qam = model.Config.build(msc="16qam", rates_b=("1/3", "2/3"), n_mux=1500, n1=0,
+                                   sdc="16qam", sdc_rates=("1/3", "2/3"), n_sdc=704, long_interleave=False)
+    sdc_quarter = model.Config.build(msc="16qam", rates_b=("1/3", "2/3"), n_mux=1500, n1=0,
+                                     sdc="qpsk", sdc_rates=("1/4",), n_sdc=704, long_interleave=False)
     heavy = model.Config.build(msc="64qam", rates_b=("1/4", "1/2", "3/4"), n_mux=1200, n1=0,
-                               sdc="qpsk", sdc_rates=("1/4",), n_sdc=704, long_interleave=False)
+                               sdc="qpsk", sdc_rates=("1/2",), n_sdc=704, long_interleave=False)
     random = np.random.default_rng(1002)
     channel = model.Channel(snr_db=9.0, seed=12, weight=9, erase=0.03)
     cells, decodes = msc_frames(cfg, 2, random, channel)
-    sdc_cells, sdc_decodes = sdc_blocks(cfg, 1, random, model.Channel(snr_db=1.0, seed=13, weight="random"))
+    sdc_cells, sdc_decodes = sdc_blocks(cfg, 1, random, model.Channel(snr_db=4.0, seed=15, weight="random"))
+    sdc_16qam_cells, sdc_16qam_decodes = sdc_blocks(sdc_16qam, 1, random,
+                                                    model.Channel(snr_db=8.0, seed=16, weight="random"))
+    sdc_quarter_cells, sdc_quarter_decodes = sdc_blocks(sdc_quarter, 1, random,
+                                                        model.Channel(snr_db=1.0, seed=13, weight="random"))
     heavy_cells, heavy_decodes = msc_frames(heavy, 1, random, model.Channel(snr_db=13.0, seed=21, weight="random"))
     frames = model.transmission_frames(cfg, cells)
 
-    case.config(cfg, "16-QAM and QPSK SDC, equal protection, short interleaver")
+    case.config(cfg, "16-QAM at 1/3 and 2/3, QPSK SDC at 1/2, short interleaver")
+    case.config(sdc_16qam, "the same MSC, 16-QAM SDC at 1/3 and 2/3")
+    case.config(sdc_quarter, "the same MSC, QPSK SDC at 1/4")
     case.config(heavy, "64-QAM at 1/4, 1/2 and 3/4, the heaviest read load, short interleaver")
     case.frame(msc_ops(frames[0]), "transmission frame 0")
-    case.frame(sdc_ops(sdc_cells[0]), "SDC block")
+    case.frame(sdc_ops(sdc_cells[0]), "QPSK SDC block at 1/2")
     case.frame(msc_ops(frames[1]), "transmission frame 1")
+    for index, (blocks, text) in enumerate(((sdc_16qam_cells, "16-QAM SDC block at 1/3 and 2/3"),
+                                            (sdc_quarter_cells, "QPSK SDC block at 1/4"))):
+        case.frame([cell_op(model.MARKER_START, junk_cells(random, 1)[0])],
+                   f"a lone frame-start cell, at which configuration {index + 1} is taken")
+        case.frame(sdc_ops(blocks[0]), text)
     case.frame([cell_op(model.MARKER_START, junk_cells(random, 1)[0])],
-               "a lone frame-start cell, at which configuration 1 is taken")
+               "a lone frame-start cell, at which configuration 3 is taken")
     case.frame(msc_ops(model.transmission_frames(heavy, heavy_cells)[0]), "64-QAM transmission frame")
     case.decode(DECODE_MSC, 0, decodes[0], "multiplex frame 0")
-    case.decode(DECODE_SDC, 0, sdc_decodes[0], "SDC block")
+    case.decode(DECODE_SDC, 0, sdc_decodes[0], "QPSK SDC block at 1/2")
     case.decode(DECODE_MSC, 1, decodes[1], "multiplex frame 1")
+    case.decode(DECODE_SDC, 1, sdc_16qam_decodes[0], "16-QAM SDC block")
+    case.decode(DECODE_SDC, 2, sdc_quarter_decodes[0], "QPSK SDC block at 1/4")
     case.decode(DECODE_MSC, 2, heavy_decodes[0], "64-QAM multiplex frame")
 
     receiver = model.Receiver(cfg)
@@ -245,9 +280,12 @@ def case_lowrate():
     expect(receiver.output == [pair for pairs in case.decodes[:3] for pair in pairs],
            "lowrate: model output of configuration 0 differs")
     expect(receiver.counters()["SDC_DECODED"] == 1, "lowrate: the model decodes no SDC block")
-    receiver = model.Receiver(heavy)
-    replay(receiver, case.frames[4])
-    check_replay(receiver, case, 3, {"FRAMES_DECODED": 1})
+    for first, decode, later in ((3, 3, sdc_16qam), (5, 4, sdc_quarter), (7, 5, heavy)):
+        receiver = model.Receiver(later)
+        for ops in case.frames[first:first + 2]:
+            replay(receiver, ops)
+        expect(receiver.output == case.decodes[decode],
+               f"lowrate: model output after frame {first} differs")
     return case
 
 
@@ -300,11 +338,15 @@ def case_uep():
     return case
 
 
-def reset_case(name, title, cfg, seed, snr_db):
+def reset_case(name, title, cfg, seed, snr_db, build=None):
     """Configuration 0; frames 0 to 6, of which 2 and 5 are cut by resets.
 
     Decodes: 0 and 1 for frames 0 and 1 (decode 1 may be cut short), 2 and 3
     for frames 3 and 4, 4 for frame 6.
+
+    With build, configuration 1 follows: frame 7 is a lone frame-start cell
+    at which it is taken, and frame 8 the frame decoded after a reset during
+    its table build, decode 5.
     """
     case = Case(name, title)
     random = np.random.default_rng(seed)
@@ -321,6 +363,18 @@ def reset_case(name, title, cfg, seed, snr_db):
     for ops in case.frames[3:5]:
         replay(receiver, ops)
     expect(receiver.output == case.decodes[2] + case.decodes[3], f"{name}: model output differs")
+
+    if build is not None:
+        build_cells, build_decodes = msc_frames(build, 1, random, channel)
+        case.config(build, "parts of 4,096 and 8,192 channel bits, the longest table build")
+        case.frame([cell_op(model.MARKER_START, junk_cells(random, 1)[0])],
+                   "a lone frame-start cell, at which configuration 1 is taken")
+        case.frame(msc_ops(model.transmission_frames(build, build_cells)[0]),
+                   "transmission frame under configuration 1, after the reset")
+        case.decode(DECODE_MSC, 7, build_decodes[0], "multiplex frame of configuration 1")
+        receiver = model.Receiver(build)
+        replay(receiver, case.frames[8])
+        check_replay(receiver, case, 5, {"FRAMES_DECODED": 1})
     return case
 
 
@@ -335,7 +389,14 @@ def case_reset_core():
     cfg = model.Config.build(msc="16qam", rates_a=("1/2", "3/4"), rates_b=("2/3", "4/5"),
                              n_mux=330, n1=model.Config.fit_n1(("1/2", "3/4"), 70),
                              sdc="16qam", sdc_rates=("1/2", "3/4"), n_sdc=100, long_interleave=False)
-    return reset_case("reset_core", "CORE_RESET in mid-traffic: 16-QAM with unequal protection", cfg, 1005, 11.0)
+
+    # 2 N1 above 2,048 and 2 N2 above 4,096 give orbits of 4,096 and 8,192
+    build = model.Config.build(msc="16qam", rates_a=("1/3", "2/3"), rates_b=("1/2", "3/4"),
+                               n_mux=3100, n1=model.Config.fit_n1(("1/3", "2/3"), 1030),
+                               sdc="16qam", sdc_rates=("1/3", "2/3"), n_sdc=704, long_interleave=False)
+    expect(2 * build.n1 > 2048 and 2 * build.n2 > 4096, "reset_core: configuration 1 has short orbits")
+    return reset_case("reset_core", "CORE_RESET in mid-traffic and during a table build: 16-QAM with unequal "
+                      "protection", cfg, 1005, 11.0, build)
 
 
 def case_reset_if():
@@ -398,8 +459,10 @@ def case_mbist():
     """Configuration 0; frames 0 to 3, frame 1 cut by the BIST run.
 
     Decodes: 0 for frame 0 (may be cut short), 1 and 2 for frames 2 and 3.
+    Then configuration 1, taken at frame 4, a lone frame-start cell, and
+    frame 5, decoded after a BIST run during the table build (decode 3).
     """
-    case = Case("mbist", "memory BIST in mid-traffic, then normal frames")
+    case = Case("mbist", "memory BIST in mid-traffic and during a table build, then normal frames")
     rates = ("1/2", "3/4", "7/8")
     cfg = model.Config.build(msc="64qam", rates_a=rates, rates_b=rates, n_mux=260, n1=260,
                              sdc="qpsk", sdc_rates=("1/2",), n_sdc=80, long_interleave=False)
@@ -423,6 +486,23 @@ def case_mbist():
     for ops in case.frames[2:]:
         replay(receiver, ops)
     check_replay(receiver, case, 1, {"FRAMES_DECODED": 2})
+
+    # The longest table build: orbits of 4,096, 8,192 and 2,048 values
+    rates_a = ("1/2", "3/4", "7/8")
+    build = model.Config.build(msc="64qam", rates_a=rates_a, rates_b=("2/3", "4/5", "8/9"), n_mux=3840,
+                               n1=model.Config.fit_n1(rates_a, 1100), sdc="qpsk", sdc_rates=("1/2",),
+                               n_sdc=704, long_interleave=False)
+    expect(2 * build.n1 > 2048 and 2 * build.n2 > 4096, "mbist: configuration 1 has short orbits")
+    build_cells, build_decodes = msc_frames(build, 1, random, channel)
+    case.config(build, f"64-QAM, 3,840 cells, N1 {build.n1}, QPSK SDC of 704 cells, short interleaver")
+    case.frame([cell_op(model.MARKER_START, junk_cells(random, 1)[0])],
+               "a lone frame-start cell, at which configuration 1 is taken")
+    case.frame(msc_ops(model.transmission_frames(build, build_cells)[0]),
+               "transmission frame under configuration 1, after the BIST run")
+    case.decode(DECODE_MSC, 4, build_decodes[0], "multiplex frame of configuration 1")
+    receiver = model.Receiver(build)
+    replay(receiver, case.frames[5])
+    check_replay(receiver, case, 3, {"FRAMES_DECODED": 1})
     return case
 
 
@@ -516,9 +596,13 @@ def case_framing():
 
 
 def case_test_mode():
-    """Configuration 0; frames 0 to 2 and decodes 0 to 2, one for each frame.
+    """Configurations 0 and 1; frames:
 
-    Decode 1 is cut by the scan window and decode 2 follows a chip reset.
+    0  transmission frame under configuration 0
+    1  a lone frame-start cell, at which configuration 1 is taken
+    2  transmission frame under configuration 1, cut by the scan window
+    3  transmission frame under configuration 0, after a chip reset
+    Decodes: one for each of frames 0, 2 and 3.
     """
     case = Case("test_mode", "scan and test pins between decodes: 64-QAM at 1/2, 3/4 and 7/8")
     # 259 cells give level 2 a trellis of exactly seven 64-step blocks
@@ -533,17 +617,38 @@ def case_test_mode():
     level.mask_b = 0b1010
     cfg.check()
 
+    # Level 0 of 3,840 cells streams bytes for about 7,700 core cycles, past
+    # the bench's flush of the decoders' chains (4,096 core cycles) and its
+    # check of the scan pins (400 if_clk cycles), with 2,000 cycles to spare.
+    scan = model.Config.build(msc="64qam", rates_b=("1/2", "3/4", "7/8"), n_mux=3840, n1=0,
+                              sdc="qpsk", sdc_rates=("1/2",), n_sdc=60, long_interleave=False)
+    expect(2 * scan.msc_levels[0].steps > 4096 + 2 * 400 + 2000, "test_mode: level 0 streams too briefly")
+
     random = np.random.default_rng(1011)
     channel = model.Channel(snr_db=16.0, seed=22, weight="random")
-    cells, decodes = msc_frames(cfg, 3, random, channel)
+    cells, decodes = msc_frames(cfg, 2, random, channel)
+    scan_cells, scan_decodes = msc_frames(scan, 1, random, channel)
+    frames = model.transmission_frames(cfg, cells)
     case.config(cfg, "64-QAM, 259 cells, level 0 on coded bits 1 and 3, short interleaver")
-    for index, frame in enumerate(model.transmission_frames(cfg, cells)):
-        case.frame(msc_ops(frame), f"transmission frame {index}")
-    for index, pairs in enumerate(decodes):
-        case.decode(DECODE_MSC, index, pairs, f"multiplex frame {index}")
+    case.config(scan, "64-QAM, 3,840 cells, short interleaver")
+    case.frame(msc_ops(frames[0]), "transmission frame 0")
+    case.frame([cell_op(model.MARKER_START, junk_cells(random, 1)[0])],
+               "a lone frame-start cell, at which configuration 1 is taken")
+    case.frame(msc_ops(model.transmission_frames(scan, scan_cells)[0]),
+               "transmission frame under configuration 1, cut by the scan window")
+    case.frame(msc_ops(frames[1]), "transmission frame 1 after a chip reset")
+    case.decode(DECODE_MSC, 0, decodes[0], "multiplex frame 0")
+    case.decode(DECODE_MSC, 1, scan_decodes[0], "multiplex frame of configuration 1")
+    case.decode(DECODE_MSC, 2, decodes[1], "multiplex frame 1")
 
     receiver = model.Receiver(cfg)
+    replay(receiver, case.frames[0])
+    expect(receiver.output == case.decodes[0], "test_mode: model output of frame 0 differs")
+    receiver = model.Receiver(scan)
     replay(receiver, case.frames[2])
+    expect(receiver.output == case.decodes[1], "test_mode: model output of configuration 1 differs")
+    receiver = model.Receiver(cfg)
+    replay(receiver, case.frames[3])
     check_replay(receiver, case, 2, {"FRAMES_DECODED": 1, "CELLS_DROPPED": 0})
     return case
 

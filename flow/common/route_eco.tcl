@@ -29,9 +29,10 @@ namespace eval route_eco {
   variable here [file dirname [file normalize [info script]]]
 }
 
-# Parasitics from the wires, as the final stage extracts them, for every
-# corner. The extraction runs on a copy of the database in a session of its
-# own (extract_spef.tcl), since the router cannot read back the wires that
+# Parasitics from the wires, as the final stage extracts them, with each
+# corner's capacitance scaled as sign-off scales it (corner_parasitics.tcl).
+# The extraction runs on a copy of the database in a session of its own
+# (extract_spef.tcl), since the router cannot read back the wires that
 # OpenRCX has reordered.
 proc route_eco::extract {tag} {
   variable here
@@ -41,8 +42,8 @@ proc route_eco::extract {tag} {
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $openroad -no_splash -exit \
     [file join $here extract_spef.tcl] >@ stdout 2>@ stderr
-  read_spef $spef
-  file delete $odb $spef
+  set copies [read_corner_spef $spef]
+  file delete $odb $spef {*}$copies
 }
 
 proc route_eco::say {line} {

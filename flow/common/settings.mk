@@ -20,6 +20,12 @@ export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Sign-off scales the wire capacitance of its nominal extraction by 1.12 at
+# the slow corner and by 0.88 at the fast one, resistance unchanged. Every
+# stage's wire estimates and the flow's own SPEF get the same factors.
+export WIRE_CAP_SCALE        = slow 1.12 fast 0.88
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/corner_parasitics.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -82,3 +88,7 @@ export ROUTE_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # its diodes; the hook makes room and routes again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_COMMON)/post_detail_route.tcl
+
+# The stock final report reads its extraction unscaled at both corners; the
+# hook reads it again per corner and reports once more.
+export POST_FINAL_REPORT_TCL = $(FLOW_COMMON)/post_final_report.tcl

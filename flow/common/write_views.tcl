@@ -12,7 +12,15 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db  $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The final stage's SPEF of this corner, whose capacitance is scaled as
+# sign-off scales it (corner_parasitics.tcl); a corner without a factor
+# reads the extraction as it is.
+if {[dict exists $::env(WIRE_CAP_SCALE) $corner]} {
+  read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+} else {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 
 # The SDC leaves out the clock port's driving cell when VIEW_CORNER is set,
 # because write_timing_model would count it into every arc.

@@ -3,9 +3,10 @@
 # ============================================================================
 
 # Sign-off scales wire capacitance by 1.12 at its slow corner and by 0.88
-# at its fast one, and the flow's extraction is nominal at both, so the flow
-# timed R15's weak drivers as faster than sign-off did (recovery -0.06 ns
-# against -0.73 ns on the same wires). The chip's final database is
+# at its fast one. R15's flow timed nominal capacitance at both, so it took
+# R15's weak drivers as faster than sign-off did (recovery -0.06 ns against
+# -0.73 ns on the same wires); the flow's corners now carry the same factors
+# (flow/common/corner_parasitics.tcl). The chip's final database is
 # repaired here against sign-off's own parasitics (flow/eco/eco.mk). The
 # antenna rounds run in a second session (ECO_RESUME=1), since in the
 # repair's session the detailed router's second run stopped with DRT-0352.

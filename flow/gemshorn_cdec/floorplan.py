@@ -15,11 +15,11 @@ import odb
 # Floorplan, in um
 # ----------------------------------------------------------------------------
 
-CORE_SIDE      = 2750.0   # at most 54% of the core less the keep-out holds cells and macros
+CORE_SIDE      = 3050.0   # at most 54% of the core less the keep-out holds cells and macros
 SEAL_OFFSET    = 70.0     # seal ring allowance outside the bond pads
 CORE_MARGIN    = 50.0     # core ring and clearance between the I/O cells and the core
 KEEPOUT_SHARE  = 5        # keep-out side is a fifth of the core side
-HUB_TOP        = 1300.0   # hub band from the partitions' top edge up to here
+HUB_TOP        = 1600.0   # hub band from the partitions' top edge up to here
 MACRO_CHANNEL  = 60.0     # between bank rows and between partitions
 COLUMN_CHANNEL = 300.0    # between the bank columns, a way from the north channel to the hub
 WEST_CHANNEL   = 100.0    # between the core's west edge and the banks, another such way
