@@ -38,6 +38,7 @@ areas of the level in µm².
    R16a   --       chip          repair (1st)  -0.94    --        +0.07    --        --     --
    R16    08c15e6  chip          repair, 1     +0.05    0.00      +0.07    --        --     --
    R16    3d3f97b  chip          sign-off      +0.05    0.00      +0.07    --        0      957,308
+   R17    4860691  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -84,6 +85,10 @@ The records are:
   figures (worst over three modes and three corners); the R15 DRC figure is
   sign-off's marker count (9 Slt.c.TM2, 84 TV2.a, 84 TV2.b). R16a ran the
   stage's first version, before d05533a, and was discarded.
+
+- ``r17_partition.rst``: the partition rebuilt with the flow's corners at
+  sign-off's wire capacitance (1.12 slow, 0.88 fast), signed off with its
+  own bench; the row gives sign-off's figures.
 
 Overflow is the router's total of overflowed tracks, from the congestion
 report of the iteration named in the record; slack after global routing

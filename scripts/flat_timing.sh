@@ -26,13 +26,24 @@ for mode in config.get("mode", []):
 }
 [ -n "$modes" ] || { echo "FAIL flat_timing: $config has no modes"; exit 1; }
 
+# Wire capacitance factors of the corners, as the flow's settings give them
+factors=$(sed -n 's/^export WIRE_CAP_SCALE *= *//p' flow/common/settings.mk)
+scale_of() {
+    python3 -c 'import sys; words = sys.argv[1].split(); print(dict(zip(words[::2], words[1::2]))[sys.argv[2]])' \
+        "$factors" "$1" || { echo "FAIL flat_timing: no wire capacitance factor for the corner $1"; exit 1; }
+}
+slow_scale=$(scale_of slow) || exit 1
+fast_scale=$(scale_of fast) || exit 1
+
 # One session for each mode and corner
 while read -r mode sdcs; do
     for corner in slow fast; do
         while [ "$(jobs -rp | wc -l)" -ge "$sessions" ]; do wait -n; done
         folder=$out/${mode}_$corner
         mkdir -p "$folder"
-        SIGNOFF_MODE=$mode FLAT_MODE=$mode FLAT_SDCS=$sdcs FLAT_CORNER=$corner FLAT_OUT=$folder \
+        scale=$slow_scale
+        [ "$corner" = fast ] && scale=$fast_scale
+        SIGNOFF_MODE=$mode FLAT_CAP_SCALE=$scale FLAT_MODE=$mode FLAT_SDCS=$sdcs FLAT_CORNER=$corner FLAT_OUT=$folder \
             sta -no_splash -exit scripts/flat_timing.tcl > "$folder/sta.log" 2>&1 &
     done
 done <<< "$modes"

@@ -10,6 +10,7 @@
 #                    "top=none" times the top's nets without parasitics
 #   FLAT_MODE        mode name, FLAT_SDCS its constraint files in order
 #   FLAT_CORNER      slow or fast
+#   FLAT_CAP_SCALE   wire capacitance factor of the corner
 #   FLAT_PROPAGATED  1 once the clock tree is built
 #   FLAT_OUT         folder for the reports
 
@@ -60,6 +61,42 @@ foreach lib $libs { read_liberty $lib }
 foreach netlist $::env(FLAT_NETLISTS) { read_verilog $netlist }
 link_design $top
 
+# Sign-off scales the extracted capacitance by a factor of each corner
+# (FLAT_CAP_SCALE), so each SPEF is read from a copy with that factor as
+# its capacitance unit. The final netlists leave out the antenna diodes,
+# which have no function, so a diode's pin in the SPEF becomes an internal
+# node of its net; otherwise the timer drops the whole net.
+proc scaled_spef {spef} {
+    set scale $::env(FLAT_CAP_SCALE)
+    set copy [file join $::out [file rootname [file tail $spef]]_$::corner.spef]
+    set in  [open $spef]
+    set out [open $copy w]
+    set found 0
+    set net ""
+    set diodes {}
+    while {[gets $in line] >= 0} {
+        if {[string match "\\*C_UNIT *" $line]} {
+            if {$line ne "*C_UNIT 1 PF"} { fail_now "$spef has '$line', not a unit of 1 PF" }
+            set line "*C_UNIT $scale PF"
+            set found 1
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
+            set diodes {}
+        } elseif {[regexp {^\*I (\S+) I \*D sg13g2_antenna} $line -> pin]} {
+            # node numbers far above the extractor's own
+            regexp {^\*(\d+):} $pin -> instance
+            lappend diodes $pin "$net:[expr {900000000 + $instance}]"
+            continue
+        } elseif {[llength $diodes] > 0} {
+            set line [string map $diodes $line]
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {!$found} { fail_now "$spef has no *C_UNIT line" }
+    return $copy
+}
+
 # A partition's SPEF is read into its instance, so its nets keep the
 # partition's own names below that path.
 set spef_count 0
@@ -73,6 +110,7 @@ foreach pair $::env(FLAT_SPEFS) {
         continue
     }
     if {![file exists $spef]} { fail_now "missing $spef" }
+    set spef [scaled_spef $spef]
     if {$instance eq "top"} {
         read_spef $spef
         set top_spef $spef

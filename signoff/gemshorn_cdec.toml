@@ -4,7 +4,7 @@
 
 include  = "signoff/gemshorn_cdec.limits.toml"
 design   = "design.json"
-patience = 4
+patience = 16
 
 # The run folder and the stage that layout checks read, for -D while working:
 # the chip's final results are those of the second pass of its repair

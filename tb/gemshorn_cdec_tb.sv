@@ -145,7 +145,7 @@ module gemshorn_cdec_tb;
         case (test_name)
             "workload":     begin if_period = 20.000; ring_period = 40.000; if_phase = 3.1;  ring_phase = 7.3;  watchdog_us = 2000.0; end
             "lowrate":      begin if_period = 20.013; ring_period = 39.971; if_phase = 6.7;  ring_phase = 13.9; watchdog_us = 1500.0; end
-            "uep":          begin if_period = 19.987; ring_period = 40.029; if_phase = 1.3;  ring_phase = 29.1; watchdog_us = 600.0;  end
+            "uep":          begin if_period = 19.987; ring_period = 40.029; if_phase = 1.3;  ring_phase = 29.1; watchdog_us = 1200.0; end
             "reset_chip":   begin if_period = 20.031; ring_period = 40.043; if_phase = 11.9; ring_phase = 2.2;  watchdog_us = 750.0;  end
             "reset_core":   begin if_period = 19.969; ring_period = 39.957; if_phase = 4.4;  ring_phase = 17.5; watchdog_us = 900.0;  end
             "reset_if":     begin if_period = 20.023; ring_period = 40.011; if_phase = 8.8;  ring_phase = 35.6; watchdog_us = 550.0;  end
@@ -1133,6 +1133,24 @@ module gemshorn_cdec_tb;
         test_mode = 1'b0;
     endtask
 
+    // rst_n rises 1 ns after an if_clk edge. The core raises the input FIFO's
+    // write release within three core_clk edges, before the interface domain's
+    // reset synchroniser lets go, so the port's first beat is paced by if_clk
+    // alone: two edges of that synchroniser, two of the write release, then
+    // the pad register. Of a stream of cells from the next edge on, the port
+    // sees the third cell onwards and drops each whole, with no frame start.
+    localparam int RELEASE_CELLS = 8;
+    localparam int RELEASE_LOST  = 2;
+
+    task automatic do_input_release();
+        do_wait_input_drained();
+        @(posedge if_clk);
+        do_push_filler(RELEASE_CELLS);
+        #1.0;
+        rst_n = 1'b1;
+        note($sformatf("rst_n released 1 ns after an if_clk edge, %0d cells from the next edge", RELEASE_CELLS));
+    endtask
+
     // ========================================================================
     // Operations
     // ========================================================================
@@ -1169,6 +1187,7 @@ module gemshorn_cdec_tb;
     localparam int DO_CHECK_SCAN       = 27;
     localparam int DO_RING_RELEASE     = 28;
     localparam int DO_BIST_RELEASE     = 29;
+    localparam int DO_INPUT_RELEASE    = 30;
 
     bit          operation_busy   = 1'b0;
     int          operation_code   = 0;
@@ -1243,6 +1262,7 @@ module gemshorn_cdec_tb;
                     do_bist_release(operation_a != 0, count);
                     operation_result = 32'(count);
                 end
+                DO_INPUT_RELEASE:    do_input_release();
                 default:             fail($sformatf("no operation %0d", operation_code));
             endcase
             operation_busy = 1'b0;
@@ -1370,6 +1390,10 @@ module gemshorn_cdec_tb;
     task automatic bist_release(input bit bypass, output int cycles);
         run_operation(DO_BIST_RELEASE, int'(bypass));
         cycles = int'(operation_result);
+    endtask
+
+    task automatic input_release();
+        run_operation(DO_INPUT_RELEASE);
     endtask
 
     // ========================================================================
@@ -2082,7 +2106,8 @@ module gemshorn_cdec_tb;
     // synchronisers are bypassed, so rst_n acts on the ring and the core at
     // once: the ring keeps the bits of its first edge after the release,
     // which it loses otherwise, and the BIST ends sooner after the release.
-    // A chip reset and a decode follow.
+    // Then the input port's first beat after a synchronised release, a chip
+    // reset and a decode.
     task automatic run_test_mode();
         int ones_synchronised;
         int ones_bypassed;
@@ -2128,6 +2153,10 @@ module gemshorn_cdec_tb;
                        cycles_bypassed));
         if (cycles_bypassed >= cycles_synchronised)
             fail("with test_mode high the core did not leave reset sooner after rst_n");
+
+        input_release();
+        wait_input_drained();
+        check_counters(-1, -1, RELEASE_CELLS - RELEASE_LOST, RELEASE_CELLS - RELEASE_LOST, -1, -1);
 
         start_chip();
         load_config(0);

@@ -290,7 +290,7 @@ def case_lowrate():
 
 
 def case_uep():
-    """Configurations 0 and 1 (QPSK, then 16-QAM SDC).
+    """Configurations 0 (420 cells, QPSK SDC) and 1 (2,700 cells, 16-QAM SDC).
 
     Frames: 0 MSC, 1 SDC, 2 MSC under configuration 0; 3 a lone frame-start
     cell; 4 MSC, 5 SDC, 6 MSC under configuration 1. Decodes: 0 to 2 for
@@ -302,13 +302,22 @@ def case_uep():
     n1 = model.Config.fit_n1(rates_a, 96)
     qpsk = model.Config.build(msc="16qam", rates_a=rates_a, rates_b=rates_b, n_mux=420, n1=n1,
                               sdc="qpsk", sdc_rates=("1/2",), n_sdc=230, long_interleave=False)
-    qam16 = model.Config.build(msc="16qam", rates_a=rates_a, rates_b=rates_b, n_mux=420, n1=n1,
+
+    # Part A of 1,025 to 2,048 channel bits (an orbit of 2,048) beside a part
+    # B above 4,096 (an orbit of 8,192) fills entries 128 to 159 of each
+    # inverse table with the offsets of a short orbit, where the other runs
+    # hold part A orbits of 4,096. The noise leaves the decoder errors to
+    # correct, so a soft bit read from a wrong channel bit shows in the bytes.
+    long_n1 = model.Config.fit_n1(rates_a, 600)
+    qam16 = model.Config.build(msc="16qam", rates_a=rates_a, rates_b=rates_b, n_mux=2700, n1=long_n1,
                                sdc="16qam", sdc_rates=("1/2", "3/4"), n_sdc=230, long_interleave=False)
+    expect(1024 < 2 * qam16.n1 <= 2048 and 2 * qam16.n2 > 4096,
+           "uep: configuration 1 does not give part A an orbit of 2,048 beside one of 8,192")
     random = np.random.default_rng(1003)
     channel = model.Channel(snr_db=8.0, seed=14, weight="random", erase=0.02)
 
     case.config(qpsk, f"16-QAM, N1 {n1} at 1/3 and 2/3, part B at 1/2 and 3/4, QPSK SDC at 1/2")
-    case.config(qam16, "the same MSC, 16-QAM SDC at 1/2 and 3/4")
+    case.config(qam16, f"16-QAM of 2,700 cells, N1 {long_n1}, the same rates, 16-QAM SDC at 1/2 and 3/4")
     decode_index = 0
     for cfg, name in ((qpsk, "QPSK"), (qam16, "16-QAM")):
         cells, decodes = msc_frames(cfg, 2, random, channel)
