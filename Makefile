@@ -103,6 +103,9 @@ include $(wildcard flow/common/scripts_*.mk)
 # Views, pinout, register map and spare lists for chip integration
 include scripts/handoff.mk
 
+# Memory BIST and gate-level power of the final netlist
+include scripts/exit_checks.mk
+
 # ----------------------------------------------------------------------------
 # Every level, one stage
 # ----------------------------------------------------------------------------

@@ -15,6 +15,8 @@
 #   IR_SHARE_PCT    the level's share of the 2% limit at 1.25 times
 #   IR_SOURCES      pad feed points "NET LAYER X Y" (chip only)
 #   IR_COPY_POWER   file of copy powers written by the partition's run (chip only)
+#   IR_MIN_ANNOTATED_PCT  least share of driven nets that each net list must
+#                   annotate (optional; a gate-level list covers nearly all)
 #   IR_OUT          folder for the reports
 
 set level      $::env(IR_LEVEL)
@@ -33,9 +35,14 @@ proc fail_now {message} {
     exit 1
 }
 
+# Last name of a scope; a netlist keeps the flat copy name u_core.u_viterbi_0
+proc instance_of {scope} {
+    return [lindex [split [lindex [split $scope /] end] .] end]
+}
+
 # Ports from the SAIF, then every register and named net by its driver
 proc annotate {prefix scope} {
-    set instance [lindex [split $scope /] end]
+    set instance [instance_of $scope]
     foreach path [list $prefix.saif $prefix.$instance.txt] {
         if {![file exists $path]} { fail_now "missing $path" }
     }
@@ -60,6 +67,17 @@ proc annotate {prefix scope} {
     }
     close $stream
     return $count
+}
+
+# Nets with a driving pin, the base of the annotation share
+proc driven_nets {} {
+    if {![info exists ::driven_nets]} {
+        set ::driven_nets 0
+        foreach net [get_nets *] {
+            if {[get_pins -quiet -of_objects $net -filter "direction==output"] ne ""} { incr ::driven_nets }
+        }
+    }
+    return $::driven_nets
 }
 
 # ----------------------------------------------------------------------------
@@ -111,6 +129,21 @@ read_sdc $::env(IR_SDC)
 if {$::env(IR_SPEF) ne ""} {
     if {![file exists $::env(IR_SPEF)]} { fail_now "missing $::env(IR_SPEF)" }
     read_spef $::env(IR_SPEF)
+
+    # A SPEF of another netlist reads with warnings only, so the drivers it
+    # leaves without parasitics are counted.
+    report_parasitic_annotation > $out/parasitic_annotation.txt
+    set stream [open $out/parasitic_annotation.txt]
+    set text [read $stream]
+    close $stream
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        fail_now "no parasitic annotation report"
+    }
+    set missing_pct [expr {100.0 * ($unannotated + $partial) / [driven_nets]}]
+    puts [format "PARASITICS ir_drop %s: %d unannotated and %d partially annotated drivers of %d driven nets (%.1f%%)" \
+              $level $unannotated $partial [driven_nets] $missing_pct]
+    if {$missing_pct > 10.0} { fail_now [format "the SPEF leaves %.1f%% of the drivers without parasitics" $missing_pct] }
 } else {
     set_wire_rc -signal -layer Metal3
     set_wire_rc -clock -layer Metal5
@@ -145,9 +178,16 @@ foreach pair [split $::env(IR_RUNS)] {
     # Every scope of the run; for the partition each placed copy in turn.
     foreach scope $scopes {
         set count [annotate $prefix $scope]
-        puts "ANNOTATED $run $scope: $count internal nets"
+        set annotated_pct [expr {100.0 * $count / [driven_nets]}]
+        puts [format "ANNOTATED %s %s: %d internal nets, %.1f%% of %d driven nets" \
+                  $run $scope $count $annotated_pct [driven_nets]]
+        if {[info exists ::env(IR_MIN_ANNOTATED_PCT)] && $annotated_pct < $::env(IR_MIN_ANNOTATED_PCT)} {
+            fail_now [format "activity of %s covers %.1f%% of the driven nets, below %s%%" \
+                          $scope $annotated_pct $::env(IR_MIN_ANNOTATED_PCT)]
+        }
         set total [lindex [sta::design_power $scene] 3]
-        set instance [lindex [split $scope /] end]
+        set instance [instance_of $scope]
+        report_power > $out/report_power.$run.$instance.txt
         set copies 0.0
         foreach name [array names copy_power $run,*] { set copies [expr {$copies + $copy_power($name)}] }
         set total [expr {$total + $copies}]
@@ -177,7 +217,7 @@ foreach pair [split $::env(IR_RUNS)] {
 }
 report_activity_annotation > $out/annotation.txt
 puts [format "POWER chosen %s %s: %.3f mW, scaled by %.2f to %.3f mW" \
-          $best_run [lindex [split $best_scope /] end] [expr {$best_watts * 1e3}] $scale [expr {$best_watts * $scale * 1e3}]]
+          $best_run [instance_of $best_scope] [expr {$best_watts * 1e3}] $scale [expr {$best_watts * $scale * 1e3}]]
 
 # ----------------------------------------------------------------------------
 # Instance currents at 1.25 times
