@@ -283,13 +283,13 @@ Stepping back from ``y(k) = j`` gives values that are affine in ``j``:
    A_r = t0^−r,   H_r = t0^−1 + ... + t0^−r,   C_r = H_r − (s/4) (H_r mod 4)   (mod 2^13)
 
 A window of 63 accumulators holds ``A_r j + C_r`` modulo 2^13 for
-``r = 1 .. 63`` and the group of values in the first lane stage. Each adds
-``LANES · A_r`` when a group enters the lanes, so no product is formed. The
-second lane compares the accumulator plus ``A_r``. Each entry is masked to
-``s`` and compared with ``xin``, the compares for ``r ≤ m`` are counted in
-four groups of 16 in the second lane stage, and the groups are added in
-the third. At a start the window is loaded for ``j = −LANES``. Its start
-values differ from constants only in the two bits below the top bit of
+``r = 1 .. 63`` and the group of values at issue. Each adds ``LANES · A_r``
+when a group is issued, so no product is formed. The second lane compares
+the accumulator plus ``A_r``. Each entry is masked to ``s`` and compared
+with ``xin`` as the group is issued, the compares for ``r ≤ m`` are counted
+in four groups of 16 in the second lane stage, and the groups are added in
+the third. At a start the window is loaded for ``j = 0``. Its start values
+``C_r`` differ from ``H_r`` only in the two bits below the top bit of
 ``s``.
 
 4.4.4 Checkpoint table
@@ -339,9 +339,11 @@ the SDC in turn, eight orbit values a cycle, with jump constants ``t0^k``
 and offsets ``q (1 + t0 + ... + t0^(k−1)) = (s/4) (sum mod 4) − sum``
 (mod ``s``), so that no product with ``q`` is formed. Entry ``c`` is
 written in the cycle after the orbit values up to ``64 c − 1`` have been
-counted. A part of ``s ≥ 128`` takes ``8 (s/64 − 1) + 4`` cycles, any other
-part 3 cycles, and the build one cycle more. The largest configuration
-(``s`` of 8,192, 4,096 and 2,048) is built in 1,781 cycles.
+counted. A part of ``s ≥ 128`` takes ``8 (s/64 − 1) + 6`` cycles, any other part 4
+cycles, and the build three cycles more, because a table write reaches
+its entry two cycles after it is decided and ``tables_ready`` waits for
+it. The largest configuration (``s`` of 8,192, 4,096 and 2,048) is built
+in 1,789 cycles.
 
 ``tables_ready`` is low from reset and from ``build_start`` until the SDC
 table is complete. A ``start`` while ``tables_ready`` is low is ignored,
@@ -350,6 +352,18 @@ every other flop of the block are reset by ``rst_n``.
 
 4.4.6 Pipeline and rates
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every setting and every control signal of a block is held in flops, one
+copy for each group of units that it drives, so that no cycle has more
+than one net of high fanout on any path. The settings of a part pass
+through three registers after ``start``: the length, then the mask
+``s − 1`` with the gap ``s − xin``, then copies for the issue, for each
+group of eight window entries, for each lane and for the build. The
+loads, issues and pipeline enables of a cycle are decided in the cycle
+before. The window has an update and a load flop for each group of four
+entries. The table is read in two steps, first a row of four entries by
+predecoded row-group and row lines, then the entry by its column, so that
+no stage both decodes an index and selects among many entries.
 
 The cycles of a part are listed below, counted from the cycle in which
 ``start`` is high.
@@ -360,29 +374,40 @@ The cycles of a part are listed below, counted from the cycle in which
    Cycle            Work
    ===============  ===================================================
    0                ``start``: ``xin`` and ``part`` taken
-   1                mask ``s − 1``, aligned ``s − xin``, table region
-   2                window and lane arguments loaded
-   3 (issue)        stage 1 of the first group: digits ``d2``, ``d3``
-   issue + 1        stage 2: digits ``d4`` to ``d7``, ``k mod 64``, window compares counted
-   issue + 2        stage 3: ``k``, partial count ``P``
-   issue + 3        stage 4: table read, straight line
-   issue + 4        stage 5: ``k − line − E + 37 − P`` into the output queue
-   issue + 5        value offered
+   1                mask ``s − 1`` and gap ``s − xin``
+   2                aligned gap, table region, lane arguments, copies
+   3                window, lane arguments and remaining count loaded
+   4 (issue)        stage 1 of the first group: digits ``d2`` to ``d7``,
+                    ``k mod 64``, window compares taken
+   issue + 1        stage 2: high orbit index bits, compares counted in
+                    four groups of 16
+   issue + 2        stage 3: ``k``, partial count ``P``, table row lines
+   issue + 3        stage 4: table row read, products of the straight
+                    line, ``k + 37 − P``
+   issue + 4        stage 5: table column, ``k + 37 − P − line``
+   issue + 5        stage 6: ``k + 37 − P − line − E`` into the result
+                    register
+   issue + 6        result written into the output queue
+   issue + 7        value offered
    ===============  ===================================================
 
-The first value of a part is offered in cycle 8, and each value 5 cycles
+The first value of a part is offered in cycle 11, and each value 7 cycles
 after its issue. Lengths 1 to 4 give the identity from the issue without
-the lanes, first offered in cycle 4. A length of 0 offers nothing.
+the lanes, first offered in cycle 5. A length of 0 offers nothing. The
+pipeline stands still in the cycle after ``start`` or ``build_start``, and
+the lanes drop the values of the previous part at its end, so a second
+``start`` may follow the first in the next cycle.
 
 The lanes of a block run in step. Results enter an output queue of
-``2 · LANES`` values, from which ``value`` and ``count`` are driven. The
-pipeline moves only in cycles where the queue, after the previous cycle's
-take, has room for a whole group, and that decision is held in a flop, so
-``advance`` reaches only the queue. An ``advance`` above ``count`` is taken
-as ``count``. In steady state a block offers ``LANES`` values a cycle, the
-two-lane block in pairs ``j, j + 1``. A reader that takes everything
-receives the 7,680 values of the largest part in 3,847 cycles from the
-two-lane block and in 7,687 cycles from the one-lane block.
+``3 · LANES`` values, from which ``value`` and ``count`` are driven. The
+pipeline moves only in cycles where the queue would have room for a whole
+group even if nothing were taken in the cycle before, and that decision is
+held in flops, so ``advance`` reaches only the slots of the queue and its
+level. An ``advance`` above ``count`` is taken as ``count``. In steady
+state a block offers ``LANES`` values a cycle, the two-lane block in pairs
+``j, j + 1``. A reader that takes everything receives the 7,680 values of
+the largest part in 3,850 cycles from the two-lane block and in 7,690
+cycles from the one-lane block.
 
 The ports of a block are listed below.
 
@@ -415,8 +440,9 @@ its window, discrete logarithm, partial count and final subtraction
 without a table, at spacings 32 and 64, and the table with one and two
 read ports. Synthesis was Yosys (``read_slang``, ``synth -flatten``,
 ``dfflibmap`` and ``abc`` against the slow library, 1.08 V and 125 C,
-``stat -liberty``), without wires, buffering or scan, so the figures are
-estimates of the flow's count. The results are given below.
+``stat -liberty``), without wires, buffering or scan, on the first
+version of the lanes, so the figures are estimates. The results are given
+below.
 
 .. table:: Checkpoint spacing (Yosys, slow library, without wires)
 
@@ -438,28 +464,42 @@ estimates of the flow's count. The results are given below.
    ======================================  =================  =================
 
 Spacing 128 was not synthesised. By the trend above, its window would grow
-by more than its table shrinks. The two blocks at spacing 64 are listed
-below, from the same synthesis.
+by more than its table shrinks.
 
-.. table:: Inverse address blocks (Yosys, slow library, without wires)
+Each block was also placed alone with the flow's own settings: synthesis
+by the flow's script (``read_slang``, ABC area script, clock period
+10 ns), a floorplan at 45% utilization, global placement, the repair of
+slew, capacitance and fanout that the flow's placement runs (Liberty
+limits fanout to 8) and detailed placement. Timing was taken with OpenSTA
+on the placement estimate of the wires at the slow corner, with the wire
+capacitance scaled by 1.12 as sign-off scales it, ideal clocks, 0.3 ns
+setup uncertainty, an input delay of 1 ns on ``start``, ``part``,
+``xin`` and the build ports, 3 ns on ``advance``, and 3 ns output delay.
+No timing repair was run and no scan flops were inserted, so the figures
+are estimates of the chip's. They are given below.
 
-   =============================  =========  =======  ===========
-   Block                          Cells      Flops    Area (µm²)
-   =============================  =========  =======  ===========
-   t0 = 13, two lanes             24,603     2,795    350,138
-   t0 = 21, one lane              18,291     2,705    280,699
-   Total                          42,894     5,500    630,837
-   =============================  =========  =======  ===========
+.. table:: Inverse address blocks placed alone (slow corner, estimate)
 
-In the t0 = 13 block the window takes 9,450 cells (757 flops), the table
-6,235 (1,554 flops), the build 2,539, each lane 1,620 and the queue and
-settings 1,477, from a synthesis that keeps the hierarchy. Timing was
-checked with OpenSTA on a second synthesis in which ``abc`` had a delay
-target of 10 ns and the flow's driver and load (26,495 and 19,625 cells),
-with the core clock at 10 ns and no wires. The worst setup slack is
-3.88 ns in the t0 = 13 block and 4.06 ns in the t0 = 21 block, on the
-build's compare flags. The second lane stage (window compares and counts)
-follows at 3.96 ns.
+   =============================  =========  =======  ===========  =============
+   Block                          Cells      Flops    Area (µm²)   Setup slack
+   =============================  =========  =======  ===========  =============
+   t0 = 13, two lanes             33,808     3,850    442,866      +1.41 ns
+   t0 = 21, one lane              24,616     3,495    350,281      +1.52 ns
+   =============================  =========  =======  ===========  =============
+
+Cells include the buffers of the placement repair. In the t0 = 13 block
+the worst path runs from ``advance`` to the queue slots, and the worst
+path between flops (+2.06 ns) from the orbit register of the build to its
+lookahead register. In the t0 = 21 block the worst path is the build's
+lookahead register at the start of a part. The earlier structure, with the
+table read by a 224-way multiplexer in one cycle and one flop for each
+setting and enable, placed the same way at −4.07 ns (t0 = 13) and
+−3.42 ns (t0 = 21), and at −8.2 ns in the chip placement of run R17.
+
+The duplicated flops are held by a ``keep`` attribute on their processes
+and are separate array elements, because synthesis otherwise merges
+flops with equal inputs, and merges equal bits of one vector even when
+they are kept.
 
 5. Convolutional code
 =====================
@@ -587,7 +627,7 @@ a configuration apply or a memory BIST run. A restart of the core domain
 (all of these except the interface reset) also starts a build of the
 inverse address tables from the core's copy of the configuration (section
 4.4.5), and no decode starts until the build is complete. The largest
-build takes 1,781 cycles. A decode that falls due during a build waits
+build takes 1,789 cycles. A decode that falls due during a build waits
 for it and is never skipped for it. With the long interleaver the build
 ends long before the first frame that a restart lets through, but an SDC
 block or a short-interleaver frame can fall due during a build (an SDC

@@ -5,16 +5,25 @@
 module cdec_inverse_skips #(
     parameter int T0       = 13,
     parameter int LANES    = 2,
-    parameter int SPACING  = 64
+    parameter int SPACING  = 64,
+    parameter int GROUP    = 8,
+    parameter int STEER    = 4
 ) (
     input  logic                             core_clk,
     input  logic                             rst_n,
-    input  logic                             load,
-    input  logic                             step,
+
+    // load and step of the next cycle, and the part's settings
+    input  logic                             load_next,
+    input  logic                             step_next,
     input  logic [12:0]                      mask,
     input  logic [12:0]                      length,
+
+    // compares of the value in the first lane stage
     output logic [LANES-1:0][SPACING-1:1]    above
 );
+
+    localparam int GROUPS = SPACING / GROUP;
+    localparam int STEERS = SPACING / STEER;
 
     // ------------------------------------------------------------------------
     // Backward orbit constants
@@ -48,51 +57,79 @@ module cdec_inverse_skips #(
         return sums;
     endfunction
 
-    // The window is loaded for j = -LANES, so that after each step it holds
-    // the values of the group that has just entered the lanes.
-    function automatic logic [SPACING-1:0][12:0] prior_sums();
-        logic [SPACING-1:0][12:0] factors;
-        logic [SPACING-1:0][12:0] sums;
-        factors = backward_factors();
-        sums    = backward_sums();
-        for (int r = 0; r < SPACING; r++) begin
-            sums[r] = 13'(sums[r] - LANES * factors[r]);
-        end
-        return sums;
-    endfunction
-
     localparam logic [SPACING-1:0][12:0] FACTOR = backward_factors();
     localparam logic [SPACING-1:0][12:0] SUM    = backward_sums();
-    localparam logic [SPACING-1:0][12:0] PRIOR  = prior_sums();
 
-    // The start -LANES A_r + C_r differs from PRIOR_r only in the two bits
-    // below the top bit of s, by H_r mod 4, so each bit is a small function of
-    // two mask bits. Bits from the top of s on are left as they come, because
-    // the window is kept modulo 2^13 and masked only where it is compared.
-    // Lanes run only from s = 8 on, so bit 0 is always PRIOR_r's own.
+    // The window is loaded for j = 0. Its start C_r differs from H_r only in
+    // the two bits below the top bit of s, by H_r mod 4, so each bit is a
+    // small function of two mask bits. Bits from the top of s on are left as
+    // they come, because the window is kept modulo 2^13 and masked only where
+    // it is compared. Lanes run only from s = 8 on, so bit 0 is always H_r's
+    // own.
     function automatic logic [12:0] window_start(input int r, input logic [12:0] mask_in);
-        logic [12:0] prior;
+        logic [12:0] sum;
         logic [1:0]  quarters;
         logic [14:0] wide_mask;
         logic [12:0] loaded;
-        prior     = PRIOR[r];
+        sum       = SUM[r];
         quarters  = SUM[r][1:0];
         wide_mask = {2'b00, mask_in};
-        loaded[0] = prior[0];
+        loaded[0] = sum[0];
         for (int p = 1; p < 13; p++) begin
             if (wide_mask[p + 2]) begin
-                loaded[p] = prior[p];
+                loaded[p] = sum[p];
             end else if (wide_mask[p + 1]) begin
-                loaded[p] = prior[p] ^ quarters[0];
+                loaded[p] = sum[p] ^ quarters[0];
             end else begin
-                loaded[p] = prior[p] ^ quarters[1] ^ (!prior[p - 1] && quarters[0]);
+                loaded[p] = sum[p] ^ quarters[1] ^ (!sum[p - 1] && quarters[0]);
             end
         end
         return loaded;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Window of y(k - r), r = 1 .. SPACING - 1, of the first value in stage 1
+    // Controls and settings of each group of entries
+    // ------------------------------------------------------------------------
+
+    // Every group of GROUP entries has its own mask and length flops, and
+    // every group of STEER entries its own update and load flops, all kept
+    // apart so that none of them drives more than its group. The update flop
+    // enables the window and compare flops and the load flop selects the
+    // window's input, so that neither is formed from the other. The compares
+    // also take a value at a load, which is never used, because no value is
+    // in the first lane stage then.
+    // Each copy is an array element of its own, because synthesis merges
+    // the equal bits of a vector even when they are kept.
+    logic                       group_update [STEERS];
+    logic                       group_load [STEERS];
+    logic [12:0]                group_mask [GROUPS];
+    logic [12:0]                group_length [GROUPS];
+
+    (* keep *)
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int g = 0; g < STEERS; g++) begin
+                group_update[g] <= 1'b0;
+                group_load[g]   <= 1'b0;
+            end
+            for (int g = 0; g < GROUPS; g++) begin
+                group_mask[g]   <= '0;
+                group_length[g] <= '0;
+            end
+        end else begin
+            for (int g = 0; g < STEERS; g++) begin
+                group_update[g] <= load_next || step_next;
+                group_load[g]   <= load_next;
+            end
+            for (int g = 0; g < GROUPS; g++) begin
+                group_mask[g]   <= mask;
+                group_length[g] <= length;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Window of y(k - r), r = 1 .. SPACING - 1, of the value at issue
     // ------------------------------------------------------------------------
 
     logic [SPACING-1:1][12:0] window;
@@ -102,15 +139,14 @@ module cdec_inverse_skips #(
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int r = 1; r < SPACING; r++) begin
-                window[r] <= (LANES % 2 == 0) ? (PRIOR[r] & 13'd1) : 13'd0;
+                window[r] <= (LANES % 2 == 0) ? (SUM[r] & 13'd1) : 13'd0;
             end
-        end else if (load) begin
+        end else begin
             for (int r = 1; r < SPACING; r++) begin
-                window[r] <= window_start(r, mask);
-            end
-        end else if (step) begin
-            for (int r = 1; r < SPACING; r++) begin
-                window[r] <= 13'(window[r] + 13'(LANES * FACTOR[r]));
+                if (group_update[r / STEER]) begin
+                    window[r] <= group_load[r / STEER] ? window_start(r, group_mask[r / GROUP])
+                                                       : 13'(window[r] + 13'(LANES * FACTOR[r]));
+                end
             end
         end
     end
@@ -119,11 +155,19 @@ module cdec_inverse_skips #(
     // Compares
     // ------------------------------------------------------------------------
 
-    // Lane l serves j + l, whose window is A_r further on.
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            for (int r = 1; r < SPACING; r++) begin
-                above[lane][r] = (13'(window[r] + 13'(lane * FACTOR[r])) & mask) >= length;
+    // Lane l serves j + l, whose window is A_r further on. The compares are
+    // taken as the value leaves the issue stage.
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            above <= '0;
+        end else begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                for (int r = 1; r < SPACING; r++) begin
+                    if (group_update[r / STEER]) begin
+                        above[lane][r] <= (13'(window[r] + 13'(lane * FACTOR[r])) & group_mask[r / GROUP])
+                                          >= group_length[r / GROUP];
+                    end
+                end
             end
         end
     end
