@@ -5,14 +5,18 @@
 """Records for tests/unit/cdec_inverse_block_tb.sv, decimal words read in order.
 
     1 xin_a xin_b xin_sdc hold                 table build, hold 0 waits for tables_ready
-    2 part xin mode take gap value*xin         stream of one part, expected Pi^-1(0 .. xin - 1)
+    2 part xin mode take gap hold window value*xin
+                                               stream of one part, expected Pi^-1(0 .. xin - 1)
     3 hold                                     core reset, then hold cycles before the next record
+    4 cycles                                   idle cycles, start and advance low
     0                                          end
 
 Stream modes: 0 every offered value taken, 1 random stalls, 2 takes of one,
-3 random takes of one or more. A stream with take below xin is abandoned by the
-next record after gap cycles, and a complete one must offer nothing for gap
-cycles after its last value.
+3 random takes of one or more. Advance is held at 0 for the first hold cycles
+after start. A stream with take below xin is abandoned by the next record after
+gap cycles, and a complete one must offer nothing for gap cycles after its last
+value. A window above 0 ends the stream that many cycles after its start, so
+the next record starts exactly window cycles after it.
 """
 
 import argparse
@@ -67,15 +71,18 @@ class Records:
     def reset(self, hold):
         self.words += [3, hold]
 
-    def stream(self, part, xin, mode, take=None, gap=None):
+    def wait(self, cycles):
+        self.words += [4, cycles]
+
+    def stream(self, part, xin, mode, take=None, gap=None, hold=0, window=0):
         values = inverse(xin, self.t0)
         take = xin if take is None else take
         if gap is None:
-            gap = EMPTY_CYCLES if xin == 0 else TAIL_CYCLES
+            gap = 0 if window else EMPTY_CYCLES if xin == 0 else TAIL_CYCLES
         if self.fault and xin == self.fault:
             values[xin // 2] = (values[xin // 2] + 1) % xin
             self.fault = 0
-        self.words += [2, part, xin, mode, take, gap] + values
+        self.words += [2, part, xin, mode, take, gap, hold, window] + values
 
     def modes(self):
         if self.lanes == 1:
@@ -188,6 +195,44 @@ def cases(records):
     records.stream(PART_B, largest[1], records.modes()[-1])
     records.stream(PART_SDC, largest[2], FULL_RATE, take=700, gap=0)
     records.stream(PART_SDC, largest[2], FULL_RATE)
+
+    # Two starts 1 to 16 cycles apart, the second checked from its first
+    # value. Part A of 4 takes the identity, and an empty part A offers
+    # nothing.
+    modes = records.modes()
+    close = [
+        (largest, [(PART_A, PART_B), (PART_B, PART_A), (PART_A, PART_A), (PART_B, PART_SDC),
+                   (PART_SDC, PART_A), (PART_SDC, PART_SDC)]),
+        ((4, MAX_MSC_LENGTH - 4, 6), [(PART_A, PART_B), (PART_B, PART_A), (PART_A, PART_A), (PART_SDC, PART_A),
+                                (PART_A, PART_SDC), (PART_SDC, PART_SDC)]),
+        ((0, MAX_MSC_LENGTH, 2), [(PART_A, PART_B), (PART_B, PART_A), (PART_SDC, PART_B)]),
+    ]
+    for lengths, pairs in close:
+        records.build(*lengths)
+        for distance in range(1, 17):
+            for index, (first, second) in enumerate(pairs):
+                records.stream(first, lengths[first], modes[(distance + index) % len(modes)], window=distance)
+                records.stream(second, lengths[second], modes[(distance + 2 * index) % len(modes)])
+
+    # Starts in the first three cycles of tables_ready, the first also
+    # followed by a second start in the next cycle
+    for wait in (0, 1, 2):
+        records.build(*largest)
+        records.wait(wait)
+        records.stream(PART_A, largest[PART_A], FULL_RATE)
+    records.build(*largest)
+    records.stream(PART_SDC, largest[PART_SDC], FULL_RATE, window=1)
+    records.stream(PART_B, largest[PART_B], FULL_RATE)
+
+    # Advance held at 0, then every offered value taken
+    for index, hold in enumerate((1, 2, 4, 8, 10, 11, 12, 13, 16, 30, 100)):
+        part = (PART_A, PART_B, PART_SDC)[index % 3]
+        records.stream(part, largest[part], FULL_RATE, hold=hold)
+    records.build(4, MAX_MSC_LENGTH - 4, 6)
+    for hold in (1, 8, 40):
+        records.stream(PART_A, 4, FULL_RATE, hold=hold)
+        records.stream(PART_SDC, 6, FULL_RATE, hold=hold)
+    records.build(*largest)
 
     # Reset in mid-part, then a build in the first cycle after it
     records.stream(PART_A, largest[0], FULL_RATE, take=300, gap=0)

@@ -13,6 +13,7 @@ module cdec_inverse_block_tb #(
     localparam int STALL_TIMEOUT     = 2000;
     localparam int RATE_LENGTH       = 1000;
     localparam int RATE_PERMILLE     = 950;
+    localparam int CLOSE_DISTANCE    = 16;
 
     logic                     core_clk = 1'b0;
     logic                     rst_n = 1'b0;
@@ -68,8 +69,21 @@ module cdec_inverse_block_tb #(
     int largest_lengths [3];
     int worst_lengths [3];
     int built_lengths [3];
+    longint last_start = -1;
+    int close_pairs [CLOSE_DISTANCE + 1];
+    int close_failed [CLOSE_DISTANCE + 1];
+    int failed_streams = 0;
+    int held_streams = 0;
+    int ready_age = 0;
+    int ready_starts [3];
 
     always @(posedge core_clk) cycle <= cycle + 1;
+
+    // Starts by cycle of tables_ready, age 0 being its first cycle
+    always @(posedge core_clk) begin
+        if (start && tables_ready && ready_age < 3) ready_starts[ready_age]++;
+        ready_age <= tables_ready ? ready_age + 1 : 0;
+    end
 
     function automatic int next_word();
         int word;
@@ -101,6 +115,7 @@ module cdec_inverse_block_tb #(
     task automatic run_build(input int length_a, input int length_b, input int length_sdc, input int hold);
         int cycles;
         int size;
+        last_start = -1;
         build_start = 1'b1;
         build_xin_a = 13'(length_a);
         build_xin_b = 13'(length_b);
@@ -162,6 +177,7 @@ module cdec_inverse_block_tb #(
         start = 1'b0;
         build_start = 1'b0;
         advance = '0;
+        last_start = -1;
         resets++;
         repeat (4) begin
             @(negedge core_clk);
@@ -182,7 +198,9 @@ module cdec_inverse_block_tb #(
     // ------------------------------------------------------------------------
 
     task automatic run_stream(input int part_number, input int length, input int mode, input int take,
-                              input int gap, ref int expected [$]);
+                              input int gap, input int hold, input int window, ref int expected [$]);
+        longint distance;
+        int errors_before;
         int cycles;
         int taken;
         int first;
@@ -198,6 +216,9 @@ module cdec_inverse_block_tb #(
         if (built_lengths[part_number] != length)
             fail($sformatf("case file streams part %0d of xin %0d, built %0d", part_number, length,
                            built_lengths[part_number]));
+        errors_before = errors;
+        distance = last_start < 0 ? 0 : cycle - last_start;
+        last_start = cycle;
         start = 1'b1;
         part = 2'(part_number);
         xin = 13'(length);
@@ -213,7 +234,7 @@ module cdec_inverse_block_tb #(
         last = 0;
         idle = 0;
         beyond = 1'b0;
-        while (taken < take) begin
+        while (window > 0 ? cycles < window : taken < take) begin
             if (!tables_ready) fail($sformatf("tables_ready low while part %0d streams", part_number));
             offered = int'(count);
             if (offered > LANES) begin
@@ -247,6 +268,7 @@ module cdec_inverse_block_tb #(
             end
 
             allowed = offered < take - taken ? offered : take - taken;
+            if (cycles <= hold) allowed = 0;
             case (mode)
                 0: want = allowed;
                 1: want = $urandom_range(allowed, 0);
@@ -270,9 +292,11 @@ module cdec_inverse_block_tb #(
             cycles++;
         end
         advance = '0;
+        if (taken == length && length > 0 && distance >= 1 && distance <= CLOSE_DISTANCE) close_pairs[distance]++;
+        if (taken == length && hold > 0) held_streams++;
 
         // Rate from the first value offered to the last taken
-        if (mode == 0 && take == length && length >= RATE_LENGTH && taken == take) begin
+        if (mode == 0 && hold == 0 && take == length && length >= RATE_LENGTH && taken == take) begin
             rate = (1000 * taken) / (last - first + 1);
             rate_parts++;
             if (rate < worst_rate) begin
@@ -286,12 +310,17 @@ module cdec_inverse_block_tb #(
 
         // Nothing after the last value, or a pause before the next start
         for (int i = 0; i < gap; i++) begin
-            if (take == length && count != 0) begin
+            if (taken == length && count != 0) begin
                 fail($sformatf("part %0d xin %0d: count %0d %0d cycles after the last value", part_number, length,
                                count, i + 1));
                 break;
             end
             @(negedge core_clk);
+        end
+
+        if (errors > errors_before) begin
+            failed_streams++;
+            if (distance >= 1 && distance <= CLOSE_DISTANCE) close_failed[distance]++;
         end
     endtask
 
@@ -302,7 +331,7 @@ module cdec_inverse_block_tb #(
     initial begin
         string path;
         int kind;
-        int words [5];
+        int words [7];
         int expected [$];
 
         if (!$value$plusargs("case=%s", path)) begin
@@ -326,12 +355,13 @@ module cdec_inverse_block_tb #(
                     run_build(words[0], words[1], words[2], words[3]);
                 end
                 2: begin
-                    for (int i = 0; i < 5; i++) words[i] = next_word();
+                    for (int i = 0; i < 7; i++) words[i] = next_word();
                     expected.delete();
                     for (int i = 0; i < words[1]; i++) expected.push_back(next_word());
-                    run_stream(words[0], words[1], words[2], words[3], words[4], expected);
+                    run_stream(words[0], words[1], words[2], words[3], words[4], words[5], words[6], expected);
                 end
                 3: run_reset(next_word());
+                4: repeat (next_word()) @(negedge core_clk);
                 default: begin
                     $display("BENCH FAIL unknown record %0d", kind);
                     $finish;
@@ -350,7 +380,24 @@ module cdec_inverse_block_tb #(
         $display("FIGURE inverse_build_cycles %0d (largest tables, xin %0d %0d %0d), worst %0d (xin %0d %0d %0d), limit %0d",
                  largest_build, largest_lengths[0], largest_lengths[1], largest_lengths[2], worst_build,
                  worst_lengths[0], worst_lengths[1], worst_lengths[2], BUILD_LIMIT);
+        $write("FIGURE inverse_close_starts");
+        for (int d = 1; d <= CLOSE_DISTANCE; d++) $write(" %0d", close_pairs[d]);
+        $display(" (complete parts started 1 to %0d cycles after the start before)", CLOSE_DISTANCE);
+        $write("FIGURE inverse_failed_streams %0d, by distance", failed_streams);
+        for (int d = 1; d <= CLOSE_DISTANCE; d++) $write(" %0d", close_failed[d]);
+        $display("");
+        $display("FIGURE inverse_ready_starts %0d %0d %0d (starts in the first, second and third cycle of tables_ready)",
+                 ready_starts[0], ready_starts[1], ready_starts[2]);
+        $display("FIGURE inverse_held_streams %0d (complete parts with advance held at 0 after start)",
+                 held_streams);
         if (rate_parts == 0) fail("no full-rate part long enough to measure the rate");
+        for (int d = 1; d <= CLOSE_DISTANCE; d++) begin
+            if (close_pairs[d] == 0) fail($sformatf("no complete part started %0d cycles after another", d));
+        end
+        for (int age = 0; age < 3; age++) begin
+            if (ready_starts[age] == 0) fail($sformatf("no start in cycle %0d of tables_ready", age + 1));
+        end
+        if (held_streams == 0) fail("no complete part with advance held at 0");
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL (%0d errors)", errors);
         $finish;

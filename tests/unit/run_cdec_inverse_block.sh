@@ -7,6 +7,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BANK_BUILD:-$root/build/bank}/inverse_block
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
 blocks="13:2 21:1"
 mkdir -p "$out"
 
@@ -29,6 +30,7 @@ for block in $blocks; do
     > "$out/t0_$t0.txt"
 done
 step "expected values"
+echo "-- RTL from $rtl"
 
 # Both blocks are built at once, two threads and one
 jobs=2
@@ -37,7 +39,7 @@ for block in $blocks; do
   t0=${block%:*}
   verilator --binary --timing --assert -j $jobs -Wno-fatal -Wno-lint -Wno-style \
     -GT0="$t0" -GLANES="${block#*:}" --top-module cdec_inverse_block_tb -Mdir "$out/obj$t0" \
-    -y "$root/rtl" "$root/rtl/cdec_inverse_block.sv" \
+    -y "$rtl" "$rtl/cdec_inverse_block.sv" \
     "$root/tests/unit/cdec_inverse_block_tb.sv" > "$out/build$t0.log" 2>&1 &
   pids="$pids $!"
   jobs=1
