@@ -10,9 +10,11 @@ Gemshorn-CDEC integration notes
 1. Hand-off
 ===========
 
-Gemshorn-CDEC is handed over as a padded die of 3,490 x 3,490 µm with 64
-pads, built from the final databases of the chip (the second pass of its
-repair, run R16) and of the decoder partition ``cdec_viterbi`` (run R15).
+Gemshorn-CDEC is handed over as a padded die of 3,790 x 3,790 µm with 64
+pads. The views are built from the final databases of the chip and of the
+decoder partition ``cdec_viterbi``. The views of this revision were last
+built from R16 (die 3,490 µm, earlier RTL) and the partition of R15, and
+must be built again from the rebuilt chip.
 ``make handoff`` writes the views below into ``build/handoff``, or into the
 folder given as ``HANDOFF``, and fails if any of them is missing. The chip's
 final folder is the Makefile's ``FINAL_RUN_gemshorn_cdec``.
@@ -358,24 +360,17 @@ in through a reserved pad.
 The chip is not signed off. The departures of this release are listed
 below, each stated in full in the README's open items.
 
-- This release deinterleaves bits with the forward permutation
-  (Gemshorn-CDEC channel decoder, section 4.3), so it decodes only streams
-  interleaved in that convention and not on-air DRM signals.
-- The chip level's own logic is 42,808 cells against the locked limit of
-  37,500.
+- The rebuilt chip (inverse bit address blocks, 3,790 µm die) has not
+  been routed or signed off; the figures of record are R16's, from the
+  earlier RTL.
+- QPSK SDC at code rate 1/4, which is not a DRM30 rate, decodes at 4,040
+  millicycles a step, slower than the 2,222 of the DRM30 rates.
 - The sign-off routing check counts the 34 signal ports on their bond pads
   on TopMetal2 against a top layer of Metal5.
 - Sign-off cannot run gate-level simulation, power and IR drop on the
-  chip's final netlist, because of its model of the analog pad, and its
-  register comparison with the RTL reports registers that synthesis merged
-  or removed. The IR-drop figures come from the project's own script at
-  RTL-activity power and are estimates.
+  chip's final netlist, because of its model of the analog pad. The
+  project's own runs stand in (memory BIST and IR drop from gate-level
+  activity on the final netlist).
 - Sign-off's extraction gives one spare tie net in two pieces.
-- The flat timing of the chip finds setup misses of -1.640 ns (slow) on the
-  paths from the ``if_data`` pads to the decoders' scan inputs in the
-  ``func`` and ``mbist`` modes, where no scan gate cuts them.
 - Fill sits 0.42 µm from signal wires, and sign-off's extraction, made
   without fill, does not see its coupling.
-- The pad straps of R16 were drawn into R15's routed database. A chip built
-  from the floorplan that draws them has not been run.
-- The hand-off timing models cover the functional mode only.

@@ -778,7 +778,7 @@ one soft bit a cycle from the I1 block. Levels 1 and 2 of 64-QAM and level
 from one lane. A level programmed below the rate of its lanes still
 decodes correctly, at the lanes' rate. The QPSK SDC at 1/4 belongs to
 robustness mode E, which this chip does not serve. The bench decodes it
-bit-exact and reports its step figure (4,031 millicycles a step, one
+bit-exact and reports its step figure (4,040 millicycles a step, one
 address a cycle), which lies outside the requirement. The read loads of
 the worst cases are given below.
 
@@ -892,16 +892,24 @@ flops at 64 µm² and spares included, come to about 0.8 mm². On the 2,400
 hold after the clock tree and repair, 54% needs 7.0 mm² of core less the
 keep-out, which gave a core of 2,720 µm. After routing that core held
 54.4% (run R13), since hold buffers, antenna diodes and repair add about
-1.7 points to the placed figure. The core is therefore 2,750 x 2,750 µm,
-7.26 mm² less the keep-out, and the keep-out, a fifth of the core's width
-on a side, is 550 x 550 µm.
+1.7 points to the placed figure, and 2,750 µm held 53.4% after routing
+(run R16).
+
+The inverse address blocks of section 4.4 doubled the chip level's own
+logic, to 83,314 cells (1.25 mm² in synthesis against 0.65 mm² before, run
+R17). With R16's ratio of final to synthesised area the chip must hold
+about 4.7 mm², which at 52% flat needs about 8.9 mm² of core less the
+keep-out. The core is therefore 3,050 x 3,050 µm, 8.93 mm² less the
+keep-out, and the keep-out, a fifth of the core's width on a side, is
+610 x 610 µm. The hub band, which holds the blocks beside the readers,
+grew by the same 300 µm.
 
 The kit's pad stack sets the die. The I/O row starts 140 µm inside the die
 edge (seal-ring offset 70 µm and bond pad 70 µm), the I/O cells are 180 µm
 deep, and the core ring and margin take 50 µm. The core therefore starts
-370 µm inside the die, and the die is 2,750 + 2 x 370 = 3,490 µm on a
-side. Each side's 16 pads of 80 µm take 1,280 µm of the 2,850 µm row
-between the corner cells.
+370 µm inside the die, and the die is 3,050 + 2 x 370 = 3,790 µm on a
+side (14.36 mm²). Each side's 16 pads of 80 µm take 1,280 µm of the
+3,150 µm row between the corner cells.
 
 10.2 Placement
 --------------
@@ -914,25 +922,26 @@ origin at the south-west corner.
    ==================  =============================  ===========================================
    Object              Place                          Note
    ==================  =============================  ===========================================
-   Keep-out            x 2,200 to 2,750, y 2,202 to   no cells, no routing, fill only
-                       2,752
+   Keep-out            x 2,440 to 3,050, y 2,440 to   no cells, no routing, fill only
+                       3,050
    ``u_viterbi_0..2``  south row, 760 x 790 µm each   traceback memory on the south edge, pins up
-   Hub band            y 790 to 1,297                 readers, demappers, arbiter, sequencer, ring
-   Banks 0, 1          y 1,297 to 1,633               R0, pins down to the hub
-   Banks 2, 3          y 1,693 to 2,030               MX, pins up into the north channel
-   Banks 4, 5          y 2,412 to 2,752               R0, pins down into the north channel
-   North channel       y 2,030 to 2,412               bank registers of banks 2 to 5
-   West channel        x 0 to 100, y 1,297 to 2,752   a way from the north channel to the hub
-   Column channel      x 884 to 1,184, y 1,297 to     a way from the north channel to the hub
-                       2,412
-   East corridor       x 1,969 to 2,750, y 790 to     packer, output FIFO, bank buses, clocks
-                       2,202
+   Hub band            y 790 to 1,599                 readers, inverse blocks, demappers,
+                                                      arbiter, sequencer, ring
+   Banks 0, 1          y 1,599 to 1,935               R0, pins down to the hub
+   Banks 2, 3          y 1,996 to 2,332               MX, pins up into the north channel
+   Banks 4, 5          y 2,710 to 3,050               R0, pins down into the north channel
+   North channel       y 2,332 to 2,710               bank registers of banks 2 to 5
+   West channel        x 0 to 100, y 1,599 to 3,050   a way from the north channel to the hub
+   Column channel      x 884 to 1,184, y 1,599 to     a way from the north channel to the hub
+                       2,710
+   East corridor       x 1,969 to 3,050, y 790 to     packer, output FIFO, bank buses, clocks
+                       2,440
    ==================  =============================  ===========================================
 
 The banks block Metal1 to Metal4, so wires leave the north channel only
 through the channels beside and between the bank columns. The columns
 therefore stand 100 µm from the core's west edge and 300 µm apart, and
-the hub band is 507 µm tall. With the 60 µm channel and the 360 µm band
+the hub band is 809 µm tall. With the 60 µm channel and the 360 µm band
 of the first floorplan, global routing overflowed at the east end of the
 banks (run R09). The 60 µm channel between the two lower bank rows faces
 no pin and is kept free of cells (run R11).
@@ -1033,5 +1042,9 @@ The items below are known departures in this release:
 - The keep-out's black-box view has supply pins at the ends of the grid's
   straps beside the keep-out, which no strap crosses. The straps must be
   bridged to the block at assembly.
-- The chip level's own logic is about three times the plan's 12,500 cells
-  (section 10.1), so the core grew from 2,400 to 2,750 µm to hold 54%.
+- The chip level's own logic is 83,314 cells, above the plan's corrected
+  70,000 and within the size check's 105,000, because the inverse address
+  blocks take about 50,700 (section 10.1), so the core grew from 2,400 to
+  3,050 µm to hold 54%.
+- QPSK SDC at code rate 1/4, which is not a DRM30 rate, takes 4,040
+  millicycles a step on the one-lane block (section 8).

@@ -74,6 +74,20 @@ module cdec_core (
     // directions, so the OR does not glitch.
     assign memory_rst_n = test_mode ? core_rst_n : (core_rst_n || core_mbist_en);
 
+    // Each decoder takes its reset from a synchroniser of its own, released
+    // two cycles after the memory reset, so that its reset pin hangs on one
+    // flop and not on the end of the bank arbiter's reset tree.
+    logic [2:0] decoder_rst_n;
+
+    for (genvar p = 0; p < 3; p++) begin : decoder_reset
+        cdec_reset_sync u_reset_sync (
+            .clk       (core_clk),
+            .rst_n     (memory_rst_n),
+            .test_mode (test_mode),
+            .rst_n_out (decoder_rst_n[p])
+        );
+    end
+
     // ------------------------------------------------------------------------
     // Register ring
     // ------------------------------------------------------------------------
@@ -547,7 +561,7 @@ module cdec_core (
     // placed three times by name.
     cdec_viterbi u_viterbi_0 (
         .core_clk     (core_clk),
-        .rst_n        (memory_rst_n),
+        .rst_n        (decoder_rst_n[0]),
         .scan_en      (scan_en),
         .scan_in      (decoder_scan_in[0]),
         .scan_out     (scan_out[0]),
@@ -576,7 +590,7 @@ module cdec_core (
 
     cdec_viterbi u_viterbi_1 (
         .core_clk     (core_clk),
-        .rst_n        (memory_rst_n),
+        .rst_n        (decoder_rst_n[1]),
         .scan_en      (scan_en),
         .scan_in      (decoder_scan_in[1]),
         .scan_out     (scan_out[1]),
@@ -605,7 +619,7 @@ module cdec_core (
 
     cdec_viterbi u_viterbi_2 (
         .core_clk     (core_clk),
-        .rst_n        (memory_rst_n),
+        .rst_n        (decoder_rst_n[2]),
         .scan_en      (scan_en),
         .scan_in      (decoder_scan_in[2]),
         .scan_out     (scan_out[2]),

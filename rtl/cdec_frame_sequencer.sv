@@ -517,7 +517,17 @@ module cdec_frame_sequencer (
         end
     end
 
-    assign tables_usable = tables_ready && !build_request && !build_start;
+    // Taken into a flop, because the decode start reaches every setting of a
+    // decode. The blocks hold tables_ready low from the cycle after
+    // build_start, and a take is followed by TAKE_WAIT, so the flop is low in
+    // every cycle in which a decode could otherwise start on stale tables.
+    always_ff @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tables_usable <= 1'b0;
+        end else begin
+            tables_usable <= tables_ready && !build_request && !build_start;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Status counters

@@ -39,6 +39,10 @@ areas of the level in µm².
    R16    08c15e6  chip          repair, 1     +0.05    0.00      +0.07    --        --     --
    R16    3d3f97b  chip          sign-off      +0.05    0.00      +0.07    --        0      957,308
    R17    4860691  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
+   R17    4860691  chip          placement     -6.88    -2714.1   --       --        --     --
+   R17b   deb9640  chip          placement     -2.90    -58.9     --       --        --     --
+   R17b   deb9640  chip          clock tree    -3.43    -172.0    --       --        --     --
+   R17b   deb9640  chip          global route  -1.72    -19.5     --       0         --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -89,6 +93,13 @@ The records are:
 - ``r17_partition.rst``: the partition rebuilt with the flow's corners at
   sign-off's wire capacitance (1.12 slow, 0.88 fast), signed off with its
   own bench; the row gives sign-off's figures.
+
+- ``r17_chip.rst``: the chip rebuilt with the inverse bit address blocks
+  on a 3,050 µm core: the first placement's failures inside the blocks,
+  their pipelining, and the second placement, clock tree and global
+  routing (R17b), whose worst figure is recovery at the decoders' reset
+  pins. Placement rows give the detailed-placement report (ideal clocks,
+  nominal wires); the clock-tree row is the stage's final report.
 
 Overflow is the router's total of overflowed tracks, from the congestion
 report of the iteration named in the record; slack after global routing

@@ -74,6 +74,10 @@ module cdec_frame_sequencer_tb;
     logic [2:0][15:0]     cycles;
     logic                 decode_running;
 
+    // The sequencer registers its view of usable tables, so a held decode
+    // starts two cycles after the tables become usable.
+    localparam int DECODE_AFTER_TABLES = 2;
+
     int errors = 0;
     int wrong_region = 0;
 
@@ -567,7 +571,7 @@ module cdec_frame_sequencer_tb;
         expect_value("MSC and SDC due during the build", int'(region_busy == 6'b000001 && sdc_busy), 1);
         wait_for_tables(4000);
         idle(1000);
-        expect_value("cycles from usable tables to the held decode", first_start_cycle - ready_cycle, 1);
+        expect_value("cycles from usable tables to the held decode", first_start_cycle - ready_cycle, DECODE_AFTER_TABLES);
         expect_order("S1 M0:3 ");
 
         // A reset in mid-decode: a build follows its release, and the next
@@ -592,7 +596,7 @@ module cdec_frame_sequencer_tb;
         expect_value("decode held after the reset", int'(decode_running || first_start_cycle >= 0), 0);
         wait_for_tables(2000);
         idle(800);
-        expect_value("cycles from usable tables to the held decode", first_start_cycle - ready_cycle, 1);
+        expect_value("cycles from usable tables to the held decode", first_start_cycle - ready_cycle, DECODE_AFTER_TABLES);
         expect_order("M0:3 ");
 
         $display("routings checked: MSC 64-QAM %0d, MSC 16-QAM %0d, SDC 16-QAM %0d, SDC QPSK %0d",

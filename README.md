@@ -2,16 +2,16 @@
 
 Gemshorn-CDEC is a DRM30 channel decoder chip for the main service channel (MSC) and the service description channel
 (SDC), in IHP SG13G2 at 100 MHz. It takes equalised soft cells from the receiver's OFDM front end, removes the cell
-and bit interleaving, demaps each 64-QAM, 16-QAM or QPSK level, runs three punctured Viterbi decoders of the 64-state
-rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros (six 1024x64 interleaver banks and three
-512x32 traceback memories) and a 64-pad ring sit in a square die. **The design is not signed off.** The decoder
-partition is signed off on its own (`SIGNOFF PASS`, run R10, rebuilt figure for figure on a new machine in R15). The
-chip routes with no global-routing overflow and no detailed-routing violation. A repair stage on its final database
-against sign-off's own parasitics (R16) closes setup, hold and recovery in every mode at every corner at sign-off
-(setup +0.053 ns, hold +0.073 ns). In a full sign-off run of the chip LVS, slack and electrical pass and DRC finds no
-marker; the run's verdict is FAIL, only because DRC's pending row had nothing left under it (removed since). It is
-still open on the cell count, on the routing check's top layer at the bond pads, and on items where the `signoff`
-command cannot serve the design; see the open items.
+interleaving, demaps each 64-QAM, 16-QAM or QPSK level, removes each level's bit interleaving as the DRM system
+specification defines it (coded bit j at channel bit Π⁻¹(j), computed by two inverse address blocks), runs three
+punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros
+(six 1024x64 interleaver banks and three 512x32 traceback memories) and a 64-pad ring sit in a square die of
+3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, run
+R17, with the flow's corners at sign-off's wire capacitance). The chip's RTL changed in this release to decode
+standard DRM bit interleaving, which grew its own logic from 42,808 to 83,314 cells and its core from 2,750 to
+3,050 µm. The rebuilt chip (R17b) has reached the clock tree and global routing; it has not been routed, repaired
+or signed off. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
+figures are kept below where they are the latest of their kind.
 
 ![Chip after the repair stage (run R16, final database): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner](runs/r16_chip_final.png)
 
@@ -23,38 +23,43 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Decoder step rate, workload | at most 2,222 millicycles a step | 2,004 | sign-off bench, R10, 5abfb2e |
-| Decoder step rate, low-rate frames | at most 2,222 | 2,062 | sign-off bench, R10, 5abfb2e |
-| Frame latency, workload | at most 16,000 core cycles | 14,438 | sign-off bench, R10, 5abfb2e |
-| Bank conflicts | at most 10% of the decoder rate | 5.9% worst (QPSK SDC at 1/4) | reader unit bench, 7bc4208 |
-| core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +0.63 ns setup, +0.03 ns hold (sign-off) | R10, 5abfb2e |
-| core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -0.44 ns on the 2,400 µm core (R08); -1.06 ns on the 2,750 µm core (R15, ideal clocks, cell writer to output packer) | R08 a538d46, R15 b9a91b4 |
-| core_clk 100 MHz, chip, after the clock tree | met | +0.06 ns setup, +0.08 ns hold (flow, placement parasitics); after global routing and its repair +0.06 ns, +0.06 ns | R15, b9a91b4 |
-| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | sign-off on the final database after the repair stage: setup +0.053 ns, hold +0.073 ns, recovery and removal met in func, shift and mbist at all three corners (R15 before it: setup -0.355 ns, recovery -0.732 ns, hold -0.082 ns) | R16 pass 2, 3d3f97b |
+| Decoder step rate, workload | at most 2,222 millicycles a step | 2,005 | sign-off bench, deb9640 |
+| Decoder step rate, low-rate frames (DRM30 rates) | at most 2,222 | 2,062 (QPSK SDC at 1/4, not a DRM30 rate: 4,040, reported only) | sign-off bench, deb9640 |
+| Frame latency, workload | at most 16,000 core cycles | 14,444; 14,444 for the MSC frame after an SDC block that arrives during a decode | sign-off bench, deb9640 |
+| Bank conflicts | at most 10% of the decoder rate | 0.4% worst at DRM30 rates (16-QAM SDC) | reader unit bench, 4860691 |
+| core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +1.33 ns setup, +0.06 ns hold (sign-off) | R17, 4860691 |
+| core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -2.90 ns (ideal clocks, nominal wires; -3.55 ns at sign-off's slow wires), on the reset of the decoder partitions and the sequencer's decode start; the first placement of the grown chip read -8.2 ns in the inverse blocks before they were pipelined | R17b deb9640 |
+| core_clk 100 MHz, chip, after the clock tree | met | setup met on every register (propagated clocks, placement wires at sign-off's factors); recovery -3.43 ns at the partitions' rst_n pins (TNS -172 ns), which the clock-tree repair does not size | R17b deb9640 |
+| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | not reached by R17b; R16 (earlier RTL): setup +0.053 ns, hold +0.073 ns, recovery and removal met at sign-off | R16 pass 2, 3d3f97b |
 | if_clk 50 MHz, ring_clk 25 MHz, chip | met | +0.54 ns, +8.73 ns after the tree | R12, d0f5d66 |
-| Cells, chip level's own | at most 37,500 (25,000 planned) | 42,808 in the synthesised netlist, buffers and ties aside (sign-off size check: open) | R16, 3d3f97b |
+| Cells, chip level's own | at most 105,000 (70,000 planned) | 83,314 in the flow's synthesis, buffers and ties aside, of which the inverse address blocks about 50,700 (32,604 with them as black boxes; R16, earlier RTL: 42,808) | R17b deb9640 |
 | Cells, one decoder | -- | 10,797 (yosys generic), 13,623 in the flow | R02 1a1b6d2, R10 5abfb2e |
-| Core utilisation, flat | 54% | 53.4% final (51.7% placed) on the 2,750 µm core; R13 final 54.4% on the 2,720 µm core | R16 pass 2, R15, R13 83adc3a, own floorplan check |
-| Partition utilisation (own target) | at most 78% routed | 75.6% | R10, 5abfb2e |
-| DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass (R10, again in R15) | R10 5abfb2e, R15 6dc237b |
-| Static IR drop, decoder partition | 0.4% at workload power | passes sign-off's check | R10, 5abfb2e |
-| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip | chip VDD 1.390%, VSS 1.307% (R16 pass 2, with the new pad straps); partition VDD 0.147%, VSS 0.086% (rerun in the same session on the R15 partition); at RTL-activity power (estimate) | R16 3d3f97b |
-| Spare cells | 2% of instances, every flop within 250 µm | partition 2.10%, 149.4 µm; chip 2.11% (1,197 of 56,605), 170.9 µm; both final | R15 partition, R16 pass 2 chip, own floorplan check |
-| Mutants caught | 26 of 30, 14 of 20 in control | chip 26 of 30, 18 of 20; partition 26 of 30 | CI, 264e9b3; R10, 5abfb2e |
-| Coverage | 90% of lines and branches | 99.1% and 98.0% | CI, 264e9b3 |
+| Core utilisation, flat | 54% | not yet measured on the 3,050 µm core; R16 (earlier RTL) 53.4% final on 2,750 µm | R16 pass 2, own floorplan check |
+| Partition utilisation (own target) | at most 78% routed | 76.0% | R17, 4860691 |
+| DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass | R17, 4860691 |
+| Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
+| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | R16 (earlier RTL) from the final netlist's gate-level workload activity (112.3 mW): chip VDD 0.821%, VSS 0.803%, partition 0.097%, 0.062%, sum 0.919%, 0.866%; from RTL activity (176.6 mW, estimate) chip 1.390%, 1.307%; the grown chip is not measured | R16 3d3f97b, script at 9100c36 |
+| Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.11%, 170.9 µm (R16 final, earlier RTL) | R17, R16 pass 2, own floorplan check |
+| Mutants caught | 85% of the draw, and of its control mutants | chip 27 of 30, 17 of 20 in control; partition 29 of 30, 19 of 20 | deb9640; R17 |
+| Coverage | 90% of lines and branches | chip 99.3% and 98.3%; partition 98.2% and 97.2% | deb9640; R17 |
 | Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 1,780 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip's final netlist with the partition's final netlist in each copy | R16 pass 2, 3d3f97b (R15 final too) |
 | Flat timing across the hierarchy (own script) | met in every mode and corner | chip on R16 pass 2 with the partition's netlist and SPEF in each copy: hold met everywhere (+0.211 ns slow, +0.029 ns fast), shift setup met; func and mbist setup -1.640 ns slow (TNS -3.857 ns) and -0.246 ns fast on the scan-in paths from the if_data pads to the partitions' first scan flops under the 10 ns crossing bound, which have no scan gate; the spare tie net of the parasitics row is unannotated (fails the run); partition met (R10) | R16 3d3f97b, script at the landing commit |
 | Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release | R16 session, RTL at the landing commit |
-| Gate-level runs of the partition | every run from random starts | 24 of 24 | R10, 5abfb2e |
-| Chip routing | no overflow, no violation | global routing 0 overflow (12.4% of resources); detailed routing 0 violations after 22 iterations (R15), and after each repair pass (R16) | R15 4113971, R16 3d3f97b |
+| Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched; a stuck bank bit fails it | R16 final netlist (earlier RTL), script at 9100c36 |
+| Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
+| Chip routing | no overflow, no violation | R17b global routing 0 overflow (15.9% of resources), WNS -1.72 ns after its repair; not detail-routed; R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R17b deb9640, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on the final database (R15: 74 nets after detailed routing, 0 after the ECO's diodes and two rounds; R16: one round of 2 diodes in pass 1, none needed in pass 2) | R15 a61741c, R16 3d3f97b |
 | Chip GDS, DRC, LVS, full sign-off in every mode | clean | R16 pass 2 (`signoff run --record`, 4,006 s): 22 checks pass, DRC finds no marker on the whole-die GDS with seal ring and fill and fails only on its stale pending row, removed since (R15: 9 Slt.c.TM2 and 84 each of TV2.a and TV2.b at the pad straps), LVS 26 of 26, slack, electrical, clocks, sdc, antenna, grid, macros, equiv, mutants and bench pass; open: size (locked limit), routing top layer (the ports on their bond pads, limit misstated for a padded chip), and gatesim, power, IR, rtl and one net's parasitics, where the command cannot serve the chip (`tool:` rows); the kit's density deck 0 markers | R16 3d3f97b |
 
 ## Documents
 
-The specification is in `doc/specification.rst` (function, formats, rates, clocking and floorplan), the ports,
-protocols and register map in `doc/interface.rst`, and the review findings with their covering tests in
-`doc/design_review.rst`.
+The specification is in `doc/specification.rst` (function, formats, inverse bit addresses, rates, clocking and
+floorplan), the ports, protocols and register text in `doc/interface.rst`, and the review findings with their
+covering tests in `doc/design_review.rst`. The integration notes (`doc/integration.rst`) give board timing, the
+power-up, ring and test procedures and the assembly rules. The pinout (`doc/pinout.rst`), the ring register map
+(`doc/register_map.rst`) and the spare-cell lists (`doc/spare_cells_*.csv`) are generated from the final databases
+and the RTL by `scripts/pinout.py`, `scripts/register_map.py` and `scripts/spare_list.py`; they were last generated
+from R16 and must be generated again from the rebuilt chip.
 
 ## Building and testing
 
@@ -66,7 +71,7 @@ utilisation, keep-out, spares, pads and IR drop at 1.25 times the workload's pow
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, case-file check, the chip bench, coverage and mutants through `signoff`, the partition through placement with its floorplan checks and their planted faults, and `signoff --early` on both levels |
+| `make test` | what CI runs (`.ci/run`): model tests, case-file checks, the chip's and the partition's benches, coverage and mutants through `signoff`, the inverse-block unit bench, the partition through placement with its floorplan checks and their planted faults, and `signoff --early` on both levels |
 | `make cdec_viterbi-place`, `make gemshorn_cdec-place` | one level through placement (other stages: `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (hours, outside CI) |
 | `make gemshorn_cdec-post-route` | the post-route hook (routing ECO and antenna rounds) again from the database that detailed routing left (`5_2_route_drt.odb`), then the final stage |
@@ -75,6 +80,10 @@ utilisation, keep-out, spares, pads and IR drop at 1.25 times the workload's pow
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of the level's final netlist (Icarus) |
 | `make analysis` | static IR drop at 1.25 times the larger bench power, the four-state reset check and flat timing of the chip |
 | `make gemshorn_cdec-gds` | the chip GDS with the kit's seal ring and tiled fill, checked with the kit's density deck |
+| `make handoff` | the integrator's views into `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, both levels, keep-out black box) and the list of what it wrote; `make handoff-faults` plants a fault in each generator |
+| `make mbist-gate`, `make mbist-gate-fault` | memory BIST of all nine macros on the chip's final netlist (Icarus), and the same with one SRAM bit stuck, which must fail |
+| `make gate-power`, `make gate-power-faults` | the workload and low-rate runs on the final netlist (Verilator), their activity read with the final SPEF, and the IR drop at 1.25 times the larger power |
+| `sh tests/unit/run_cdec_inverse_block.sh` | the inverse address blocks against the model's inverse permutation (also in CI) |
 | `python3 model/test_model.py` | the reference model's tests |
 | `python3 tests/gen_cases.py --check` | the bench's case files against a fresh generation from the model |
 
@@ -88,83 +97,56 @@ views as they stand once they exist; `make cdec_viterbi-views` brings them up to
 The design is not signed off, and the items below are open. Misses of a level that has a sign-off run stand in
 `signoff/pending`; the partition has none left.
 
-- **Chip routing and repair.** R15 rebuilt the chip from the repository on the 2,750 µm core: global routing with
-  no overflow, detailed routing with no violation after 22 iterations, and a routing ECO in the route stage that took
-  setup on the flow's extraction from -1.551 ns to -0.025 ns. Sign-off then still found recovery -0.732 ns, setup
-  -0.355 ns, hold -0.082 ns and 48 slew and capacitance pins: its slow corner scales wire capacitance by 1.12 and its
-  fast corner by 0.88, and the flow's extraction is nominal at both. The repair stage (R16, `make gemshorn_cdec-eco`,
-  flow/eco/) reads sign-off's own parasitics of the final database, strengthens drivers, sizes paths, adds hold cells,
-  takes fill out only around the 46 changed cells and routes them again. The incremental global route detoured the
-  repaired long nets up to four times their length in a first pass; the route stage's guides are now given back to
-  them. After R16 setup is +0.053 ns, hold +0.073 ns and recovery met at sign-off, in every mode and corner.
-  The flow's own corners still lack the capacitance scaling, so the route stage cannot see these misses itself; see
-  runs/r16_chip_eco.rst.
-- **Chip sign-off results.** See the table of section "Targets and results" and `signoff/pending`, a row each. On
-  R16's final database slack and electrical pass in every mode and corner, DRC finds no marker and LVS passes. Open: the
-  cell count (see the full sign-off in runs/r16_chip_eco.rst). The routing check's top layer counts the 34 signal ports on their bond
-  pads, which the kit draws on TopMetal2. The requirements route signals on Metal1 to Metal5, which the own check
-  holds on every wire, so the locked limit misstates the requirements for a padded chip (pending row).
+- **Chip rebuild with the inverse blocks.** The RTL that decodes standard DRM bit interleaving doubled the chip
+  level's logic. The core grew to 3,050 µm and the die to 3,790 µm (specification, section 10.1). The first placement
+  (R17) failed by 8.2 ns inside the inverse blocks, whose high-fanout table reads and enables the flow's area
+  synthesis left deep; the blocks were pipelined (deb9640) and place alone with +1.4 ns. After the clock tree (R17b)
+  every register meets setup, and global routing ends with no overflow (15.9% of resources), but recovery at the
+  decoders' reset pins fails by 3.43 ns because their reset hung on the end of the bank arbiter's reset tree, which
+  the stage's timing repair does not size. Each decoder now has a reset synchroniser of its own, and the sequencer
+  registers its view of usable tables (the commit after deb9640); that RTL has not been placed yet. The chip has not
+  been routed, repaired, filled or signed off with the new RTL; see runs/r17_chip.rst.
+- **Chip sign-off results of record** are R16's (earlier RTL, forward gather): slack, electrical, DRC on the whole die
+  and LVS passed there. They do not carry over to the rebuilt chip.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
   wire assigned to itself, so the flattened final netlist does not build in Verilator: gatesim on the final netlist,
-  power and IR cannot run (the final netlist is proved equal to the synthesised one, which passes every bench run;
-  the own scan shift simulation runs on the final netlist; the own IR script gives the drop, an estimate). Its rtl
-  check reports 1,319 registers as differing where synthesis merged equal registers and removed constant ones; a
-  register cone evaluated over 3,000 random states matches the RTL from reset. Its extraction gives one spare tie
-  net in two pieces though the routing check finds no open, also after the net was routed again.
-- **Scan-in paths into the partitions.** The own flat timing finds func and mbist setup misses of -1.640 ns at slow
-  and -0.246 ns at fast on the paths from the if_data pads through each partition's scan_in pin to its first scan
-  flop, held to the 10 ns crossing bound that ignores clock latency. Sign-off times the same paths against the
-  partition's view, whose setup at the pin includes the partition's clock insertion, and passes them. The chip gives
-  a scan gate to its own flops' pad inputs only; one in front of each partition's scan_in pin would let case
-  analysis cut these paths in the functional modes. The flat run reads the flow's nominal SPEF at both corners.
-- **Scan-in paths.** The pads that carry the chains' inputs also feed the interface registers. Each scan flop input
-  that they reach gets a gate on scan_en when the chains are stitched (13 gates in R15), so that case analysis cuts
-  in each mode the pad path that the mode never captures, without a timing exception. On R15 and R16 sign-off finds
-  these paths met in every mode (R13: -0.71 ns in func at typical and -13.14 ns in shift).
-- **Size.** The chip level's own logic is 42,808 cells in the synthesised netlist (buffers and ties aside) against the locked bar of
-  37,500 (1.5 times the planned 25,000), and each decoder 13,623 against a plan of 7,300. The estimates of the plan
-  were low; the first synthesis (R02) and the cuts that followed are recorded.
-- **Utilisation.** The routed R13 chip filled 54.4% of its 2,720 µm core, above the target. The core is now 2,750 µm
-  (specification, section 10.1): R15 fills 51.7% placed and 53.4% final, and every floorplan, pad, keep-out and
-  spare target of R16's final database passes (41 of 41).
-- **On-air bit interleaving.** The chip deinterleaves bits with the forward permutation (specification, section
-  4.3). A DRM-conformant gather needs the inverse permutation, whose tables (about 200 kbit) do not fit beside the
-  six frame regions; its generator is not built.
-- **Weaknesses found and not yet answered.** The bench's scan-pin check now flushes the decoders' chains first and
-  so no longer sees output data leaking through the scan multiplexer; four partition mutants survive whose effect
-  cannot reach the chip's pins (a stalled memory access repeating itself, the output gate's restart term while no
-  word is valid, and the BIST engine's settle and drain counts, hidden behind the longer bank BIST); the chip's IR
-  figures of the project's script rest on RTL activity, which gives about twice the partition power that sign-off
-  measures on the netlist, so they are marked as estimates; the keep-out's black-box view has no supply pins; the
-  flow still reruns a stage by dates, which are now restored by content from the build folder's record, but a
-  change to any flow script still starts a level again from its floorplan; the fill pieces sit 0.42 µm from signal
-  wires and add coupling that sign-off's extraction (without fill) does not see; the Metal4 fill stays at the
-  squares' density, 34.6% on the partition against the 35% of M4.j (on the chip the kit's density deck passes, with
-  Metal4 at 45.7% over R15's die); the own IR script's thin
-  links between overlapping cell pin shapes give a local spot in the partition; a spare prefix is written in several
-  files; the head of one chip chain sits far from its pad. Since R16: the route stage's own ECO and repairs time nominal
-  wire capacitance, so they miss what sign-off's corners find and the repair stage has to follow; the repair's
-  incremental global route still detours long nets, and only the route stage's guides given back keep their wires
-  short; the new pad straps were drawn into R15's routed database by the repair stage, and a chip built from the
-  changed floorplan has not been run; the IR drop through the narrower pad straps has not been measured by sign-off
-  (its IR check cannot run) and only by the own script where the record says so.
+  power and IR cannot run. The project's own runs stand in: memory BIST of all nine macros on the final netlist
+  (`make mbist-gate`) and the IR drop from the final netlist's gate-level workload activity (`make gate-power`), both
+  run on R16. The routing check counts the 34 signal ports on their bond pads, which the kit draws on TopMetal2, as
+  signal routing above Metal5; the own check holds every signal wire to Metal1 to Metal5. Its rtl check, run again
+  with `patience = 16` (the setting for a large design), completes in minutes and still reports registers that
+  synthesis merged or removed as constant; its run on the rebuilt chip is due with the chip's final netlist. Its
+  extraction gave one spare tie net of R16 in two pieces though the routing check found no open.
+- **Weaknesses found and not yet answered.** QPSK SDC at code rate 1/4, which is not a DRM30 rate, takes 4,040
+  millicycles a step on the one-lane block (reported, not required). Three chip mutants and one partition mutant
+  survive that were argued, not proved, to change nothing at the pins (the decoders' cycle-counter saturation, the
+  traceback write enable, a cell-writer start term, reader 2's level field, an unused builder gap bit and a window
+  load flop's reset). The chip bench's reset-release check asserts an exact count of dropped cells, which ties it to
+  the synchronisers' depth. The gate-level power runs have zero delay and no glitch power; the IR figures rest on the
+  project's own script at typical-corner power. The keep-out's supply pins sit at strap ends that must be bridged at
+  assembly. The fill pieces sit 0.42 µm from signal wires and add coupling that sign-off's extraction does not see; the
+  own IR script's thin links between overlapping cell pin shapes give a local spot in the partition; the flow still
+  reruns a stage by dates, restored by content from the build folder's record, and a change to any flow script
+  starts a level again from its floorplan; the repair stage's incremental global route still detours long nets.
 
 ## RTL freeze
 
-The RTL is frozen at commit a538d46. A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit. One has been made since: 2076851 moves two declarations in the level reader ahead of their
-first use, which the four-state reset check's Yosys read reported as an error; no logic changed.
+The RTL was frozen at a538d46 and reopened for the standard's bit deinterleaving (review findings R2-1 and DR-14
+to DR-19), the scan gate in front of each decoder's scan_in, and the bank read latency of the readers (4860691).
+The blocks were pipelined for the placement report of R17 (deb9640), and the decoders' reset and the sequencer's
+decode start were registered for the clock-tree report of R17b. The RTL is frozen again at the commit that
+carries this section. A later RTL change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Sizing
 
-The first synthesis counted the cells below (yosys, slow corner; R02 and later runs). `ACS_UNITS` stays at 32. With
-16 units a decoder would be smaller, but it would take four cycles a trellis step, so the workload's level 2 would
-need about 27,300 cycles against the locked latency goal of 16,000 and 4,000 millicycles a step against 2,222,
-which are stated for 32 units.
+The chip level's logic was sized again after the inverse blocks (flow synthesis, slow corner, R17b). `ACS_UNITS`
+stays at 32; with 16 units the workload would need about 27,300 cycles against the latency goal of 16,000.
 
 | Level | Cells |
 |---|---|
-| One decoder partition (cdec_viterbi) | 10,797 (2,489 flops) yosys generic; 13,623 in the flow (R10) |
-| Chip level's own logic | about 31,500 (yosys generic); 42,866 in the flow, buffers and ties aside (sign-off size check) |
-| All levels | 63,859 (yosys generic) |
+| One decoder partition (cdec_viterbi) | 13,623 in the flow (12,822 buffers and ties aside, sign-off size check), 2,489 flops |
+| Chip level's own logic | 83,314 in the flow, buffers and ties aside, 12,872 flops; 32,604 with the inverse blocks as black boxes |
+| Inverse blocks placed alone | t0 13: 33,808 cells, 3,850 flops; t0 21: 24,616 cells, 3,495 flops (with placement buffers) |
+| Outline | die 3,790 x 3,790 µm (14.36 mm²), core 3,050 µm, keep-out 610 µm |
