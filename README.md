@@ -13,7 +13,7 @@ standard DRM bit interleaving, which grew its own logic from 42,808 to 83,314 ce
 or signed off. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
 figures are kept below where they are the latest of their kind.
 
-![Chip after the repair stage (run R16, final database): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner](runs/r16_chip_final.png)
+![Chip after the repair stage (run R16, final database of the earlier RTL): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; the rebuilt chip after global routing is runs/r17b_chip_grt.png](runs/r16_chip_final.png)
 
 ## Targets and results
 
