@@ -43,6 +43,9 @@ areas of the level in µm².
    R17b   deb9640  chip          placement     -2.90    -58.9     --       --        --     --
    R17b   deb9640  chip          clock tree    -3.43    -172.0    --       --        --     --
    R17b   deb9640  chip          global route  -1.72    -19.5     --       0         --     --
+   R17c   5807e47  chip          placement     -1.65    -50.9     --       --        --     --
+   R17c   5807e47  chip          clock tree    -2.74    -158.6    -0.47    --        --     --
+   R17c   5807e47  chip          global route  0.00     0.00      -0.07    0         --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:

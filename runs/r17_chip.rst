@@ -137,7 +137,46 @@ is in reader 0, from a ``flight_tag`` flop that drives 0.57 pF with a
 The recovery at the decoders' reset pins no longer appears among the
 worst paths after this repair.
 
-6. Before and after
+6. Registered decoder resets (R17c)
+===================================
+
+Each decoder's reset now comes from a synchroniser of its own, and the
+sequencer registers its view of usable tables (5807e47). The third
+placement reads -1.65 ns (TNS -50.9 ns, nominal wires, ideal clocks)
+against R17b's -2.90 ns. After the clock tree the decoders' reset pins no
+longer fail recovery. The worst path is now the address take between a
+reader and its inverse block: the sequencer's routing flops select the
+block's count for the reader, the reader decides its take, and the take
+returns through the core's routing to the block's output queue, all in
+one cycle and across the hub (-2.74 ns to ``u_inverse_13.slots[57]``,
+TNS -158.6 ns). Slow-corner hold at the interface and ring inputs and at
+the ring's shift register (-0.35 to -0.47 ns) is left to the repair after
+global routing.
+
+.. code-block:: text
+
+   cts final report_wns   wns max -2.74    tns max -158.64
+   u_core.u_frame_sequencer.inverse_21_reader[1] -> u_core.u_inverse_13.slots[57]   -2.74
+   [INFO RSZ-0040] Inserted 13 buffers.
+   [INFO RSZ-0051] Resized 18 instances: 18 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 353 hold buffers.
+
+Global routing of R17c ends, like R17b's, with no overflow (15.91% of the
+resources, 9.92 m of wire, 16 extra iterations). Its repair then closes
+setup on every path at the flow's slow corner with sign-off's wire
+factors, and leaves one hold miss:
+
+.. code-block:: text
+
+   global route report_tns   tns max 0.00
+   global route report_wns   wns max 0.00
+   hold: -> u_core.u_bank_arbiter.banks[3].u_bank.rd_data[27]   -0.07
+
+With no overflow and setup met, detailed routing of R17c was started
+(``make gemshorn_cdec-route``, twelve threads); it had not ended when this
+record was written.
+
+7. Before and after
 ===================
 
 The table compares R16's chip (earlier RTL) with R17b.
@@ -155,16 +194,15 @@ The table compares R16's chip (earlier RTL) with R17b.
    After the clock tree, recovery    --                  -3.43 ns
    Global routing, overflow          0 (12.4%)           0 (15.9%)
    After global routing, WNS         +0.06 ns (R15)      -1.72 ns
+   R17c after global routing         --                  setup met, hold -0.07 ns
    ================================  ==================  ==================
 
-7. Open
+8. Open
 =======
 
-- The decoders' reset needs a tree that the flow times: either a
-  registered copy of ``memory_rst_n`` beside each decoder and bank column,
-  or a step after the clock tree that sizes the buffers on failing
-  recovery paths as the repair stage does on the final database.
-- The sequencer's decode start should use a registered ``tables_usable``.
+- The address take between a reader and its inverse block must not span
+  the core in one cycle: a small registered queue at each reader's
+  address port, filled from the block, would keep the take local.
 - Input hold at the ring and interface pads after the tree (ring_sel
   -1.15 ns at the slow corner) is left to the repair after global routing.
 - Reader 0's ``flight_tag`` flops drive their loads unbuffered after
