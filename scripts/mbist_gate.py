@@ -17,7 +17,7 @@ MACRO = re.compile(r"^\s*(RM_IHPSG13_(1P|2P)_(\d+)x(\d+)_\w+)\s+(\S+)\s*\(", re.
 PARTITION = re.compile(r"^\s*cdec_viterbi\s+(\S+)\s*\(", re.M)
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift import delayed_cell_models, kit_path  # noqa: E402
+from scan_shift import delayed_cell_models, kit_path, macro_models  # noqa: E402
 
 
 def stop(message):
@@ -195,12 +195,7 @@ def main():
 
     # Models: the kit's cells with delayed flop outputs, its SRAM models and
     # the project's pad models
-    models = delayed_cell_models(args.work)
-    for kind, core in (("1P", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
-                       ("2P", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")):
-        for module in sorted({macro["module"] for macro in macros if macro["kind"] == kind}):
-            models.append(kit_path("sg13g2_sram", "verilog", module + ".v"))
-        models.append(kit_path("sg13g2_sram", "verilog", core))
+    models = delayed_cell_models(args.work) + macro_models(netlists)
     models.append(os.path.join(ROOT, "tests", "models", "sg13g2_io_pads.v"))
     for model in models:
         if not os.path.isfile(model):
