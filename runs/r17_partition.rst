@@ -183,3 +183,19 @@ chain of 2,489 flops.
 
 - Flat timing (scripts/flat_timing.tcl) and the IR script still read
   6_final.spef unscaled at both corners.
+
+8. Rebuilt on a new machine
+===========================
+
+The build folder was lost with the machine, so the partition was built
+again from the committed files at 04572c3 (``make cdec_viterbi-views``,
+six threads, 77 minutes to its three views) and signed off again
+(``signoff run -j 4 signoff/cdec_viterbi.toml``, 960 s beside the chip's
+placement): SIGNOFF PASS, 29 checks, with the same figures as R17 to the
+last digit (setup +1.3327 ns, hold +0.0600 ns, 24.892 mW, cell area
+299,100 µm², 13,623 synthesised cells, 644,450 µm of wire). The same
+flow at the same thread count repeats exactly. The own floorplan checks
+(``make cdec_viterbi-scripts``) pass 21 of 21 (76.0%, spares 336 of
+16,165 = 2.08%, farthest flop 148.1 µm) and the scan shift simulation
+passes the chain of 2,489 flops. The chip's R18 reads these views.
+

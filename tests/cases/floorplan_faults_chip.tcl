@@ -23,11 +23,12 @@ set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $strap [[ord::get_db_tech] findLayer Metal4] \
   [expr {[$core xMax] - 100000}] [expr {[$core yMax] - 300000}] [expr {[$core xMax] - 98000}] [expr {[$core yMax] - 10000}] STRIPE
 
-# Nine spare clusters removed, enough to take the share under 2% at the
-# placed share of 2.7%, and one flop of another. Their tie nets are
+# Nineteen spare clusters removed, enough to take the share under 2% at
+# the placed share of 2.30% (110 clusters of 21 cells in 100,635
+# instances, R18 placement: 1.91% left), and one flop of another. Their tie nets are
 # dont_touch and must be released first.
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(0|[2-9])_} [$inst getName]] || [$inst getName] eq "spare_1_flop_0"} {
+  if {[regexp {^spare_(0|[2-9]|1[0-9])_} [$inst getName]] || [$inst getName] eq "spare_1_flop_0"} {
     foreach term [$inst getITerms] {
       if {[$term getNet] ne "NULL"} {
         [$term getNet] setDoNotTouch 0
@@ -38,10 +39,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A seventh bank, which takes the core over its utilisation
-set bank [odb::dbInst_create $block [[ord::get_db] findMaster RM_IHPSG13_1P_1024x64_c2_bm_bist] planted_bank]
-$bank setLocation [expr {[$core xMin] + 100000}] [expr {[$core yMin] + 900000}]
-$bank setPlacementStatus PLACED
+# A seventh and an eighth bank, which take the core over its utilisation
+# (each 0.264 mm2; R18 placed the 3,050 um core at 50.8% of 54%, so one
+# bank alone would leave it at 53.8%)
+foreach {name y} {planted_bank 900000 planted_bank_2 1300000} {
+  set bank [odb::dbInst_create $block [[ord::get_db] findMaster RM_IHPSG13_1P_1024x64_c2_bm_bist] $name]
+  $bank setLocation [expr {[$core xMin] + 100000}] [expr {[$core yMin] + $y}]
+  $bank setPlacementStatus PLACED
+}
 
 # Pads moved: an input from the west to the south, a west VSS pad to the
 # east, and a reserved pad away from the keep-out
