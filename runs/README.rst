@@ -46,10 +46,15 @@ areas of the level in µm².
    R17c   5807e47  chip          placement     -1.65    -50.9     --       --        --     --
    R17c   5807e47  chip          clock tree    -2.74    -158.6    -0.47    --        --     --
    R17c   5807e47  chip          global route  0.00     0.00      -0.07    0         --     --
+   R18    04572c3  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,100
+   R18    04572c3  chip          global route  0.00     0.00      -0.07    0         --     --
+   R18    04572c3  chip          detail route  -0.34    -0.35     -0.05    0         0      --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
 
+- ``r18_chip.rst``: both levels rebuilt on a new machine (the same
+  figures as R17 and R17c) and the chip routed clean.
 - ``r01_traceback_depth.rst``: traceback convergence at rate 8/9, which
   led to 128 steps traced forward.
 - ``r02_trial_synthesis.rst``: first synthesis of the whole chip, and the

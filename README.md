@@ -9,8 +9,9 @@ punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tag
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, run
 R17, with the flow's corners at sign-off's wire capacitance). The chip's RTL changed in this release to decode
 standard DRM bit interleaving, which grew its own logic from 42,808 to 83,314 cells and its core from 2,750 to
-3,050 µm. The rebuilt chip (R17c) meets setup after global routing with no overflow; its detailed routing was started and
-it has not been repaired or signed off. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
+3,050 µm. The rebuilt chip (R17c, built again as R18 on a new machine with the same figures) meets setup after global
+routing with no overflow, and its detailed routing ends with no violation (R18: 7.77 m of wire, setup -0.34 ns and
+hold -0.05 ns before the route stage's repair); it has not been repaired, filled or signed off. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
 figures are kept below where they are the latest of their kind.
 
 ![Chip after the repair stage (run R16, final database of the earlier RTL): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; the rebuilt chip after global routing is runs/r17b_chip_grt.png](runs/r16_chip_final.png)
@@ -34,7 +35,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | if_clk 50 MHz, ring_clk 25 MHz, chip | met | +0.54 ns, +8.73 ns after the tree | R12, d0f5d66 |
 | Cells, chip level's own | at most 105,000 (70,000 planned) | 83,314 in the flow's synthesis, buffers and ties aside, of which the inverse address blocks about 50,700 (32,604 with them as black boxes; R16, earlier RTL: 42,808) | R17b deb9640 |
 | Cells, one decoder | -- | 10,797 (yosys generic), 13,623 in the flow | R02 1a1b6d2, R10 5abfb2e |
-| Core utilisation, flat | 54% | not yet measured on the 3,050 µm core; R16 (earlier RTL) 53.4% final on 2,750 µm | R16 pass 2, own floorplan check |
+| Core utilisation, flat | 54% | 50.8% placed on the 3,050 µm core (own floorplan check, 41 of 41); not yet measured final; R16 (earlier RTL) 53.4% final on 2,750 µm | R18 04572c3, R16 pass 2 |
 | Partition utilisation (own target) | at most 78% routed | 76.0% | R17, 4860691 |
 | DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass | R17, 4860691 |
 | Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
@@ -47,7 +48,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release | R16 session, RTL at the landing commit |
 | Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched; a stuck bank bit fails it | R16 final netlist (earlier RTL), script at 9100c36 |
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
-| Chip routing | no overflow, no violation | R17c global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing started, not finished; R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R17b deb9640, R16 3d3f97b |
+| Chip routing | no overflow, no violation | R18 (R17c's RTL) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations in 2 h 38 min, setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair; R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R17b deb9640, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on the final database (R15: 74 nets after detailed routing, 0 after the ECO's diodes and two rounds; R16: one round of 2 diodes in pass 1, none needed in pass 2) | R15 a61741c, R16 3d3f97b |
 | Chip GDS, DRC, LVS, full sign-off in every mode | clean | R16 pass 2 (`signoff run --record`, 4,006 s): 22 checks pass, DRC finds no marker on the whole-die GDS with seal ring and fill and fails only on its stale pending row, removed since (R15: 9 Slt.c.TM2 and 84 each of TV2.a and TV2.b at the pad straps), LVS 26 of 26, slack, electrical, clocks, sdc, antenna, grid, macros, equiv, mutants and bench pass; open: size (locked limit), routing top layer (the ports on their bond pads, limit misstated for a padded chip), and gatesim, power, IR, rtl and one net's parasitics, where the command cannot serve the chip (`tool:` rows); the kit's density deck 0 markers | R16 3d3f97b |
 
