@@ -46,6 +46,14 @@ and fails on every listed item again (56.6%, 1.91%).
    route_eco: 37 pins over the slew or capacitance limit
    route_eco: 120 nets over the antenna ratio
 
+.. figure:: r18_chip_route.png
+
+   R18 after detailed routing (5_2_route_drt.odb, ``make
+   gemshorn_cdec-picture CHIP_PICTURE_STAGE=5_2_route_drt``): pad ring,
+   six banks in two columns in the north, the inverse blocks east of the
+   hub band, three decoder partitions in the south row, keep-out empty in
+   the north-east corner.
+
 Detailed routing ended clean after 2 h 38 min. The post-route hook's
 repair (routing ECO, antenna rounds) was running when this record was
 written; its result, the final stage, the repair stage, the GDS and the

@@ -14,7 +14,7 @@ routing with no overflow, and its detailed routing ends with no violation (R18: 
 hold -0.05 ns before the route stage's repair); it has not been repaired, filled or signed off. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
 figures are kept below where they are the latest of their kind.
 
-![Chip after the repair stage (run R16, final database of the earlier RTL): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; the rebuilt chip after global routing is runs/r17b_chip_grt.png](runs/r16_chip_final.png)
+![Chip after the repair stage (run R16, final database of the earlier RTL): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; the rebuilt chip after detailed routing is runs/r18_chip_route.png](runs/r16_chip_final.png)
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release | R16 session, RTL at the landing commit |
 | Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched; a stuck bank bit fails it | R16 final netlist (earlier RTL), script at 9100c36 |
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
-| Chip routing | no overflow, no violation | R18 (R17c's RTL) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations in 2 h 38 min, setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair; R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R17b deb9640, R16 3d3f97b |
+| Chip routing | no overflow, no violation | R18 (R17c's RTL) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations in 2 h 38 min, setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair; R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R18 04572c3, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on the final database (R15: 74 nets after detailed routing, 0 after the ECO's diodes and two rounds; R16: one round of 2 diodes in pass 1, none needed in pass 2) | R15 a61741c, R16 3d3f97b |
 | Chip GDS, DRC, LVS, full sign-off in every mode | clean | R16 pass 2 (`signoff run --record`, 4,006 s): 22 checks pass, DRC finds no marker on the whole-die GDS with seal ring and fill and fails only on its stale pending row, removed since (R15: 9 Slt.c.TM2 and 84 each of TV2.a and TV2.b at the pad straps), LVS 26 of 26, slack, electrical, clocks, sdc, antenna, grid, macros, equiv, mutants and bench pass; open: size (locked limit), routing top layer (the ports on their bond pads, limit misstated for a padded chip), and gatesim, power, IR, rtl and one net's parasitics, where the command cannot serve the chip (`tool:` rows); the kit's density deck 0 markers | R16 3d3f97b |
 
