@@ -49,10 +49,15 @@ areas of the level in µm².
    R18    04572c3  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,100
    R18    04572c3  chip          global route  0.00     0.00      -0.07    0         --     --
    R18    04572c3  chip          detail route  -0.34    -0.35     -0.05    0         0      --
+   R19    a3646c7  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
+   R19    a3646c7  chip          global route  0.00     0.00      -0.07    0         --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
 
+- ``r19_chip.rst``: both levels rebuilt again on a new machine (the
+  partition in 20 minutes on fourteen threads, signed off with R17's
+  figures), a global-routing capacity trial, and the chip's routing.
 - ``r18_chip.rst``: both levels rebuilt on a new machine (the same
   figures as R17 and R17c) and the chip routed clean.
 - ``r01_traceback_depth.rst``: traceback convergence at rate 8/9, which

@@ -1,0 +1,76 @@
+..
+   ==========================================================================
+   r19_chip.rst : both levels rebuilt again, chip routed and closed
+   ==========================================================================
+
+=====================================================
+R19 Both levels rebuilt again, chip routed and closed
+=====================================================
+
+1. Run
+======
+
+The build folder was lost with the machine once more, so both levels were
+built again from the committed files at a3646c7 (RTL of 5807e47, as R17c
+and R18). Every stage ran through the project's make targets or the
+flow's own targets in the chip's folder, each flow target checked with
+``make -n`` first, with a pinned thread count per step:
+
+.. code-block:: text
+
+   make cdec_viterbi-views NUM_CORES=14                       19 min 37 s
+   signoff run -j 4 signoff/cdec_viterbi.toml --record        1,042 s
+   make cdec_viterbi-scripts; make scan-shift-cdec_viterbi
+   make gemshorn_cdec-cts NUM_CORES=11                        35 min 40 s
+   flow target grt, NUM_CORES=7                               1,810 s
+   flow target route, NUM_CORES=14                            (section 5)
+
+Fourteen threads built the partition in a quarter of the time that six
+took in R18 (77 minutes), and gave the same database to the last digit.
+
+2. Partition
+============
+
+``signoff run signoff/cdec_viterbi.toml --record`` (four threads):
+SIGNOFF PASS, 28 checks passed, none pending. Its figures equal R17's and
+R18's: setup +1.3327 ns (func and mbist, slow corner), hold +0.0600 ns
+(fast corner), 13,623 cells, utilisation 76.0%, 0.644 m of wire, 0 router
+violations, 0 DRC, power 24.892 mW, IR drop 0.035%, lines 98.2%,
+branches 97.2%, mutants 96.7% (control 95.0%). Sign-off reports the
+record as not applicable at the partition level; runs/signoff.csv keeps
+its partition rows.
+
+The project's own checks on its final database: floorplan and scan
+targets 21 of 21 (``make cdec_viterbi-scripts``), and the scan shift of
+its one chain of 2,489 flops (``make scan-shift-cdec_viterbi``).
+
+3. Chip to global routing
+=========================
+
+The clock tree's repair inserted 353 hold buffers, as in R18. Global
+routing ended with no overflow on 15.91% of the resources and 9.92 m of
+wire, R18's figures; after its repair the flow reads setup WS +0.079 ns
+(TNS 0.00) and hold WS -0.068 ns (TNS -0.091 ns), at the flow's corners
+with sign-off's capacitance factors.
+
+4. Global-routing capacity tried again
+======================================
+
+Detailed routing took 2 h 38 min in R18, most of the chip's run, and a
+higher reserve on the lower layers (0.65 on Metal2, 0.50 on Metal3, 0.15
+above) is known to shorten detailed routing on this kit at size. R12 had
+overflowed the channel between the bank columns with such a reserve, on
+the smaller core of that time. The same clock-tree database was globally
+routed with those values beside the main run (a copy of the folder, its
+own FASTROUTE_TCL, seven threads each): its derated resources were 69% and
+52% below the original on Metal2 and Metal3, and after 28 of 30 extra
+congestion iterations, 30 minutes in, it had not cleared its overflow,
+where the chip's own values (0.35, 0.30, 0.10, 0.10) had cleared it after
+about 16. The trial was stopped there; the chip keeps its own values
+(flow/gemshorn_cdec/fastroute.tcl).
+
+5. Detailed routing
+===================
+
+Started at 16:14 on fourteen threads from the routed database of
+section 3, with the post-route hook (route ECO, antenna rounds).
