@@ -86,6 +86,13 @@ ECO_PASS2 = CHIP_ECO=$(CHIP_ECO_PASS2) ECO_SOURCE=$(CHIP_ECO_PASS1) \
   ECO_REROUTE_NETS= ROUTE_ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
 
 gemshorn_cdec-eco: gemshorn_cdec-final
+	$(MAKE) --no-print-directory gemshorn_cdec-eco-passes
+
+# Both passes on the final database as it stands, without bringing the
+# chip's stages up to date first (a run that drives the flow's targets
+# itself, such as one resumed after a lost session).
+.PHONY: gemshorn_cdec-eco-passes
+gemshorn_cdec-eco-passes:
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-input
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-final
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-input $(ECO_PASS2)
