@@ -73,4 +73,32 @@ about 16. The trial was stopped there; the chip keeps its own values
 ===================
 
 Started at 16:14 on fourteen threads from the routed database of
-section 3, with the post-route hook (route ECO, antenna rounds).
+section 3, with the post-route hook (route ECO, antenna rounds):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.       (17th optimization iteration)
+   Total wire length = 7769932 um.
+   Took 10042 seconds: detailed_route ...
+   route_eco: before setup WNS -0.336 ns, TNS -0.352 ns; hold WNS -0.048 ns
+   route_eco: 37 pins over the slew or capacitance limit
+   route_eco: 120 nets over the antenna ratio
+   route_eco: sized  setup WNS 0.230 ns, TNS 0.000 ns; hold WNS -0.048 ns
+   route_eco: 36 pins over the slew or capacitance limit, 9 standard-cell nets to buffer
+
+The routed database equals R18's (same wire length, same slacks and
+misses before the hook). Fourteen threads took longer than R18's twelve
+(10,042 s against 9,502 s): the iterations after the eighth, with under
+200 violations left, used about one and a half cores each, in a few
+crowded Metal2 spots.
+
+6. Checks beside the run
+========================
+
+- Four-state reset check of the RTL (``make reset-xcheck``): chip 102
+  signals and partition 2,504 signals known 200 core cycles after the
+  release; RTL activity dumps for the IR script written (``make
+  power-activity``, one thread, 7 min 16 s with the reset check).
+- CI dry run on a clean clone of 2768ef9 with an empty HOME (``bash
+  .ci/run``, CI=true) beside the detailed router: 16 passed, 0 failed, 17
+  min 19 s; its longest step is the chip's early synthesis (1,039 s).
