@@ -86,6 +86,19 @@ section 3, with the post-route hook (route ECO, antenna rounds):
    route_eco: sized  setup WNS 0.230 ns, TNS 0.000 ns; hold WNS -0.048 ns
    route_eco: 36 pins over the slew or capacitance limit, 9 standard-cell nets to buffer
 
+The hook then buffered nine nets at their drivers, placed the antenna
+diodes, moved or resized 258 cells, routed 85 of the 213 touched nets
+again (0 violations) and read the extracted wires once more:
+
+.. code-block:: text
+
+   route_eco: 258 cells new, moved or resized; 85 of 213 nets unrouted for the repair
+   route_eco: after  setup WNS 0.051 ns, TNS 0.000 ns; hold WNS -0.062 ns
+   post_detail_route: antenna round 1
+
+The hold miss is left to the repair stage (flow/eco), whose hold margin
+is 0.05 ns; the route stage repairs setup and limits only.
+
 The routed database equals R18's (same wire length, same slacks and
 misses before the hook). Fourteen threads took longer than R18's twelve
 (10,042 s against 9,502 s): the iterations after the eighth, with under

@@ -9,9 +9,10 @@ punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tag
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, run
 R17, with the flow's corners at sign-off's wire capacitance). The chip's RTL changed in this release to decode
 standard DRM bit interleaving, which grew its own logic from 42,808 to 83,314 cells and its core from 2,750 to
-3,050 µm. The rebuilt chip (R17c, built again as R18 on a new machine with the same figures) meets setup after global
-routing with no overflow, and its detailed routing ends with no violation (R18: 7.77 m of wire, setup -0.34 ns and
-hold -0.05 ns before the route stage's repair); it has not been repaired, filled or signed off. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
+3,050 µm. The rebuilt chip (R17c, built again as R18 and R19 on new machines with the same figures) meets setup after global
+routing with no overflow, and its detailed routing ends with no violation (R19: 7.77 m of wire, setup -0.34 ns and
+hold -0.05 ns before the route stage's repair, setup +0.05 ns and hold -0.06 ns after it, flow figures); it has not
+been through the repair stage, filled or signed off. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
 figures are kept below where they are the latest of their kind.
 
 ![Chip after the repair stage (run R16, final database of the earlier RTL): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; the rebuilt chip after detailed routing is runs/r18_chip_route.png](runs/r16_chip_final.png)
@@ -28,7 +29,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Decoder step rate, low-rate frames (DRM30 rates) | at most 2,222 | 2,062 (QPSK SDC at 1/4, not a DRM30 rate: 4,040, reported only) | sign-off bench, deb9640 |
 | Frame latency, workload | at most 16,000 core cycles | 14,444; 14,444 for the MSC frame after an SDC block that arrives during a decode | sign-off bench, deb9640 |
 | Bank conflicts | at most 10% of the decoder rate | 0.4% worst at DRM30 rates (16-QAM SDC) | reader unit bench, 4860691 |
-| core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +1.33 ns setup, +0.06 ns hold (sign-off) | R17, 4860691 |
+| core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +1.33 ns setup, +0.06 ns hold (sign-off) | R17, 4860691; again R19, a3646c7 |
 | core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -1.65 ns (R17c, ideal clocks, nominal wires); R17b -2.90 ns; the first placement of the grown chip read -8.2 ns in the inverse blocks before they were pipelined | R17c 5807e47 |
 | core_clk 100 MHz, chip, after the clock tree | met | -2.74 ns (TNS -158.6 ns) on the address take between a reader and its inverse block; after global routing and its repair setup met (0.00 ns), hold -0.07 ns (fast corner) | R17c 5807e47 |
 | core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | not reached by R17b; R16 (earlier RTL): setup +0.053 ns, hold +0.073 ns, recovery and removal met at sign-off | R16 pass 2, 3d3f97b |
@@ -48,7 +49,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release | R16 session, RTL at the landing commit |
 | Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched; a stuck bank bit fails it | R16 final netlist (earlier RTL), script at 9100c36 |
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
-| Chip routing | no overflow, no violation | R18 (R17c's RTL) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations in 2 h 38 min, setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair; R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R18 04572c3, R16 3d3f97b |
+| Chip routing | no overflow, no violation | R19 (R17c's RTL, the same database as R18) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations (10,042 s on 14 threads), setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair, setup +0.051 ns and hold -0.062 ns after its sizing, 9 buffers and diodes (rerouted clean); R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R19 a3646c7, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on the final database (R15: 74 nets after detailed routing, 0 after the ECO's diodes and two rounds; R16: one round of 2 diodes in pass 1, none needed in pass 2) | R15 a61741c, R16 3d3f97b |
 | Chip GDS, DRC, LVS, full sign-off in every mode | clean | R16 pass 2 (`signoff run --record`, 4,006 s): 22 checks pass, DRC finds no marker on the whole-die GDS with seal ring and fill and fails only on its stale pending row, removed since (R15: 9 Slt.c.TM2 and 84 each of TV2.a and TV2.b at the pad straps), LVS 26 of 26, slack, electrical, clocks, sdc, antenna, grid, macros, equiv, mutants and bench pass; open: size (locked limit), routing top layer (the ports on their bond pads, limit misstated for a padded chip), and gatesim, power, IR, rtl and one net's parasitics, where the command cannot serve the chip (`tool:` rows); the kit's density deck 0 markers | R16 3d3f97b |
 
@@ -104,7 +105,8 @@ The design is not signed off, and the items below are open. Misses of a level th
   synthesis left deep; the blocks were pipelined (deb9640) and place alone with +1.4 ns. R17b then failed recovery at
   the decoders' reset pins by 3.43 ns after the clock tree, which the stage's repair does not size; each decoder now
   has a reset synchroniser of its own and the sequencer registers its usable-tables flag (5807e47). R17c meets setup
-  after global routing (no overflow, hold -0.07 ns); its detailed routing was started at landing. The address take
+  after global routing (no overflow, hold -0.07 ns), and R19 (the same chip, built again) routes it clean; the
+  repair stage, GDS and sign-off of R19 had not run at its landing (runs/r19_chip.rst). The address take
   between a reader and its inverse block spans the hub in one cycle (-2.74 ns after the tree, repaired after global
   routing) and is the next weak path. The chip has not been repaired, filled or signed off with the new RTL; see
   runs/r17_chip.rst.
