@@ -9,8 +9,10 @@
 # step that changed, or after a hook that failed, instead of routing the
 # whole level again; the stage's constraints are those the run folder
 # holds (5_1_grt.sdc).
+# With ROUTE_ECO_DONE=1 it reads the database that the hook's routing ECO
+# left (5_2_route_eco.odb) and runs only the antenna rounds.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design [expr {[env_var_equals ROUTE_ECO_DONE 1] ? "5_2_route_eco.odb" : "5_2_route_drt.odb"}] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # The router's arguments, as detail_route.tcl builds them.
