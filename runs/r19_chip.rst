@@ -99,6 +99,27 @@ again (0 violations) and read the extracted wires once more:
 The hold miss is left to the repair stage (flow/eco), whose hold margin
 is 0.05 ns; the route stage repairs setup and limits only.
 
+Antenna round 1 then stopped the stage after 3 h 48 min in all:
+
+.. code-block:: text
+
+   [ERROR DRT-0352] Input route guides are congested.
+   Error: detail_route.tcl, 73 DRT-0352
+
+The routing ECO ends its incremental global route with congestion
+allowed, and its detailed routing cleared the few overfull cells. The
+round's repair_antennas routed the diodes' nets in an incremental global
+route of its own, which does not allow congestion; the global router then
+marks the guides congested, and the detailed router refuses them. The
+ECO's database was not saved, so the hook ran again from
+5_2_route_drt.odb (``make gemshorn_cdec-post-route``, fourteen threads,
+started 20:17) with two changes (d30ad49): after an ECO, each antenna
+round wraps its diodes in an incremental global route that allows
+congestion, as the ECO does; and the ECO's result is kept as
+5_2_route_eco.odb, from which a resume with ROUTE_ECO_DONE=1 runs only the
+antenna rounds. The partition, which has no routing ECO, routes its
+rounds as before.
+
 The routed database equals R18's (same wire length, same slacks and
 misses before the hook). Fourteen threads took longer than R18's twelve
 (10,042 s against 9,502 s): the iterations after the eighth, with under
