@@ -136,3 +136,29 @@ crowded Metal2 spots.
 - CI dry run on a clean clone of 2768ef9 with an empty HOME (``bash
   .ci/run``, CI=true) beside the detailed router: 16 passed, 0 failed, 17
   min 19 s; its longest step is the chip's early synthesis (1,039 s).
+
+7. The hook again, with the fix
+===============================
+
+.. code-block:: text
+
+   route_eco: before setup WNS -0.336 ns, TNS -0.352 ns; hold WNS -0.048 ns
+   route_eco: sized  setup WNS 0.171 ns, TNS 0.000 ns; hold WNS -0.048 ns
+   [INFO DRT-0199]   Number of violations = 0.
+   route_eco: after  setup WNS 0.104 ns, TNS 0.000 ns; hold WNS -0.044 ns
+   write_db .../5_2_route_eco.odb
+   post_detail_route: antenna round 1
+   [INFO DRT-0199]   Number of violations = 1008.     (0th iteration)
+
+The sizing came out differently from the first pass (+0.171 against
++0.230 ns) on a database read back from 5_2_route_drt.odb rather than
+held in the router's session; the repaired chip meets setup in both. The
+antenna round now passes the point where it stopped: its detailed routing
+started and had 1,008 violations after its first iteration at 21:46, when
+this record was closed, 7 h into the session. Its end, the final stage,
+the two repair passes, the GDS and the chip's sign-off run
+(build/lead/chain4.sh in the build folder, outside the repository) were
+still to come; a later session resumes from the build folder with
+``make gemshorn_cdec-post-route ROUTE_ECO_DONE=1`` if the round did not
+end, or from the repair passes.
+

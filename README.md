@@ -11,7 +11,7 @@ R17, with the flow's corners at sign-off's wire capacitance). The chip's RTL cha
 standard DRM bit interleaving, which grew its own logic from 42,808 to 83,314 cells and its core from 2,750 to
 3,050 µm. The rebuilt chip (R17c, built again as R18 and R19 on new machines with the same figures) meets setup after global
 routing with no overflow, and its detailed routing ends with no violation (R19: 7.77 m of wire, setup -0.34 ns and
-hold -0.05 ns before the route stage's repair, setup +0.05 ns and hold -0.06 ns after it, flow figures); it has not
+hold -0.05 ns before the route stage's repair, setup +0.10 ns and hold -0.04 ns after it, flow figures); it has not
 been through the repair stage, filled or signed off. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
 figures are kept below where they are the latest of their kind.
 
@@ -49,7 +49,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release | R16 session, RTL at the landing commit |
 | Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched; a stuck bank bit fails it | R16 final netlist (earlier RTL), script at 9100c36 |
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
-| Chip routing | no overflow, no violation | R19 (R17c's RTL, the same database as R18) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations (10,042 s on 14 threads), setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair, setup +0.051 ns and hold -0.062 ns after its sizing, 9 buffers and diodes (rerouted clean); R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R19 a3646c7, R16 3d3f97b |
+| Chip routing | no overflow, no violation | R19 (R17c's RTL, the same database as R18) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations (10,042 s on 14 threads), setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair, setup +0.104 ns and hold -0.044 ns after its sizing, buffers and diodes (rerouted clean; the antenna round after it was fixed in d30ad49 and was routing at landing); R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R19 a3646c7, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on the final database (R15: 74 nets after detailed routing, 0 after the ECO's diodes and two rounds; R16: one round of 2 diodes in pass 1, none needed in pass 2) | R15 a61741c, R16 3d3f97b |
 | Chip GDS, DRC, LVS, full sign-off in every mode | clean | R16 pass 2 (`signoff run --record`, 4,006 s): 22 checks pass, DRC finds no marker on the whole-die GDS with seal ring and fill and fails only on its stale pending row, removed since (R15: 9 Slt.c.TM2 and 84 each of TV2.a and TV2.b at the pad straps), LVS 26 of 26, slack, electrical, clocks, sdc, antenna, grid, macros, equiv, mutants and bench pass; open: size (locked limit), routing top layer (the ports on their bond pads, limit misstated for a padded chip), and gatesim, power, IR, rtl and one net's parasitics, where the command cannot serve the chip (`tool:` rows); the kit's density deck 0 markers | R16 3d3f97b |
 
