@@ -51,6 +51,8 @@ areas of the level in µm².
    R18    04572c3  chip          detail route  -0.34    -0.35     -0.05    0         0      --
    R19    a3646c7  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
    R19    a3646c7  chip          global route  0.00     0.00      -0.07    0         --     --
+   R19    a3646c7  chip          detail route  -0.34    -0.35     -0.05    0         0      --
+   R19    d30ad49  chip          route ECO     +0.10    0.00      -0.04    0         --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
