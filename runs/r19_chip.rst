@@ -110,7 +110,9 @@ The routing ECO ends its incremental global route with congestion
 allowed, and its detailed routing cleared the few overfull cells. The
 round's repair_antennas routed the diodes' nets in an incremental global
 route of its own, which does not allow congestion; the global router then
-marks the guides congested, and the detailed router refuses them. The
+marks the guides congested, and the detailed router refuses them (a
+cause inferred from the message and the global router's published
+handling of congested guides, not traced in its source). The
 ECO's database was not saved, so the hook ran again from
 5_2_route_drt.odb (``make gemshorn_cdec-post-route``, fourteen threads,
 started 20:17) with two changes (d30ad49): after an ECO, each antenna
@@ -154,11 +156,12 @@ The sizing came out differently from the first pass (+0.171 against
 +0.230 ns) on a database read back from 5_2_route_drt.odb rather than
 held in the router's session; the repaired chip meets setup in both. The
 antenna round now passes the point where it stopped: its detailed routing
-started and had 1,008 violations after its first iteration at 21:46, when
-this record was closed, 7 h into the session. Its end, the final stage,
-the two repair passes, the GDS and the chip's sign-off run
-(build/lead/chain4.sh in the build folder, outside the repository) were
-still to come; a later session resumes from the build folder with
+went from 1,008 violations after its first iteration to 0, and antenna
+round 2 had started at 21:50, when this record was closed, 7 h into the
+session. The end of the rounds, the final stage, the two repair passes,
+the GDS and the chip's sign-off run (``make gemshorn_cdec-eco-passes``,
+``make gemshorn_cdec-gds``, ``signoff run --record``, queued by a script
+outside the repository) were still to come; a later session resumes from the build folder with
 ``make gemshorn_cdec-post-route ROUTE_ECO_DONE=1`` if the round did not
 end, or from the repair passes.
 
