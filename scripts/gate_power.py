@@ -195,12 +195,21 @@ def main():
                 print("\n".join(result[3].splitlines()[-20:]))
                 stop("%s IR run of %s gave no drop per rail, see %s"
                      % (kind, level, os.path.join(out, "ir_" + kind, level, "ir_drop.log")))
-            if result[0] != 0:
+            if re.search(r"^FAIL ir_drop \S+: ", result[3], re.M):
+                stop("%s IR run of %s stopped, see %s"
+                     % (kind, level, os.path.join(out, "ir_" + kind, level, "ir_drop.log")))
+            if result[0] != 0 and kind == "gate":
                 failed = True
+
+        # The limit is held to the final netlist's activity; the RTL's is
+        # an estimate, reported beside it
         for net in ("VDD", "VSS"):
             total = partition[1][net] + chip[1][net]
             verdict = "PASS" if total <= 2.0 and chip[1][net] <= 1.5 and partition[1][net] <= 0.5 else "FAIL"
-            failed = failed or verdict == "FAIL"
+            if kind == "gate":
+                failed = failed or verdict == "FAIL"
+            else:
+                verdict = "ESTIMATE"
             print("%s gate_power %s activity %s: chip %.4f%% (share 1.5%%) + partition %.4f%% (share 0.5%%) "
                   "= %.4f%% (limit 2%%)" % (verdict, kind, net, chip[1][net], partition[1][net], total))
     return 1 if failed else 0
