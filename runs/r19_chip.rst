@@ -165,3 +165,34 @@ outside the repository) were still to come; a later session resumes from the bui
 ``make gemshorn_cdec-post-route ROUTE_ECO_DONE=1`` if the round did not
 end, or from the repair passes.
 
+
+8. Antenna rounds and final stage
+=================================
+
+The next session found the build folder kept and resumed from the route
+ECO's database with ``make gemshorn_cdec-post-route ROUTE_ECO_DONE=1
+NUM_CORES=14`` (138 min in all). Three antenna rounds were needed, each a
+full detailed-routing pass of about 27 minutes:
+
+.. code-block:: text
+
+   after the route ECO   16 nets over the ratio    21 diodes placed
+   after round 1          1 net                      2 diodes
+   after round 2          1 net                      1 diode
+   after round 3          0 nets
+
+The final stage's report (flow extraction, both corners) gave:
+
+.. code-block:: text
+
+   tns max 0.00
+   worst slack max 0.09
+   core_clk period_min = 9.91 fmax = 100.96
+   -0.05 slack (VIOLATED)   hold, u_inverse_13.u_skips.window[423] -> [436], fast
+   max slew violation count 35
+   max cap violation count 19
+   Design area 5186218 um^2 56% utilization.
+
+The hold miss and the slew and capacitance pins are the repair stage's
+work. The pins of the 14 output pads stand in both lists with the board
+load, which sign-off judges by its macro-pin limits.

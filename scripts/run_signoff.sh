@@ -44,10 +44,12 @@ run gemshorn_cdec_signoff signoff run -j "$cores" signoff/gemshorn_cdec.toml --o
 run gemshorn_cdec_scripts make gemshorn_cdec-scripts
 run gemshorn_cdec_scan make scan-shift-gemshorn_cdec
 run analysis make analysis
+run mbist_gate make mbist-gate
+run handoff make handoff
 
 # Each of the project's own checks on a bad input, which it must fail
 run faults make cdec_viterbi-check-faults gemshorn_cdec-check-faults scan-shift-cdec_viterbi-fault \
-  analysis-faults gds-check-faults
+  scan-shift-gemshorn_cdec-fault analysis-faults gds-check-faults mbist-gate-fault gate-power-faults handoff-faults
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

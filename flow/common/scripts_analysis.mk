@@ -24,7 +24,9 @@ IR_PADS = $(shell python3 -c 'import tomllib; power = tomllib.load(open("signoff
 IR_RUNS = workload=$(ANALYSIS)/activity/workload lowrate=$(ANALYSIS)/activity/lowrate
 
 # Partition first: the chip takes each copy's power from its run. Both
-# levels run, and the target fails if either misses.
+# levels run, and the target fails if either misses. RTL activity gives an
+# estimate before a netlist exists; the limit is judged on the final
+# netlist's activity (gate-power, scripts/exit_checks.mk).
 ir-drop: power-activity
 	status=0; \
 	IR_LEVEL=cdec_viterbi IR_OUT=$(ANALYSIS)/ir/cdec_viterbi IR_SHARE_PCT=0.5 \
@@ -65,7 +67,7 @@ flat-timing:
 	  FLAT_SPEFS="$(FLAT_SPEFS)" FLAT_PROPAGATED=1 \
 	  scripts/flat_timing.sh signoff/gemshorn_cdec.toml $(ANALYSIS)/flat $(ANALYSIS_THREADS)
 
-analysis: ir-drop reset-xcheck flat-timing
+analysis: gate-power reset-xcheck flat-timing
 
 # ----------------------------------------------------------------------------
 # Each check on a bad input, which it must fail
@@ -73,7 +75,8 @@ analysis: ir-drop reset-xcheck flat-timing
 
 # Reset check: a FIFO write pointer without its reset. Flat timing: a
 # partition SPEF with a third of its nets cut out. IR drop: a chip database
-# with one VDD pad feed point missing.
+# with one VDD pad feed point missing, on the activity of the last
+# gate-power run.
 analysis-faults:
 	scripts/expect_failure.sh tests/cases/reset_xcheck_fault.expected \
 	  python3 scripts/reset_xcheck.py $(ANALYSIS)/xcheck_fault --fault
@@ -83,9 +86,7 @@ analysis-faults:
 	FLAT_TOP=cdec_viterbi FLAT_NETLISTS=$(VITERBI_RUN)/6_final.v FLAT_SPEFS=top=$(ANALYSIS)/faults/cut.spef \
 	  FLAT_PROPAGATED=1 scripts/expect_failure.sh tests/cases/flat_timing_fault.expected \
 	  scripts/flat_timing.sh signoff/cdec_viterbi.toml $(ANALYSIS)/faults/flat $(ANALYSIS_THREADS)
-	IR_LEVEL=gemshorn_cdec IR_OUT=$(ANALYSIS)/faults/ir IR_SHARE_PCT=1.5 \
-	  IR_ODB=$(CHIP_RUN)/$(CHIP_STAGE).odb IR_SPEF=$(CHIP_RUN)/$(CHIP_STAGE).spef IR_SDC=$(CHIP_RUN)/$(CHIP_STAGE).sdc \
-	  IR_RUNS="$(IR_RUNS)" IR_SCOPES=power_activity_tb/bench/dut IR_SOURCES="$(wordlist 5,48,$(IR_PADS))" \
-	  IR_COPY_POWER=$(ANALYSIS)/ir/cdec_viterbi/copy_power.txt \
+	$(GATE_POWER_IR) IR_OUT=$(ANALYSIS)/faults/ir IR_SPEF=$(EXIT_CHIP_RUN)/6_final.spef \
+	  IR_SCOPES=power_activity_tb/bench/dut IR_SOURCES="$(wordlist 5,48,$(IR_PADS))" \
 	  scripts/expect_failure.sh tests/cases/ir_drop_fault.expected \
 	  openroad -no_splash -exit scripts/ir_drop.tcl

@@ -80,11 +80,11 @@ utilisation, keep-out, spares, pads and IR drop at 1.25 times the workload's pow
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
 | `make cdec_viterbi-scripts`, `make gemshorn_cdec-scripts` | floorplan, pad, keep-out, spare and chain targets of a level's final database, and the spare-cell list |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of the level's final netlist (Icarus) |
-| `make analysis` | static IR drop at 1.25 times the larger bench power, the four-state reset check and flat timing of the chip |
+| `make analysis` | the four-state reset check, flat timing of the chip and `make gate-power`; `make ir-drop` gives the IR estimate from RTL activity, before a netlist exists |
 | `make gemshorn_cdec-gds` | the chip GDS with the kit's seal ring and tiled fill, checked with the kit's density deck |
 | `make handoff` | the integrator's views into `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, both levels, keep-out black box) and the list of what it wrote; `make handoff-faults` plants a fault in each generator |
 | `make mbist-gate`, `make mbist-gate-fault` | memory BIST of all nine macros on the chip's final netlist (Icarus), and the same with one SRAM bit stuck, which must fail |
-| `make gate-power`, `make gate-power-faults` | the workload and low-rate runs on the final netlist (Verilator), their activity read with the final SPEF, and the IR drop at 1.25 times the larger power |
+| `make gate-power`, `make gate-power-faults` | the workload and low-rate runs on the final netlist (Verilator), their activity read with the final SPEF, and the IR drop at 1.25 times the larger power, which the limit is held to; the same drop from RTL activity is printed beside it as an estimate |
 | `sh tests/unit/run_cdec_inverse_block.sh` | the inverse address blocks against the model's inverse permutation (also in CI) |
 | `python3 model/test_model.py` | the reference model's tests |
 | `python3 tests/gen_cases.py --check` | the bench's case files against a fresh generation from the model |
