@@ -53,13 +53,18 @@ areas of the level in µm².
    R19    a3646c7  chip          global route  0.00     0.00      -0.07    0         --     --
    R19    a3646c7  chip          detail route  -0.34    -0.35     -0.05    0         0      --
    R19    d30ad49  chip          route ECO     +0.10    0.00      -0.04    0         --     --
+   R19    d30ad49  chip          final         +0.09    0.00      -0.05    --        --     --
+   R19    d30ad49  chip          repair, 1     +0.095   0.00      +0.050   --        --     --
+   R19    d30ad49  chip          repair, 2     +0.094   0.00      +0.050   --        --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
 
 - ``r19_chip.rst``: both levels rebuilt again on a new machine (the
   partition in 20 minutes on fourteen threads, signed off with R17's
-  figures), a global-routing capacity trial, and the chip's routing.
+  figures), a global-routing capacity trial, the chip's routing, its
+  antenna rounds, final stage and both repair passes, and the IR drop from
+  the gate-level activity of the first pass's netlist.
 - ``r18_chip.rst``: both levels rebuilt on a new machine (the same
   figures as R17 and R17c) and the chip routed clean.
 - ``r01_traceback_depth.rst``: traceback convergence at rate 8/9, which

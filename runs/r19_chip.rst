@@ -196,3 +196,59 @@ The final stage's report (flow extraction, both corners) gave:
 The hold miss and the slew and capacitance pins are the repair stage's
 work. The pins of the 14 output pads stand in both lists with the board
 load, which sign-off judges by its macro-pin limits.
+
+9. Repair stage
+===============
+
+``make gemshorn_cdec-eco-passes NUM_CORES=14`` ran both passes against
+sign-off's extraction of their input (pass 1: 115 min with its final
+report and GDS; pass 2 started at 02:20). The repair's own figures, on
+sign-off's SPEF read per corner:
+
+.. table:: Repair passes (signoff_eco.tcl)
+
+   ======  ===================  ==========  ==========  ===========  ================
+   Pass    Point                Setup WNS   Hold WNS    Pins over    Cells
+   ======  ===================  ==========  ==========  ===========  ================
+   1       before               +0.095      -0.048      39           --
+   1       after hold repair    +0.095      +0.050      27           9 buf_8, 6 delay
+   2       before               +0.094      +0.050      20           --
+   2       after limits         +0.094      +0.050      14           1 resized
+   ======  ===================  ==========  ==========  ===========  ================
+
+The 14 pins left are the output pads' pad pins with their board load
+(sign-off's macro-pin limits). Pass 1 routed 36 nets again with 0
+violations and needed one antenna round (one net, one diode), after which
+the check found none. Two repaired nets were again routed with a detour
+in the incremental global route (net12303: guides of 4,594 µm for a half
+perimeter of 171 µm in pass 1, 720 µm in pass 2); the route stage's
+guides were given back to them, and their extracted delay is within the
+figures above.
+
+The flow's final report of pass 2 (its own extraction, both corners):
+setup worst slack +0.09 ns, TNS 0, hold +0.05 ns, 0 setup and 0 hold
+violations, 14 slew and 14 capacitance pins (the pads), design area
+5,186,572 µm² (56% of the core, fill and the partitions' blocks
+included).
+
+10. Gate-level power and IR drop (pass 1 netlist)
+=================================================
+
+``make gate-power EXIT_CHIP_RUN=build/gemshorn_cdec_eco`` (two threads,
+83 min) ran the workload and low-rate cases on pass 1's final netlist
+with the partition's netlist in each copy; both decode every frame as the
+RTL does, cycle for cycle. Its activity was read with the flow's final
+SPEF of each level:
+
+.. code-block:: text
+
+   gate POWER chosen workload dut: 185.170 mW, scaled by 1.25 to 231.463 mW
+   PASS gate_power gate activity VDD: chip 1.4001% (share 1.5%) + partition 0.0665% (share 0.5%) = 1.4666% (limit 2%)
+   PASS gate_power gate activity VSS: chip 1.2442% (share 1.5%) + partition 0.0618% (share 0.5%) = 1.3060% (limit 2%)
+   ESTIMATE gate_power rtl activity VDD: chip 1.7504% (share 1.5%) + partition 0.1305% (share 0.5%) = 1.8809% (limit 2%)
+
+The limit is held to the netlist's activity (zero-delay simulation, no
+glitch power, typical-corner power: an estimate of the kind listed in
+the README). The RTL activity's figure (257.5 mW workload) is higher and
+over the chip's share; it is kept as the early estimate. Pass 2 changed
+one cell, so its netlist was not run again in this session.

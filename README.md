@@ -11,8 +11,11 @@ R17, with the flow's corners at sign-off's wire capacitance). The chip's RTL cha
 standard DRM bit interleaving, which grew its own logic from 42,808 to 83,314 cells and its core from 2,750 to
 3,050 µm. The rebuilt chip (R17c, built again as R18 and R19 on new machines with the same figures) meets setup after global
 routing with no overflow, and its detailed routing ends with no violation (R19: 7.77 m of wire, setup -0.34 ns and
-hold -0.05 ns before the route stage's repair, setup +0.10 ns and hold -0.04 ns after it, flow figures); it has not
-been through the repair stage, filled or signed off. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
+hold -0.05 ns before the route stage's repair, setup +0.10 ns and hold -0.04 ns after it, flow figures). Its antenna
+rounds ended clean, and both passes of the repair stage against sign-off's parasitics left setup +0.094 ns and hold
++0.050 ns with only the output pads' board load over the pin limits (R19, the repair's reading of sign-off's SPEF);
+the IR drop from the gate-level workload activity of the first pass's netlist is 1.40% VDD and 1.24% VSS for the
+chip's share of 1.5%. The rebuilt chip has not yet been filled, run through `signoff` or given its hand-off views. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
 figures are kept below where they are the latest of their kind.
 
 ![Chip after the repair stage (run R16, final database of the earlier RTL): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; the rebuilt chip after detailed routing is runs/r18_chip_route.png](runs/r16_chip_final.png)
@@ -40,7 +43,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Partition utilisation (own target) | at most 78% routed | 76.0% | R17, 4860691 |
 | DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass | R17, 4860691 |
 | Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
-| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | R16 (earlier RTL) from the final netlist's gate-level workload activity (112.3 mW): chip VDD 0.821%, VSS 0.803%, partition 0.097%, 0.062%, sum 0.919%, 0.866%; from RTL activity (176.6 mW, estimate) chip 1.390%, 1.307%; the grown chip is not measured | R16 3d3f97b, script at 9100c36 |
+| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | R16 (earlier RTL) from the final netlist's gate-level workload activity (112.3 mW): chip VDD 0.821%, VSS 0.803%, partition 0.097%, 0.062%, sum 0.919%, 0.866%; from RTL activity (176.6 mW, estimate) chip 1.390%, 1.307%. R19 repair pass 1 netlist (185.2 mW workload, 231.5 mW at 1.25x): chip VDD 1.400%, VSS 1.244%, partition 0.067%, 0.062%, sum 1.467%, 1.306%, pass; from RTL activity (257.5 mW, estimate, not judged) chip 1.750% VDD | R16 3d3f97b; R19 pass 1, f00f64b |
 | Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.11%, 170.9 µm (R16 final, earlier RTL) | R17, R16 pass 2, own floorplan check |
 | Mutants caught | 85% of the draw, and of its control mutants | chip 27 of 30, 17 of 20 in control; partition 29 of 30, 19 of 20 | deb9640; R17 |
 | Coverage | 90% of lines and branches | chip 99.3% and 98.3%; partition 98.2% and 97.2% | deb9640; R17 |
