@@ -252,3 +252,17 @@ glitch power, typical-corner power: an estimate of the kind listed in
 the README). The RTL activity's figure (257.5 mW workload) is higher and
 over the chip's share; it is kept as the early estimate. Pass 2 changed
 one cell, so its netlist was not run again in this session.
+
+11. Memory BIST on the final netlist
+====================================
+
+``make mbist-gate`` on pass 2's final netlist (Icarus, one thread, 508 s
+beside the GDS assembly):
+
+.. code-block:: text
+
+   MBIST PASS: 9 macros, 10251 core cycles
+   PASS mbist_gate: 9 macros, 10251 core cycles
+
+The filled GDS of pass 2 and the chip's full sign-off run were started
+after the repair passes and had not ended when this record was closed.

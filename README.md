@@ -50,7 +50,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 1,780 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip's final netlist with the partition's final netlist in each copy | R16 pass 2, 3d3f97b (R15 final too) |
 | Flat timing across the hierarchy (own script) | met in every mode and corner | chip on R16 pass 2 with the partition's netlist and SPEF in each copy: hold met everywhere (+0.211 ns slow, +0.029 ns fast), shift setup met; func and mbist setup -1.640 ns slow (TNS -3.857 ns) and -0.246 ns fast on the scan-in paths from the if_data pads to the partitions' first scan flops under the 10 ns crossing bound, which have no scan gate; the spare tie net of the parasitics row is unannotated (fails the run); partition met (R10) | R16 3d3f97b, script at the landing commit |
 | Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release | R16 session, RTL at the landing commit |
-| Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched; a stuck bank bit fails it | R16 final netlist (earlier RTL), script at 9100c36 |
+| Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched; a stuck bank bit fails it (R16) | R19 repair pass 2 final netlist, 40a2483; R16 (earlier RTL) |
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
 | Chip routing | no overflow, no violation | R19 (R17c's RTL, the same database as R18) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations (10,042 s on 14 threads), setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair, setup +0.104 ns and hold -0.044 ns after its sizing, buffers and diodes (rerouted clean; the antenna round after it was fixed in d30ad49 and was routing at landing); R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R19 a3646c7, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on the final database (R15: 74 nets after detailed routing, 0 after the ECO's diodes and two rounds; R16: one round of 2 diodes in pass 1, none needed in pass 2) | R15 a61741c, R16 3d3f97b |
