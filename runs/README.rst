@@ -134,5 +134,7 @@ clock tree) ``r13_chip_route.png`` (the chip after detailed routing
 and its antenna rounds) ``r15_chip_route.png`` (the rebuilt chip after
 detailed routing, before its ECO) and ``r16_chip_final.png`` (the chip's
 final database after the repair stage, written by ``make
-gemshorn_cdec-picture`` on a copy of it) and ``r17b_chip_grt.png`` (the
-chip rebuilt with the inverse blocks, after global routing).
+gemshorn_cdec-picture`` on a copy of it) ``r17b_chip_grt.png`` (the
+chip rebuilt with the inverse blocks, after global routing) and
+``r19_chip_final.png`` (the rebuilt chip after its second repair pass,
+before fill).

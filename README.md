@@ -18,7 +18,7 @@ the IR drop from the gate-level workload activity of the first pass's netlist is
 chip's share of 1.5%. The rebuilt chip has not yet been filled, run through `signoff` or given its hand-off views. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
 figures are kept below where they are the latest of their kind.
 
-![Chip after the repair stage (run R16, final database of the earlier RTL): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; the rebuilt chip after detailed routing is runs/r18_chip_route.png](runs/r16_chip_final.png)
+![Chip after the second repair pass (run R19, the rebuilt chip's final database before fill, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R16's final database of the earlier RTL is runs/r16_chip_final.png](runs/r19_chip_final.png)
 
 ## Targets and results
 
@@ -83,7 +83,7 @@ utilisation, keep-out, spares, pads and IR drop at 1.25 times the workload's pow
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
 | `make cdec_viterbi-scripts`, `make gemshorn_cdec-scripts` | floorplan, pad, keep-out, spare and chain targets of a level's final database, and the spare-cell list |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of the level's final netlist (Icarus) |
-| `make analysis` | the four-state reset check, flat timing of the chip and `make gate-power`; `make ir-drop` gives the IR estimate from RTL activity, before a netlist exists |
+| `make analysis` | the four-state reset check, flat timing of the chip and `make gate-power`; `make ir-drop` gives the IR estimate from RTL activity, before a netlist exists (on R19 pass 1 that estimate, 1.750% VDD, is over the chip's share, so the target fails) |
 | `make gemshorn_cdec-gds` | the chip GDS with the kit's seal ring and tiled fill, checked with the kit's density deck |
 | `make handoff` | the integrator's views into `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, both levels, keep-out black box) and the list of what it wrote; `make handoff-faults` plants a fault in each generator |
 | `make mbist-gate`, `make mbist-gate-fault` | memory BIST of all nine macros on the chip's final netlist (Icarus), and the same with one SRAM bit stuck, which must fail |
@@ -130,7 +130,7 @@ The design is not signed off, and the items below are open. Misses of a level th
   survive that were argued, not proved, to change nothing at the pins (the decoders' cycle-counter saturation, the
   traceback write enable, a cell-writer start term, reader 2's level field, an unused builder gap bit and a window
   load flop's reset). The chip bench's reset-release check asserts an exact count of dropped cells, which ties it to
-  the synchronisers' depth. The gate-level power runs have zero delay and no glitch power; the IR figures rest on the
+  the synchronisers' depth. The IR estimate from RTL activity is over the chip's share on the rebuilt chip (R19 pass 1, 1.750% VDD against 1.5%), while the netlist's activity gives 1.400%. The gate-level power runs have zero delay and no glitch power; the IR figures rest on the
   project's own script at typical-corner power. The keep-out's supply pins sit at strap ends that must be bridged at
   assembly. The fill pieces sit 0.42 µm from signal wires and add coupling that sign-off's extraction does not see; the
   own IR script's thin links between overlapping cell pin shapes give a local spot in the partition; the flow still
