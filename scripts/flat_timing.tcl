@@ -63,10 +63,14 @@ link_design $top
 
 # Sign-off scales the extracted capacitance by a factor of each corner
 # (FLAT_CAP_SCALE), so each SPEF is read from a copy with that factor as
-# its capacitance unit. The final netlists leave out the antenna diodes,
-# which have no function, so a diode's pin in the SPEF becomes an internal
-# node of its net; otherwise the timer drops the whole net.
-proc scaled_spef {spef} {
+# its capacitance unit. The flow's final netlists leave out the antenna
+# diodes, which have no function, so there a diode's pin in the SPEF
+# becomes an internal node of its net; otherwise the timer drops the whole
+# net. A netlist written by timing_netlist.tcl keeps the diodes, and their
+# pins stay as the SPEF gives them, or the timer finds a load of the net
+# without parasitics. PATH is the instance that the SPEF is read into, or
+# empty for the top.
+proc scaled_spef {spef path} {
     set scale $::env(FLAT_CAP_SCALE)
     set copy [file join $::out [file rootname [file tail $spef]]_$::corner.spef]
     set in  [open $spef]
@@ -74,16 +78,21 @@ proc scaled_spef {spef} {
     set found 0
     set net ""
     set diodes {}
+    set prefix [expr {$path eq "" ? "" : "$path/"}]
     while {[gets $in line] >= 0} {
+        if {$net eq "" && [regexp {^\*(\d+) (\S+)$} $line -> id name]} {
+            set ::spef_name($id) $name
+        }
         if {[string match "\\*C_UNIT *" $line]} {
             if {$line ne "*C_UNIT 1 PF"} { fail_now "$spef has '$line', not a unit of 1 PF" }
             set line "*C_UNIT $scale PF"
             set found 1
         } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
             set diodes {}
-        } elseif {[regexp {^\*I (\S+) I \*D sg13g2_antenna} $line -> pin]} {
+        } elseif {[regexp {^\*I (\S+) I \*D sg13g2_antenna} $line -> pin]
+                  && [regexp {^\*(\d+):} $pin -> instance]
+                  && ![diode_in_netlist $prefix $instance]} {
             # node numbers far above the extractor's own
-            regexp {^\*(\d+):} $pin -> instance
             lappend diodes $pin "$net:[expr {900000000 + $instance}]"
             continue
         } elseif {[llength $diodes] > 0} {
@@ -93,8 +102,17 @@ proc scaled_spef {spef} {
     }
     close $in
     close $out
+    array unset ::spef_name
     if {!$found} { fail_now "$spef has no *C_UNIT line" }
     return $copy
+}
+# A diode instance of the SPEF's name map is in the netlist; an instance
+# that the name map lacks fails the run.
+proc diode_in_netlist {prefix id} {
+    if {![info exists ::spef_name($id)]} {
+        fail_now "SPEF diode *$id has no name in the name map"
+    }
+    return [expr {[get_cells -quiet "$prefix$::spef_name($id)"] ne ""}]
 }
 
 # A partition's SPEF is read into its instance, so its nets keep the
@@ -110,7 +128,7 @@ foreach pair $::env(FLAT_SPEFS) {
         continue
     }
     if {![file exists $spef]} { fail_now "missing $spef" }
-    set spef [scaled_spef $spef]
+    set spef [scaled_spef $spef [expr {$instance eq "top" ? "" : $instance}]]
     if {$instance eq "top"} {
         read_spef $spef
         set top_spef $spef
