@@ -265,4 +265,91 @@ beside the GDS assembly):
    PASS mbist_gate: 9 macros, 10251 core cycles
 
 The filled GDS of pass 2 and the chip's full sign-off run were started
-after the repair passes and had not ended when this record was closed.
+after the repair passes and were cut by the end of that session; both
+ran again in the next (sections 12 and 13).
+
+``make mbist-gate-fault`` (458 s) fails as it must: with one bit of a
+bank's SRAM model stuck, the engine of the banks reports a fail
+(``FAIL mbist_gate: memory BIST of gemshorn_cdec_eco2 did not pass``), and
+a missing netlist fails for want of its file.
+
+12. Filled GDS and own checks on pass 2
+=======================================
+
+The build folder survived to the next session, so pass 2's final
+database was taken up again as it stood:
+
+.. code-block:: text
+
+   make gemshorn_cdec-gds GDS_THREADS=12                 61 min (fill 796 s, density deck the rest)
+   PASS gemshorn_cdec: 0 markers in 6_final_filled_density.lyrdb
+   make gemshorn_cdec-scripts                            48 s, floorplan checks 41 passed, 0 failed
+   PASS utilisation: 53.0% of 8,931,578 um2, at most 54.0%
+   PASS spares/count: 2310 of 106335 instances, 2.17%, at least 2.0%
+   PASS spares/distance: 12875 flops, farthest 171.9 um from a cluster, at most 250.0 um
+   PASS routing/layers: 0 signal nets above Metal5
+   make scan-shift-gemshorn_cdec                         1,223 s, all 8 chains at their lengths
+   make scan-shift-gemshorn_cdec-fault                   1,387 s, the cut link fails chain 5
+   make reset-xcheck                                     137 s, chip 102 and partition 2,504 signals known
+
+Flat timing (``make flat-timing``, chip netlist and the partition's
+netlist in each copy, each level's flow SPEF scaled by sign-off's corner
+factor) first failed every mode and corner for 326 loaded nets without
+parasitics, although every slack was met. The chip's timing netlist
+(``timing_netlist.tcl``) keeps the antenna diodes, while
+``flat_timing.tcl`` turned each diode's pin in the SPEF into an internal
+node, as it must for the flow's netlists, which leave the diodes out; the
+timer then found the diode's pin as a load without parasitics. R19's
+antenna rounds put diodes on 326 such nets, where R16 had two. The script
+now keeps a diode's pin where the netlist has the diode (64cb4b5), and
+the run passes in every mode and corner:
+
+.. table:: Flat timing, R19 pass 2 (make flat-timing at 64cb4b5)
+
+   ======  ======  ==========  ==========
+   Mode    Corner  Setup WNS   Hold WNS
+   ======  ======  ==========  ==========
+   func    slow    +0.093      +0.263
+   func    fast    +6.078      +0.050
+   shift   slow    +0.523      +0.263
+   shift   fast    +6.476      +0.050
+   mbist   slow    +0.093      +0.263
+   mbist   fast    +6.078      +0.050
+   ======  ======  ==========  ==========
+
+TNS is 0 everywhere, and every loaded net is annotated from the four SPEF
+files. The cut-SPEF fault case still fails it (5,264 drivers
+unannotated), and the partition alone with the flow's netlist, whose
+diodes are left out, passes with every net annotated. The scan-in paths
+from the if_data pads, which failed flat timing on R16 by 1.640 ns, are
+now cut by the scan gate in front of each partition's ``scan_in``.
+
+13. Full sign-off run
+=====================
+
+The first ``signoff run -j 10 signoff/gemshorn_cdec.toml --record`` was
+started beside the gate-level power run and was killed by the machine's
+memory limit after 51 minutes (the sign-off process held 18 GB when the
+DRC decks had started; its record was not written). The checks that had
+ended by then:
+
+.. code-block:: text
+
+   PASS  lock, design, bench 17 of 17, size 2 of 2, placement, structure, antenna
+   FAIL  crossings    11 of 12 items passed
+         fail other/if_data: if_data, u_core.u_viterbi_0.scan_in, ...: matches no crossing
+         that an earlier entry has not taken
+   PASS  equiv 6 of 6, coverage 3 of 3, grid 11 of 11, macros 11 of 11
+   OPEN  power, ir, gatesim: the final netlist does not build ('wire x=x' at the two
+         analog pads, flat.sv: assign n_so364 = n_so364;  // u_pad_n_fuse_pad)
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical 28 of 28, slack 60 of 60, corners 15 of 15, mutants 2 of 2
+   PASS  exceptions 3 of 3, clocks 27 of 27, constrained 26 of 26, sdc 34 of 34
+
+The crossing that failed is the configuration's own entry for the scan-in
+paths from the if_data pads into the partitions: with the scan gate
+(``decoder_scan_in = if_data[2:0] & {3{scan_en}}``) case analysis holds
+those inputs in the functional modes, so no crossing is left for the entry
+to take. The entry was removed. The parasitics check passed, so the
+``tool:`` row for the spare tie net that extracted in two pieces on R15
+and R16 was removed too; on R19 no net extracts in pieces.

@@ -180,16 +180,6 @@ from   = ["u_core.u_registers.level_words", "u_core.u_registers.n_mux", "u_core.
           "u_core.u_registers.n_sdc", "u_core.u_registers.mode", "u_core.u_registers.status_held"]
 reason = "configuration and status words, held while a request is up and loaded on its synchronised edge"
 
-# Chains 0 to 2 enter the decoders on if_data[0] to if_data[2]. In the
-# functional modes scan_en is held low, so the partitions' first scan flops
-# ignore these inputs; shift mode times them on core_clk.
-[[crossing]]
-scheme = "other"
-from   = ["if_data"]
-to     = ["u_core.u_viterbi_0.scan_in", "u_core.u_viterbi_1.scan_in", "u_core.u_viterbi_2.scan_in"]
-modes  = ["func", "mbist"]
-reason = "scan inputs of the decoders, unused while scan_en is low"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
