@@ -12,9 +12,9 @@ Gemshorn-CDEC integration notes
 
 Gemshorn-CDEC is handed over as a padded die of 3,790 x 3,790 µm with 64
 pads. The views are built from the final databases of the chip and of the
-decoder partition ``cdec_viterbi``. The views of this revision were last
-built from R16 (die 3,490 µm, earlier RTL) and the partition of R15, and
-must be built again from the rebuilt chip.
+decoder partition ``cdec_viterbi``. The views of this revision were built
+from run R19: the chip's final database after its second repair pass and
+the partition's final database, with sign-off's extraction of each.
 ``make handoff`` writes the views below into ``build/handoff``, or into the
 folder given as ``HANDOFF``, and fails if any of them is missing. The chip's
 final folder is the Makefile's ``FINAL_RUN_gemshorn_cdec``.
@@ -72,9 +72,9 @@ pad to flop as the timing models give it.
    ============  ======  =======  ===================  ===================
    Clock         Side    Period   Insertion, slow      Insertion, fast
    ============  ======  =======  ===================  ===================
-   ``core_clk``  north   10 ns    1.54 to 2.47 ns      0.78 to 1.21 ns
-   ``if_clk``    north   20 ns    1.90 to 2.83 ns      0.89 to 1.31 ns
-   ``ring_clk``  south   40 ns    1.59 to 2.47 ns      0.69 to 1.03 ns
+   ``core_clk``  north   10 ns    1.64 to 5.14 ns      0.79 to 2.48 ns
+   ``if_clk``    north   20 ns    2.09 to 2.95 ns      1.04 to 1.41 ns
+   ``ring_clk``  south   40 ns    1.53 to 2.47 ns      0.68 to 1.06 ns
    ============  ======  =======  ===================  ===================
 
 2.3 Ports
@@ -83,7 +83,7 @@ pad to flop as the timing models give it.
 Each synchronous port is timed at the pins against the rising edge of its
 clock at the clock pad. The board budget is that of the constraints, and
 the chip's own requirement is the worst arc of the hand-off timing models
-(run R16, sign-off parasitics): setup and hold at the slow or fast corner,
+(run R19, sign-off parasitics): setup and hold at the slow or fast corner,
 whichever is larger, and clock to output into 10 pF, the largest at slow
 and the smallest at fast.
 
@@ -92,23 +92,24 @@ and the smallest at fast.
    ==========================================  ============  ======================================  ============================
    Ports                                       Clock         Board budget                            Chip at its pins
    ==========================================  ============  ======================================  ============================
-   ``if_data``, ``if_valid``, ``if_marker``    ``if_clk``    valid from 9 ns after an edge to 2 ns   setup 0.74 ns, hold 0.65 ns
+   ``if_data``, ``if_valid``, ``if_marker``    ``if_clk``    valid from 9 ns after an edge to 2 ns   setup 0.60 ns, hold 0.70 ns
                                                              after the next
-   ``out_data``, ``out_valid``, ``out_tag``    ``if_clk``    at most 12 ns after the edge into       7.07 to 8.43 ns at slow,
-                                                             10 pF, held at least 0 ns               at least 2.89 ns at fast
-   ``ring_in``                                 ``ring_clk``  valid from 18 ns after an edge to       setup 2.51 ns, hold -0.63 ns
+   ``out_data``, ``out_valid``, ``out_tag``    ``if_clk``    at most 12 ns after the edge into       7.21 to 8.37 ns at slow,
+                                                             10 pF, held at least 0 ns               at least 3.03 ns at fast
+   ``ring_in``                                 ``ring_clk``  valid from 18 ns after an edge to       setup 1.56 ns, hold -0.32 ns
                                                              the next edge
-   ``ring_sel``                                ``ring_clk``  as ``ring_in``                          setup 10.08 ns, hold -0.80 ns
-   ``ring_out``                                ``ring_clk``  valid 20 ns before the next edge        at most 7.65 ns at slow,
-                                                             (20 ns after the edge)                  at least 2.76 ns at fast
+   ``ring_sel``                                ``ring_clk``  as ``ring_in``                          setup 8.93 ns, hold -0.58 ns
+   ``ring_out``                                ``ring_clk``  valid 20 ns before the next edge        at most 6.87 ns at slow,
+                                                             (20 ns after the edge)                  at least 2.58 ns at fast
    ==========================================  ============  ======================================  ============================
 
 ``ring_sel`` has the longest setup because it reaches the register write
 enables straight from its pad, so that the command runs on the first edge
-with ``ring_sel`` low. The models also hold arcs from ``if_data[2:0]`` to
-``core_clk``. They run through the decoders' scan inputs, which are used
-only in scan shift, and ``core_clk`` is asynchronous to ``if_clk``, so they
-set no board requirement.
+with ``ring_sel`` low. The models hold no arcs from ``if_data[2:0]`` to
+``core_clk``: the decoders' scan inputs are gated by ``scan_en``, which the
+functional mode holds low. ``core_clk`` reaches its farthest registers up
+to 5.14 ns after its north pad at the slow corner; the figures above
+include each clock's latency.
 
 2.4 Asynchronous and static pins
 --------------------------------
@@ -122,8 +123,8 @@ The remaining pins have no board timing, as listed below.
    ================================  =======================================================================
    ``rst_n``                         asserted at any time, released through a synchroniser in each domain
    ``mbist_en``                      raised and lowered at any time, synchronised into ``core_clk``
-   ``mbist_done``, ``mbist_fail``    levels, read once ``mbist_done`` has risen (section 6); 3.14 to
-                                     8.36 ns after ``core_clk`` into 10 pF
+   ``mbist_done``, ``mbist_fail``    levels, read once ``mbist_done`` has risen (section 6); 3.52 to
+                                     9.31 ns after ``core_clk`` into 10 pF
    ``test_mode``, ``scan_en``        static in each mode; tied low in functional operation
    ================================  =======================================================================
 
@@ -211,13 +212,13 @@ should apply only after a change of configuration.
 
 Eight chains shift in parallel in test mode. Chain k enters on
 ``if_data[k]`` and leaves on ``out_data[k]``. Each chain stays in one clock
-domain and is listed below with its length in the R16 build. The flow
+domain and is listed below with its length in the R19 build. The flow
 stitches the chip's own chains after placement, so every build has lengths
 of its own. They stand in the global placement log of each level and are
 checked by the scan shift simulation of the final netlist
 (``make scan-shift-gemshorn_cdec``).
 
-.. table:: Scan chains, run R16
+.. table:: Scan chains, run R19
 
    ======  ==========================  ============  ======
    Chain   Flops                       Clock         Length
@@ -225,15 +226,15 @@ checked by the scan shift simulation of the final netlist
    0       decoder ``u_viterbi_0``     ``core_clk``  2,489
    1       decoder ``u_viterbi_1``     ``core_clk``  2,489
    2       decoder ``u_viterbi_2``     ``core_clk``  2,489
-   3       chip logic, west slice      ``core_clk``  1,780
-   4       chip logic, middle slice    ``core_clk``  1,780
-   5       chip logic, east slice      ``core_clk``  1,780
+   3       chip logic, west slice      ``core_clk``  3,935
+   4       chip logic, middle slice    ``core_clk``  3,936
+   5       chip logic, east slice      ``core_clk``  3,936
    6       interface domain            ``if_clk``    253
    7       ring domain                 ``ring_clk``  815
    ======  ==========================  ============  ======
 
 Spare flops are on no chain. A full load or unload takes as many cycles as
-the longest chain, 2,489 cycles or 99.6 µs at 25 MHz in the R16 build.
+the longest chain, 3,936 cycles or 157.4 µs at 25 MHz in the R19 build.
 
 5.2 Procedure
 -------------
@@ -276,8 +277,10 @@ interface, section 8). The tester runs it as follows.
 2. Raise ``mbist_en``. It may already be high when ``rst_n`` is released.
 3. Wait for ``mbist_done`` to rise. In simulation of the RTL it rose 10,252
    ``core_clk`` cycles after the release of ``rst_n`` with ``mbist_en``
-   already high (sign-off bench, run R16), which the banks' 1,024 words at
-   ten operations each set. The tester allows 12,000 cycles (120 µs).
+   already high (sign-off bench, run R16); in the simulation of R19's final
+   netlist it rose 10,251 cycles after ``mbist_en`` (``make mbist-gate``).
+   The banks' 1,024 words at ten operations each set that count. The
+   tester allows 12,000 cycles (120 µs).
 4. Read ``mbist_fail`` while ``mbist_done`` is high: 0 is a pass, 1 a fault
    in any macro.
 5. Lower ``mbist_en``. Both outputs fall, and the core restarts with its
@@ -295,8 +298,8 @@ test does not say which one failed.
 
 The keep-out at the north-east corner of the core is held for the process
 monitor and fuse bank that test engineering adds at assembly. It is
-550 x 550 µm at die x 2,570.00 to 3,120.00 µm and y 2,572.28 to
-3,122.28 µm, and holds no cell and no wire of the chip on Metal1 to
+610 x 610 µm at die x 2,810.00 to 3,420.00 µm and y 2,810.90 to
+3,420.90 µm, and holds no cell and no wire of the chip on Metal1 to
 TopMetal2. The chip's GDS carries metal and active fill over it, which must
 be removed within the block's outline when the block is placed. The
 hand-off describes the block as the black box ``cdec_monitor_fuse``: a LEF
@@ -311,7 +314,7 @@ database.
 The north pads 15 and 16 carry ``sg13g2_IOPadAnalog`` cells whose nets
 ``monitor_pad`` and ``fuse_pad`` reach their bond pads only. The chip has no
 port for them. Each pad offers two terminals at its inner edge (die
-y 3,170 µm): the direct ``pad`` terminal on Metal2 and Metal3, and
+y 3,470 µm): the direct ``pad`` terminal on Metal2 and Metal3, and
 ``padres`` on Metal2, behind the pad's series resistor. The block's pins
 and the terminals are listed below.
 
@@ -320,14 +323,14 @@ and the terminals are listed below.
    ===============  =====================  ==============================  ==============================
    Net              Block pin (Metal4)     ``pad`` terminal, die x         ``padres`` terminal, die x
    ===============  =====================  ==============================  ==============================
-   ``monitor_pad``  2 x 2 µm, x 2,800.49   2,788.11 to 2,812.88            2,819.46 to 2,819.75
-   ``fuse_pad``     2 x 2 µm, x 2,885.49   2,873.11 to 2,897.88            2,904.46 to 2,904.75
+   ``monitor_pad``  2 x 2 µm, x 3,070.49   3,058.11 to 3,082.88            3,089.46 to 3,089.75
+   ``fuse_pad``     2 x 2 µm, x 3,155.49   3,143.11 to 3,167.88            3,174.46 to 3,174.75
    ===============  =====================  ==============================  ==============================
 
 Each block pin sits at the keep-out's north edge under its pad's ``pad``
-terminal. The 47.7 µm between that edge and the pad row holds only the
-core ring, on TopMetal2 (VSS at y 3,127.28 to 3,142.28 µm and VDD at
-3,145.28 to 3,160.28 µm), so the connection is drawn on Metal2 to Metal4
+terminal. The 49.1 µm between that edge and the pad row holds only the
+core ring, on TopMetal2 (VSS at y 3,425.90 to 3,440.90 µm and VDD at
+3,443.90 to 3,458.90 µm), so the connection is drawn on Metal2 to Metal4
 under it. Which terminal each net uses is chosen at assembly.
 
 7.3 Supply
@@ -344,10 +347,10 @@ assembly each strap is extended over its gap to the pin.
    =====  =========  ==========  =====  ======  ==========================  ==========
    Net    Layer      Edge        Pins   Width   Pitch                       Strap gap
    =====  =========  ==========  =====  ======  ==========================  ==========
-   VDD    TopMetal1  south       27     2.2 µm  20 µm, VSS straps between   5.03 µm
-   VSS    TopMetal1  south       28     2.2 µm  20 µm, VDD straps between   1.25 µm
-   VDD    TopMetal2  west        9      8 µm    60 µm, VSS straps between   3.82 µm
-   VSS    TopMetal2  west        9      8 µm    60 µm, VDD straps between   13.82 µm
+   VDD    TopMetal1  south       30     2.2 µm  20 µm, VSS straps between   1.73 µm
+   VSS    TopMetal1  south       31     2.2 µm  20 µm, VDD straps between   5.51 µm
+   VDD    TopMetal2  west        11     8 µm    60 µm, VSS straps between   3.82 µm
+   VSS    TopMetal2  west        10     8 µm    60 µm, VDD straps between   13.82 µm
    =====  =========  ==========  =====  ======  ==========================  ==========
 
 Each pin is the strap's width and 5 µm deep. The block's current is not in
@@ -360,9 +363,10 @@ in through a reserved pad.
 The chip is not signed off. The departures of this release are listed
 below, each stated in full in the README's open items.
 
-- The rebuilt chip (inverse bit address blocks, 3,790 µm die) has not
-  been routed or signed off; the figures of record are R16's, from the
-  earlier RTL.
+- The rebuilt chip (inverse bit address blocks, 3,790 µm die, run R19)
+  has no complete sign-off run: the whole run needs more than the 48 GB
+  of the build machine once its DRC decks start, so its checks were run
+  in two parts (README, open items).
 - QPSK SDC at code rate 1/4, which is not a DRM30 rate, decodes at 4,040
   millicycles a step, slower than the 2,222 of the DRM30 rates.
 - The sign-off routing check counts the 34 signal ports on their bond pads
@@ -371,6 +375,5 @@ below, each stated in full in the README's open items.
   chip's final netlist, because of its model of the analog pad. The
   project's own runs stand in (memory BIST and IR drop from gate-level
   activity on the final netlist).
-- Sign-off's extraction gives one spare tie net in two pieces.
 - Fill sits 0.42 µm from signal wires, and sign-off's extraction, made
   without fill, does not see its coupling.
