@@ -353,3 +353,45 @@ those inputs in the functional modes, so no crossing is left for the entry
 to take. The entry was removed. The parasitics check passed, so the
 ``tool:`` row for the spare tie net that extracted in two pieces on R15
 and R16 was removed too; on R19 no net extracts in pieces.
+
+The second run (``-j 12``, alone but for the end of the gate-level power
+run) and the third (``-j 6``, alone) were killed the same way when the
+DRC decks started: the sign-off process held 18 GB, and the decks' KLayout
+processes 9.5, 7.3, 5.3 and 3.6 GB beside a routing tile of 4.5 GB, which
+filled the machine's 48 GB (memory sampled every 30 s). The checks of the
+third run that ended, on the configuration with the crossing entry
+removed:
+
+.. code-block:: text
+
+   PASS  lock, design 14 of 14, size 2 of 2, bench 17 of 17, placement 3 of 3, structure 6 of 6
+   PASS  antenna 1 of 1, equiv 6 of 6, coverage 3 of 3, crossings, parasitics 3 of 3
+   PASS  electrical 28 of 28, slack 60 of 60, corners 15 of 15, grid 11 of 11, macros 11 of 11
+   PASS  exceptions 3 of 3, constrained 26 of 26, clocks 27 of 27, sdc 34 of 34
+   OPEN  power 0 of 1, ir 0 of 1, gatesim 12 of 13 (their tool: rows)
+
+Its timing reports, per mode and corner (worst slack over the endpoints of
+each kind in sign-off's ``sta.tsv``, ns; TNS is 0 in every cell):
+
+.. table:: Sign-off slack, R19 repair pass 2
+
+   ======  ======  ==========  ==========  ==========  ==========
+   Mode    Corner  Setup       Hold        Recovery    Removal
+   ======  ======  ==========  ==========  ==========  ==========
+   func    slow    +0.093      +0.271      +0.750      +0.914
+   func    typ     +4.039      +0.140      +4.187      +0.515
+   func    fast    +6.078      +0.050      +6.178      +0.305
+   shift   slow    +1.298      +0.272      +0.523      --
+   shift   typ     +4.760      +0.140      +4.307      --
+   shift   fast    +6.688      +0.050      +6.476      --
+   mbist   slow    +0.093      +0.271      +0.750      +0.914
+   mbist   typ     +4.039      +0.140      +4.187      +0.515
+   mbist   fast    +6.078      +0.050      +6.178      +0.305
+   ======  ======  ==========  ==========  ==========  ==========
+
+Setup counts 28,645 endpoints in func (28,719 in shift) with the 12 output
+ports, hold 27,811; recovery 12,875 and removal 12,869 (shift times no
+removal). The checks that had not ended (drc, lvs, routing, rtl, levels,
+goals and mutants; mutants passed in the first two runs) were run on their
+own with ``--only`` and ``-j 3`` (section 14). ``scripts/run_signoff.sh``
+now gives the chip's run three cores at most.

@@ -40,7 +40,10 @@ run cdec_viterbi_scan make scan-shift-cdec_viterbi
 run gemshorn_cdec_final make gemshorn_cdec-final NUM_CORES="$cores"
 run gemshorn_cdec_eco make gemshorn_cdec-eco NUM_CORES="$cores"
 run gemshorn_cdec_gds make gemshorn_cdec-gds
-run gemshorn_cdec_signoff signoff run -j "$cores" signoff/gemshorn_cdec.toml --out build/signoff/gemshorn_cdec
+# The chip's run holds about 18 GB in the sign-off process while its DRC
+# decks take up to 10 GB each: at six cores and more it exceeded the 48 GB
+# of the build machine (R19), so it gets three at most.
+run gemshorn_cdec_signoff signoff run -j "$(( cores < 3 ? cores : 3 ))" signoff/gemshorn_cdec.toml --out build/signoff/gemshorn_cdec
 run gemshorn_cdec_scripts make gemshorn_cdec-scripts
 run gemshorn_cdec_scan make scan-shift-gemshorn_cdec
 run analysis make analysis
