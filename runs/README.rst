@@ -56,6 +56,8 @@ areas of the level in µm².
    R19    d30ad49  chip          final         +0.09    0.00      -0.05    --        --     --
    R19    d30ad49  chip          repair, 1     +0.095   0.00      +0.050   --        --     --
    R19    d30ad49  chip          repair, 2     +0.094   0.00      +0.050   --        --     --
+   R19    64cb4b5  chip          flat timing   +0.093   0.00      +0.050   --        --     --
+   R19    bf21f44  chip          sign-off (1)  +0.093   0.00      +0.050   --        --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -63,8 +65,11 @@ The records are:
 - ``r19_chip.rst``: both levels rebuilt again on a new machine (the
   partition in 20 minutes on fourteen threads, signed off with R17's
   figures), a global-routing capacity trial, the chip's routing, its
-  antenna rounds, final stage and both repair passes, and the IR drop from
-  the gate-level activity of the first pass's netlist.
+  antenna rounds, final stage and both repair passes, the IR drop from
+  the gate-level activity of the final netlists, the filled GDS, the own
+  checks and flat timing on the final database, and the sign-off checks,
+  run in two parts because a whole run exceeds the machine's memory
+  (sign-off figures: part 1 in the R19 sign-off (1) row).
 - ``r18_chip.rst``: both levels rebuilt on a new machine (the same
   figures as R17 and R17c) and the chip routed clean.
 - ``r01_traceback_depth.rst``: traceback convergence at rate 8/9, which

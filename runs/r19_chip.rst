@@ -395,3 +395,35 @@ removal). The checks that had not ended (drc, lvs, routing, rtl, levels,
 goals and mutants; mutants passed in the first two runs) were run on their
 own with ``--only`` and ``-j 3`` (section 14). ``scripts/run_signoff.sh``
 now gives the chip's run three cores at most.
+
+15. Exit checks, hand-off and planted faults
+============================================
+
+On pass 2's final database and netlist, each step through its make target
+(``ANALYSIS_THREADS`` and ``EXIT_THREADS`` 2 or 3):
+
+.. code-block:: text
+
+   make gate-power               90 min   workload 185.165 mW, low-rate 155.321 mW, x1.25 = 231.456 mW
+     PASS gate_power gate activity VDD: chip 1.4001% (share 1.5%) + partition 0.0665% (share 0.5%) = 1.4666% (limit 2%)
+     PASS gate_power gate activity VSS: chip 1.2442% (share 1.5%) + partition 0.0618% (share 0.5%) = 1.3060% (limit 2%)
+     ESTIMATE gate_power rtl activity VDD: chip 1.7503% (share 1.5%) + partition 0.1305% = 1.8808%
+   make gate-power-faults        133 s    the partition's SPEF with the chip, one decoder's activity
+                                          as the chip's, a missing SPEF: each fails
+   make analysis-faults          318 s    reset without its FIFO pointer reset, a cut SPEF, a missing
+                                          VDD feed point ("VDD has 5 pad feed points, not 6"): each fails
+   make handoff                  224 s    32 files, the committed pinout, register map and spare lists
+                                          equal to a fresh generation
+   make handoff-faults           12 s     10 planted faults, each fails with its message
+   make gemshorn_cdec-check-faults 11 s   the faulted floorplan fails its spare and distance checks
+   make gds-check-faults         2,708 s  a wrong top cell stops the assembly; an overfilled window
+                                          fails the density deck (M3Fil.k, 1 marker)
+
+Pass 2 changed one cell against pass 1, and its gate-level power and IR
+figures equal pass 1's to the third decimal. The first try of
+``analysis-faults`` ran beside the second sign-off run and was killed by
+the memory limit before its IR case; it passed when run again alone.
+The spare-fault message "the SPEF leaves 103.0% of the drivers without
+parasitics" shows that ``ir_drop.tcl`` counts unannotated and partly
+annotated drivers on top of each other, so the share can pass 100%; the
+check still fails as it must, and the count is listed as a weakness.
