@@ -7,16 +7,20 @@ specification defines it (coded bit j at channel bit Π⁻¹(j), computed by two
 punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros
 (six 1024x64 interleaver banks and three 512x32 traceback memories) and a 64-pad ring sit in a square die of
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, run
-R17, with the flow's corners at sign-off's wire capacitance). The chip's RTL changed in this release to decode
-standard DRM bit interleaving, which grew its own logic from 42,808 to 83,314 cells and its core from 2,750 to
-3,050 µm. The rebuilt chip (R17c, built again as R18 and R19 on new machines with the same figures) meets setup after global
-routing with no overflow, and its detailed routing ends with no violation (R19: 7.77 m of wire, setup -0.34 ns and
-hold -0.05 ns before the route stage's repair, setup +0.10 ns and hold -0.04 ns after it, flow figures). Its antenna
-rounds ended clean, and both passes of the repair stage against sign-off's parasitics left setup +0.094 ns and hold
-+0.050 ns with only the output pads' board load over the pin limits (R19, the repair's reading of sign-off's SPEF);
-the IR drop from the gate-level workload activity of the first pass's netlist is 1.40% VDD and 1.24% VSS for the
-chip's share of 1.5%. The rebuilt chip has not yet been filled, run through `signoff` or given its hand-off views. The last chip with a full sign-off run is R16, built from the earlier RTL (forward gather), whose
-figures are kept below where they are the latest of their kind.
+R17, again R19). The chip's RTL changed in this release to decode standard DRM bit interleaving, which grew its own
+logic from 42,808 to 83,314 cells and its core from 2,750 to 3,050 µm. The rebuilt chip (R19) is routed, repaired
+against sign-off's parasitics, filled and handed off (`make handoff`, 32 files). No whole `signoff run` of it has
+ended: the run needs more than the build machine's 48 GB once its DRC decks start, and was killed by the memory
+limit three times (at 10, 12 and 6 cores). Its checks were therefore run in two parts on the final database
+(runs/r19_chip.rst sections 13 and 14), and neither part is a sign-off run. The first part passed slack in every
+mode at every corner (setup +0.093 ns, hold +0.050 ns, recovery +0.523 ns, removal +0.305 ns, TNS 0), electrical,
+parasitics, crossings, clocks, sdc, constrained, exceptions, grid, macros, antenna, equiv, structure, size, bench and
+coverage; power, IR and gatesim are open on their `tool:` rows. The second part (drc, lvs, routing, rtl, levels, goals and mutants, `--only` at three cores) was still in its
+DRC decks at this landing (one deck 49 minutes in, five to go), so DRC, LVS and the routing and rtl checks of the
+rebuilt chip have no result yet; R16's chip (earlier RTL) had 0 DRC markers and LVS 26 of 26. The project's own checks pass on the same
+database: flat timing in every mode and corner, the scan shift of all eight chains, the four-state reset check,
+memory BIST of all nine macros, utilisation 53.0%, spares 2.17% within 171.9 µm, and IR drop at 1.25 times the
+gate-level workload power (chip VDD 1.400% of its 1.5% share). `make signoff` from a clean checkout has not been run.
 
 ![Chip after the second repair pass (run R19, the rebuilt chip's final database before fill, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R16's final database of the earlier RTL is runs/r16_chip_final.png](runs/r19_chip_final.png)
 
@@ -35,26 +39,26 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +1.33 ns setup, +0.06 ns hold (sign-off) | R17, 4860691; again R19, a3646c7 |
 | core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -1.65 ns (R17c, ideal clocks, nominal wires); R17b -2.90 ns; the first placement of the grown chip read -8.2 ns in the inverse blocks before they were pipelined | R17c 5807e47 |
 | core_clk 100 MHz, chip, after the clock tree | met | -2.74 ns (TNS -158.6 ns) on the address take between a reader and its inverse block; after global routing and its repair setup met (0.00 ns), hold -0.07 ns (fast corner) | R17c 5807e47 |
-| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | not reached by R17b; R16 (earlier RTL): setup +0.053 ns, hold +0.073 ns, recovery and removal met at sign-off | R16 pass 2, 3d3f97b |
+| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | met at sign-off on R19 repair pass 2 (slack check 60 of 60): setup +0.093 ns (func and mbist, slow), +1.298 ns in shift; hold +0.050 ns (fast, every mode); recovery +0.523 ns (shift, slow), removal +0.305 ns (fast); TNS 0 in every mode and corner (runs/r19_chip.rst section 13) | R19, bf21f44 |
 | if_clk 50 MHz, ring_clk 25 MHz, chip | met | +0.54 ns, +8.73 ns after the tree | R12, d0f5d66 |
-| Cells, chip level's own | at most 105,000 (70,000 planned) | 83,314 in the flow's synthesis, buffers and ties aside, of which the inverse address blocks about 50,700 (32,604 with them as black boxes; R16, earlier RTL: 42,808) | R17b deb9640 |
+| Cells, chip level's own | at most 105,000 (70,000 planned) | sign-off's size check passes on R19 (2 of 2); 83,314 in the flow's synthesis, buffers and ties aside, of which the inverse address blocks about 50,700 (32,604 with them as black boxes; R16, earlier RTL: 42,808) | R17b deb9640 |
 | Cells, one decoder | -- | 10,797 (yosys generic), 13,623 in the flow | R02 1a1b6d2, R10 5abfb2e |
-| Core utilisation, flat | 54% | 50.8% placed on the 3,050 µm core (own floorplan check, 41 of 41); not yet measured final; R16 (earlier RTL) 53.4% final on 2,750 µm | R18 04572c3, R16 pass 2 |
+| Core utilisation, flat | 54% | 53.0% final on the 3,050 µm core (own floorplan check, 41 of 41, R19 repair pass 2); 50.8% placed | R19 bf21f44; R18 04572c3 |
 | Partition utilisation (own target) | at most 78% routed | 76.0% | R17, 4860691 |
 | DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass | R17, 4860691 |
 | Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
-| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | R16 (earlier RTL) from the final netlist's gate-level workload activity (112.3 mW): chip VDD 0.821%, VSS 0.803%, partition 0.097%, 0.062%, sum 0.919%, 0.866%; from RTL activity (176.6 mW, estimate) chip 1.390%, 1.307%. R19 repair pass 1 netlist (185.2 mW workload, 231.5 mW at 1.25x): chip VDD 1.400%, VSS 1.244%, partition 0.067%, 0.062%, sum 1.467%, 1.306%, pass; from RTL activity (257.5 mW, estimate, not judged) chip 1.750% VDD | R16 3d3f97b; R19 pass 1, f00f64b |
-| Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.11%, 170.9 µm (R16 final, earlier RTL) | R17, R16 pass 2, own floorplan check |
+| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | R16 (earlier RTL) from the final netlist's gate-level workload activity (112.3 mW): chip VDD 0.821%, VSS 0.803%, partition 0.097%, 0.062%, sum 0.919%, 0.866%; from RTL activity (176.6 mW, estimate) chip 1.390%, 1.307%. R19 repair pass 1 and pass 2 netlists (185.2 mW workload, 231.5 mW at 1.25x, both): chip VDD 1.400%, VSS 1.244%, partition 0.067%, 0.062%, sum 1.467%, 1.306%, pass; from RTL activity (257.5 mW, estimate, not judged) chip 1.750% VDD | R16 3d3f97b; R19 pass 1 f00f64b, pass 2 bf21f44 |
+| Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.17% (2,310 of 106,335), 171.9 µm (R19 repair pass 2) | R17; R19 bf21f44, own floorplan check |
 | Mutants caught | 85% of the draw, and of its control mutants | chip 27 of 30, 17 of 20 in control; partition 29 of 30, 19 of 20 | deb9640; R17 |
 | Coverage | 90% of lines and branches | chip 99.3% and 98.3%; partition 98.2% and 97.2% | deb9640; R17 |
-| Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 1,780 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip's final netlist with the partition's final netlist in each copy | R16 pass 2, 3d3f97b (R15 final too) |
-| Flat timing across the hierarchy (own script) | met in every mode and corner | chip on R16 pass 2 with the partition's netlist and SPEF in each copy: hold met everywhere (+0.211 ns slow, +0.029 ns fast), shift setup met; func and mbist setup -1.640 ns slow (TNS -3.857 ns) and -0.246 ns fast on the scan-in paths from the if_data pads to the partitions' first scan flops under the 10 ns crossing bound, which have no scan gate; the spare tie net of the parasitics row is unannotated (fails the run); partition met (R10) | R16 3d3f97b, script at the landing commit |
-| Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release | R16 session, RTL at the landing commit |
-| Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched; a stuck bank bit fails it (R16) | R19 repair pass 2 final netlist, 40a2483; R16 (earlier RTL) |
+| Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 3,935, 3,936 and 3,936 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip's final netlist with the partition's final netlist in each copy (1,223 s); a cut link fails it | R19 repair pass 2, bf21f44 |
+| Flat timing across the hierarchy (own script) | met in every mode and corner | met on R19 repair pass 2 with the partition's netlist and SPEF in each copy, every loaded net annotated: setup +0.093 ns slow (func, mbist), +0.523 ns (shift), hold +0.263 ns slow, +0.050 ns fast, TNS 0 everywhere; the if_data scan-in paths that failed on R16 are cut by the scan gate; partition met | R19, 64cb4b5 |
+| Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release (137 s); the fault case fails | RTL at bf21f44 |
+| Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched (508 s); a stuck bank bit fails it (458 s) | R19 repair pass 2 final netlist, 40a2483, bf21f44 |
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
 | Chip routing | no overflow, no violation | R19 (R17c's RTL, the same database as R18) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations (10,042 s on 14 threads), setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair, setup +0.104 ns and hold -0.044 ns after its sizing, buffers and diodes (rerouted clean; the antenna round after it was fixed in d30ad49 and was routing at landing); R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R19 a3646c7, R16 3d3f97b |
-| Chip antenna | no violation | sign-off antenna check clean on the final database (R15: 74 nets after detailed routing, 0 after the ECO's diodes and two rounds; R16: one round of 2 diodes in pass 1, none needed in pass 2) | R15 a61741c, R16 3d3f97b |
-| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R16 pass 2 (`signoff run --record`, 4,006 s): 22 checks pass, DRC finds no marker on the whole-die GDS with seal ring and fill and fails only on its stale pending row, removed since (R15: 9 Slt.c.TM2 and 84 each of TV2.a and TV2.b at the pad straps), LVS 26 of 26, slack, electrical, clocks, sdc, antenna, grid, macros, equiv, mutants and bench pass; open: size (locked limit), routing top layer (the ports on their bond pads, limit misstated for a padded chip), and gatesim, power, IR, rtl and one net's parasitics, where the command cannot serve the chip (`tool:` rows); the kit's density deck 0 markers | R16 3d3f97b |
+| Chip antenna | no violation | sign-off antenna check clean on R19 pass 2's final database (three antenna rounds after routing, 16, 1 and 1 nets, then 0; one round of one diode in repair pass 1); R15 and R16 clean too | R19 bf21f44; R15 a61741c, R16 3d3f97b |
+| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R19 repair pass 2: filled GDS with seal ring, the kit's density deck 0 markers; no whole sign-off run has ended (memory, see open items); part 1 of its checks: 20 checks pass (slack 60 of 60 in func, shift and mbist at slow, typ and fast; electrical 28 of 28; parasitics, crossings, clocks, sdc, constrained, exceptions, grid, macros, antenna, equiv, structure, size, placement, bench, coverage, design, lock), power, ir and gatesim open on `tool:` rows; part 2 (drc, lvs, routing, rtl) not ended at this landing. R16 pass 2 (earlier RTL, `signoff run --record`, 4,006 s): DRC 0 markers on the whole die, LVS 26 of 26 | R19 bf21f44, 8173b55; R16 3d3f97b |
 
 ## Documents
 
@@ -63,8 +67,8 @@ floorplan), the ports, protocols and register text in `doc/interface.rst`, and t
 covering tests in `doc/design_review.rst`. The integration notes (`doc/integration.rst`) give board timing, the
 power-up, ring and test procedures and the assembly rules. The pinout (`doc/pinout.rst`), the ring register map
 (`doc/register_map.rst`) and the spare-cell lists (`doc/spare_cells_*.csv`) are generated from the final databases
-and the RTL by `scripts/pinout.py`, `scripts/register_map.py` and `scripts/spare_list.py`; they were last generated
-from R16 and must be generated again from the rebuilt chip.
+and the RTL by `scripts/pinout.py`, `scripts/register_map.py` and `scripts/spare_list.py`; they were generated from
+R19's final databases (2f9fa96), and `make handoff` found them equal to a fresh generation.
 
 ## Building and testing
 
@@ -102,30 +106,29 @@ views as they stand once they exist; `make cdec_viterbi-views` brings them up to
 The design is not signed off, and the items below are open. Misses of a level that has a sign-off run stand in
 `signoff/pending`; the partition has none left.
 
-- **Chip rebuild with the inverse blocks.** The RTL that decodes standard DRM bit interleaving doubled the chip
-  level's logic. The core grew to 3,050 µm and the die to 3,790 µm (specification, section 10.1). The first placement
-  (R17) failed by 8.2 ns inside the inverse blocks, whose high-fanout table reads and enables the flow's area
-  synthesis left deep; the blocks were pipelined (deb9640) and place alone with +1.4 ns. R17b then failed recovery at
-  the decoders' reset pins by 3.43 ns after the clock tree, which the stage's repair does not size; each decoder now
-  has a reset synchroniser of its own and the sequencer registers its usable-tables flag (5807e47). R17c meets setup
-  after global routing (no overflow, hold -0.07 ns), and R19 (the same chip, built again) routes it clean; the
-  repair stage, GDS and sign-off of R19 had not run at its landing (runs/r19_chip.rst). The address take
-  between a reader and its inverse block spans the hub in one cycle (-2.74 ns after the tree, repaired after global
-  routing) and is the next weak path. The chip has not been repaired, filled or signed off with the new RTL; see
-  runs/r17_chip.rst.
-- **Chip sign-off results of record** are R16's (earlier RTL, forward gather): slack, electrical, DRC on the whole die
-  and LVS passed there. They do not carry over to the rebuilt chip.
+- **No whole sign-off run of the rebuilt chip.** `signoff run signoff/gemshorn_cdec.toml` holds about 18 GB in its
+  own process by the time its DRC decks start, and the decks take up to 10 GB each; at 10, 12 and 6 cores the run
+  filled the machine's 48 GB and was killed (R19, runs/r19_chip.rst section 13). The checks were run in two parts on
+  the same final database, which is to give every check's result but no verdict line; the second part was still in
+  its DRC decks at this landing. `make signoff` now gives the chip's run three cores at most, where one DRC deck
+  alone ran for more than 50 minutes; a whole run at three cores is the next step, and then `make signoff` from a
+  clean checkout (by R19's stage times well over ten hours of flow on this machine, more than one session).
+  Release 1.0 waits for both.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
-  wire assigned to itself, so the flattened final netlist does not build in Verilator: gatesim on the final netlist,
-  power and IR cannot run. The project's own runs stand in: memory BIST of all nine macros on the final netlist
-  (`make mbist-gate`) and the IR drop from the final netlist's gate-level workload activity (`make gate-power`), both
-  run on R16. The routing check counts the 34 signal ports on their bond pads, which the kit draws on TopMetal2, as
-  signal routing above Metal5; the own check holds every signal wire to Metal1 to Metal5. Its rtl check, run again
-  with `patience = 16` (the setting for a large design), completes in minutes and still reports registers that
-  synthesis merged or removed as constant; its run on the rebuilt chip is due with the chip's final netlist. Its
-  extraction gave one spare tie net of R16 in two pieces though the routing check found no open.
-- **Weaknesses found and not yet answered.** QPSK SDC at code rate 1/4, which is not a DRM30 rate, takes 4,040
+  wire assigned to itself (still so in signoff 1.6d), so the flattened final netlist does not build in Verilator:
+  gatesim on the final netlist, power and IR cannot run. The project's own runs stand in: memory BIST of all nine
+  macros on the final netlist (`make mbist-gate`) and the IR drop from the final netlist's gate-level workload
+  activity (`make gate-power`), both run on R19 pass 2. The routing check counts the 34 signal ports on their bond
+  pads, which the kit draws on TopMetal2, as signal routing above Metal5; the own check holds every signal wire to
+  Metal1 to Metal5 (0 nets above Metal5 on R19). Its rtl check, run again on R16 with `patience = 16` (the setting for a large design), completed
+in minutes and reported registers that synthesis merged or removed as constant; its run on R19 had not ended at this
+landing. The parasitics row is gone: on R19 every loaded net
+  extracts whole.
+- **Weaknesses found and not yet answered.** The address take between a reader and its inverse block spans the hub
+  in one cycle (-2.74 ns after the tree in R17c, repaired after global routing). The setup margin at sign-off is
+  thin: the worst path (+0.093 ns, func, slow) runs inside reader 0 from its ready flag to its pool-ready flags, and
+  the output packer's last-word flags follow at +0.20 ns. QPSK SDC at code rate 1/4, which is not a DRM30 rate, takes 4,040
   millicycles a step on the one-lane block (reported, not required). Three chip mutants and one partition mutant
   survive that were argued, not proved, to change nothing at the pins (the decoders' cycle-counter saturation, the
   traceback write enable, a cell-writer start term, reader 2's level field, an unused builder gap bit and a window
@@ -135,7 +138,10 @@ The design is not signed off, and the items below are open. Misses of a level th
   assembly. The fill pieces sit 0.42 µm from signal wires and add coupling that sign-off's extraction does not see; the
   own IR script's thin links between overlapping cell pin shapes give a local spot in the partition; the flow still
   reruns a stage by dates, restored by content from the build folder's record, and a change to any flow script
-  starts a level again from its floorplan; the repair stage's incremental global route still detours long nets.
+  starts a level again from its floorplan; the repair stage's incremental global route still detours long nets. The
+  own IR script counts unannotated and partly annotated drivers on top of each other, so its share of drivers
+  without parasitics can pass 100% (103.0% on its planted fault). The flat timing script, until 64cb4b5, turned
+  the pins of antenna diodes that its netlist keeps into internal nodes and so failed R19 on 326 unannotated nets.
 
 ## RTL freeze
 
