@@ -427,3 +427,22 @@ The spare-fault message "the SPEF leaves 103.0% of the drivers without
 parasitics" shows that ``ir_drop.tcl`` counts unannotated and partly
 annotated drivers on top of each other, so the share can pass 100%; the
 check still fails as it must, and the count is listed as a weakness.
+
+14. Sign-off checks, part 2
+===========================
+
+``signoff run -j 3 signoff/gemshorn_cdec.toml --only
+drc,lvs,routing,rtl,levels,goals,mutants --out
+build/signoff/gemshorn_cdec.rest``, started at 07:42 on the same final
+database, alone but for the fault targets of section 15. Its process held
+about 15 GB, its first DRC deck 13 to 16 GB; the machine stayed under
+39 GB. What had ended when this record was last written:
+
+.. code-block:: text
+
+   PASS  lvs          26 of 26 items passed, 6370 s
+         note: black boxes, not checked inside: cdec_viterbi (passed in .../signoff/cdec_viterbi/report.json)
+
+The DRC decks (six rule decks, the density deck and the tiled main deck,
+three at a time), the routing check (tile by tile) and the rtl check were
+still running; their results are not part of this record.
