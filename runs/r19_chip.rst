@@ -442,7 +442,12 @@ about 15 GB, its first DRC deck 13 to 16 GB; the machine stayed under
 
    PASS  lvs          26 of 26 items passed, 6370 s
          note: black boxes, not checked inside: cdec_viterbi (passed in .../signoff/cdec_viterbi/report.json)
+   OPEN  routing      5 of 6 items passed, 11247 s
+         fail top_layer: 34 nets above Metal5: core_clk on TopMetal2 at 2531.000 3685.000 um, ...
+         [open: tool: the check counts port pins ... (its pending row)]
 
-The DRC decks (six rule decks, the density deck and the tiled main deck,
-three at a time), the routing check (tile by tile) and the rtl check were
-still running; their results are not part of this record.
+The routing check found every net routed with no open or short; its one
+miss is the 34 signal ports on their bond pads on TopMetal2, the
+``tool:`` row's case, as on R15 and R16. The DRC decks and the rtl check
+were still running when the session ended; their results are not part of
+this record.

@@ -16,8 +16,8 @@ limit three times (at 10, 12 and 6 cores). Its checks were therefore run in two 
 mode at every corner (setup +0.093 ns, hold +0.050 ns, recovery +0.523 ns, removal +0.305 ns, TNS 0), electrical,
 parasitics, crossings, clocks, sdc, constrained, exceptions, grid, macros, antenna, equiv, structure, size, bench and
 coverage; power, IR and gatesim are open on their `tool:` rows. The second part (drc, lvs, routing, rtl, levels, goals and mutants, `--only` at three cores) passed LVS (26 of
-26, 6,370 s) and was still in its DRC decks at this landing, so DRC and the routing and rtl checks of the rebuilt
-chip have no result yet; R16's chip (earlier RTL) had 0 DRC markers. The project's own checks pass on the same
+26, 6,370 s), and routing but for its `tool:` row on the bond pads (5 of 6), and was still in its DRC decks at
+this landing, so DRC and the rtl check of the rebuilt chip have no result yet; R16's chip (earlier RTL) had 0 DRC markers. The project's own checks pass on the same
 database: flat timing in every mode and corner, the scan shift of all eight chains, the four-state reset check,
 memory BIST of all nine macros, utilisation 53.0%, spares 2.17% within 171.9 µm, and IR drop at 1.25 times the
 gate-level workload power (chip VDD 1.400% of its 1.5% share). `make signoff` from a clean checkout has not been run.
@@ -58,7 +58,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
 | Chip routing | no overflow, no violation | R19 (R17c's RTL, the same database as R18) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations (10,042 s on 14 threads), setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair, setup +0.104 ns and hold -0.044 ns after its sizing, buffers and diodes (rerouted clean; the antenna round after it was fixed in d30ad49 and was routing at landing); R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R19 a3646c7, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on R19 pass 2's final database (three antenna rounds after routing, 16, 1 and 1 nets, then 0; one round of one diode in repair pass 1); R15 and R16 clean too | R19 bf21f44; R15 a61741c, R16 3d3f97b |
-| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R19 repair pass 2: filled GDS with seal ring, the kit's density deck 0 markers; no whole sign-off run has ended (memory, see open items); part 1 of its checks: 20 checks pass (slack 60 of 60 in func, shift and mbist at slow, typ and fast; electrical 28 of 28; parasitics, crossings, clocks, sdc, constrained, exceptions, grid, macros, antenna, equiv, structure, size, placement, bench, coverage, design, lock), power, ir and gatesim open on `tool:` rows; part 2: LVS 26 of 26; drc, routing and rtl not ended at this landing. R16 pass 2 (earlier RTL, `signoff run --record`, 4,006 s): DRC 0 markers on the whole die, LVS 26 of 26 | R19 bf21f44, 8173b55; R16 3d3f97b |
+| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R19 repair pass 2: filled GDS with seal ring, the kit's density deck 0 markers; no whole sign-off run has ended (memory, see open items); part 1 of its checks: 20 checks pass (slack 60 of 60 in func, shift and mbist at slow, typ and fast; electrical 28 of 28; parasitics, crossings, clocks, sdc, constrained, exceptions, grid, macros, antenna, equiv, structure, size, placement, bench, coverage, design, lock), power, ir and gatesim open on `tool:` rows; part 2: LVS 26 of 26, routing 5 of 6 (the bond-pad `tool:` row); drc and rtl not ended at this landing. R16 pass 2 (earlier RTL, `signoff run --record`, 4,006 s): DRC 0 markers on the whole die, LVS 26 of 26 | R19 bf21f44, 8173b55; R16 3d3f97b |
 
 ## Documents
 
