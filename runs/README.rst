@@ -58,6 +58,7 @@ areas of the level in µm².
    R19    d30ad49  chip          repair, 2     +0.094   0.00      +0.050   --        --     --
    R19    64cb4b5  chip          flat timing   +0.093   0.00      +0.050   --        --     --
    R19    bf21f44  chip          sign-off (1)  +0.093   0.00      +0.050   --        --     --
+   R19    8173b55  chip          sign-off (2)  --       --        --       --        --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -69,7 +70,8 @@ The records are:
   the gate-level activity of the final netlists, the filled GDS, the own
   checks and flat timing on the final database, and the sign-off checks,
   run in two parts because a whole run exceeds the machine's memory
-  (sign-off figures: part 1 in the R19 sign-off (1) row).
+  (sign-off figures: part 1 in the R19 sign-off (1) row; part 2, LVS 26
+  of 26 and routing 5 of 6 with DRC not ended, in the sign-off (2) row).
 - ``r18_chip.rst``: both levels rebuilt on a new machine (the same
   figures as R17 and R17c) and the chip routed clean.
 - ``r01_traceback_depth.rst``: traceback convergence at rate 8/9, which

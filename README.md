@@ -121,10 +121,9 @@ The design is not signed off, and the items below are open. Misses of a level th
   macros on the final netlist (`make mbist-gate`) and the IR drop from the final netlist's gate-level workload
   activity (`make gate-power`), both run on R19 pass 2. The routing check counts the 34 signal ports on their bond
   pads, which the kit draws on TopMetal2, as signal routing above Metal5; the own check holds every signal wire to
-  Metal1 to Metal5 (0 nets above Metal5 on R19). Its rtl check, run again on R16 with `patience = 16` (the setting for a large design), completed
-in minutes and reported registers that synthesis merged or removed as constant; its run on R19 had not ended at this
-landing. The parasitics row is gone: on R19 every loaded net
-  extracts whole.
+  Metal1 to Metal5 (0 nets above Metal5 on R19). Its rtl check, run again on R16 with `patience = 16` (the setting
+  for a large design), completed in minutes and reported registers that synthesis merged or removed as constant; its
+  run on R19 had not ended at this landing. The parasitics row is gone: on R19 every loaded net extracts whole.
 - **Weaknesses found and not yet answered.** The address take between a reader and its inverse block spans the hub
   in one cycle (-2.74 ns after the tree in R17c, repaired after global routing). The setup margin at sign-off is
   thin: the worst path (+0.093 ns, func, slow) runs inside reader 0 from its ready flag to its pool-ready flags, and
