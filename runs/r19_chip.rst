@@ -451,3 +451,66 @@ miss is the 34 signal ports on their bond pads on TopMetal2, the
 ``tool:`` row's case, as on R15 and R16. The DRC decks and the rtl check
 were still running when the session ended; their results are not part of
 this record.
+
+16. DRC of part 2, the extra rule set, and the whole run's decks
+================================================================
+
+Part 2's DRC decks (section 14) had all ended but one when the session
+stopped; their reports were read afterwards from
+``build/signoff/gemshorn_cdec.rest/drc``. The density deck and the main
+rule sets ended with no marker (density, front and wells; the back-end
+set had not ended). Of the kit's extra (maximal) rule set, split into six
+parts, five found no marker. The sixth found 422:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 422      (extra5.log, 2,450 s)
+   M2.d  Min. Metal2 area (um2) = 0.144    366 markers
+   M3.d  Min. Metal3 area (um2) = 0.144     46 markers
+   M4.d  Min. Metal4 area (um2) = 0.144     10 markers
+
+Diagnosis, from the report and the two layouts:
+
+- All 422 markers lie inside the outlines of the three decoder partitions
+  (760 x 790 um at x = 370.08, 1,514.88 and 2,659.68 um, y = 370.44 um),
+  which sign-off takes as black boxes once their own run has passed DRC
+  and LVS on the same GDS. The partition's own run passed the same rule
+  set with no marker (build/signoff/cdec_viterbi, extra5: 0).
+- Most markers are 0.2 x 0.57 um wire stubs and 0.21 x 0.29 um via pads.
+  In the filled GDS (``6_final_filled.gds``), each such stub joins its via
+  pad, and with it the router's minimum-area patch: the metal polygon that
+  touches each of the 422 markers has at least 0.1459 um2 there (a script
+  that merged each layer of the GDS, all levels of hierarchy, in a 3 um
+  window around each marker; clipped to the window, so a lower bound). In
+  the layout that sign-off writes for its decks (``drc/checked.gds``) the
+  partitions keep their metal but not their via cuts, and at the markers
+  either the stub or the pad is missing; at the first marker, for example,
+  the 0.2 x 0.57 um Metal2 path of net692 at (392.16, 678.59) um is in the
+  GDS and not in the checked layout.
+- The three partitions are the same cell, yet their marker sets differ
+  (145, 134 and 143 markers; 51 to 61 positions shared): the chip's own
+  fill and wires over each partition merge with some of the leftover
+  pieces and not with others.
+
+The markers are therefore in the layout that sign-off derives, not in the
+GDS. The kit's minimum-area rules were applied directly to the filled GDS
+with the partitions' layout in it, by a new own check, ``make min-area``
+(``scripts/min_area.drc``: rules M1.d and Mn.d, their values read from the
+kit's rule table, Metal1 to Metal5 merged over the whole hierarchy outside
+the seal ring, KLayout deep mode):
+
+.. code-block:: text
+
+   make min-area                 PASS gemshorn_cdec: 0 markers   (285 s, 2.4 GB, 2 threads)
+   make min-area-faults          FAIL M2.d: 1 markers, FAIL M3.d: 1 markers, as it must
+                                 (tests/cases/small_metal.py: one 0.2 x 0.3 um island each
+                                 on Metal2 and Metal3, in an empty 4 um window; 6 min)
+
+The extra rule set on this die takes about four hours of deck time at
+three cores, which together with LVS does not fit a whole run into the
+session; a release leaves it out above 10,000 cells. The whole run of
+section 17 sets ``extra_rules = false`` in the chip's configuration (its
+Decks section, with this reason), so its DRC is the kit's main rule set and
+the density deck. The extra rule set's result on R19 is the one above:
+five parts clean, the sixth's 422 markers all of the kind diagnosed, none
+in the GDS by the own check.

@@ -40,6 +40,9 @@ run cdec_viterbi_scan make scan-shift-cdec_viterbi
 run gemshorn_cdec_final make gemshorn_cdec-final NUM_CORES="$cores"
 run gemshorn_cdec_eco make gemshorn_cdec-eco NUM_CORES="$cores"
 run gemshorn_cdec_gds make gemshorn_cdec-gds
+# The kit's minimum metal area rules on the whole hierarchy, where sign-off's
+# extra rule set found markers only in shapes its own layout lacked (R19)
+run gemshorn_cdec_min_area make min-area
 # The chip's run holds about 18 GB in the sign-off process while its DRC
 # decks take up to 10 GB each: at six cores and more it exceeded the 48 GB
 # of the build machine (R19), so it gets three at most.
@@ -52,7 +55,7 @@ run handoff make handoff
 
 # Each of the project's own checks on a bad input, which it must fail
 run faults make cdec_viterbi-check-faults gemshorn_cdec-check-faults scan-shift-cdec_viterbi-fault \
-  scan-shift-gemshorn_cdec-fault analysis-faults gds-check-faults mbist-gate-fault gate-power-faults handoff-faults
+  scan-shift-gemshorn_cdec-fault analysis-faults gds-check-faults min-area-faults mbist-gate-fault gate-power-faults handoff-faults
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

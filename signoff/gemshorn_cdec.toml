@@ -193,6 +193,21 @@ stage  = "layout"
 reason = "the flow stitches the chip's own chains after global placement, replacing the scan taps of the RTL"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra (maximal) DRC rules are left out of the whole run, as a
+# release leaves them out above 10,000 cells: on this die they take about
+# four hours at three cores, which with LVS does not fit beside the rest of
+# the run in one session. They ran on the same filled GDS in R19's sign-off
+# part 2 (runs/r19_chip.rst section 16): five of six rule sets found no
+# marker; the sixth found 422 Metal2/3/4 minimum-area markers, every one in
+# a partition's area where the layout that sign-off checks lacks a shape
+# that the GDS has (make min-area finds no metal below its minimum area).
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
