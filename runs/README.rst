@@ -59,6 +59,7 @@ areas of the level in µm².
    R19    64cb4b5  chip          flat timing   +0.093   0.00      +0.050   --        --     --
    R19    bf21f44  chip          sign-off (1)  +0.093   0.00      +0.050   --        --     --
    R19    8173b55  chip          sign-off (2)  --       --        --       --        --     --
+   R19    e13aa13  chip          sign-off      +0.093   0.00      +0.050   --        0      1,801,696
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -69,9 +70,12 @@ The records are:
   antenna rounds, final stage and both repair passes, the IR drop from
   the gate-level activity of the final netlists, the filled GDS, the own
   checks and flat timing on the final database, and the sign-off checks,
-  run in two parts because a whole run exceeds the machine's memory
-  (sign-off figures: part 1 in the R19 sign-off (1) row; part 2, LVS 26
-  of 26 and routing 5 of 6 with DRC not ended, in the sign-off (2) row).
+  first in two parts after three whole runs exceeded the machine's memory
+  (part 1 in the R19 sign-off (1) row; part 2, LVS 26 of 26 and routing 5
+  of 6, in the sign-off (2) row), then the extra DRC rules' findings, the
+  own minimum-area check, and a whole ``signoff run --record`` at three
+  cores (the R19 sign-off row: SIGNOFF OPEN, every open item on its
+  pending row; DRC 0 markers on the kit's main rules and density).
 - ``r18_chip.rst``: both levels rebuilt on a new machine (the same
   figures as R17 and R17c) and the chip routed clean.
 - ``r01_traceback_depth.rst``: traceback convergence at rate 8/9, which

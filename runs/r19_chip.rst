@@ -514,3 +514,54 @@ Decks section, with this reason), so its DRC is the kit's main rule set and
 the density deck. The extra rule set's result on R19 is the one above:
 five parts clean, the sixth's 422 markers all of the kind diagnosed, none
 in the GDS by the own check.
+
+17. Whole sign-off run
+======================
+
+``signoff run -j 3 signoff/gemshorn_cdec.toml --record --out
+build/signoff/gemshorn_cdec``, started at 12:25 on R19 repair pass 2
+(configuration of e13aa13: the extra rule set left out, section 16),
+alone on the machine but for the own minimum-area runs of section 16 in
+its first 20 minutes. It ended in 12,738 s (212 min) with its verdict; the
+machine's memory peaked at 30.9 GB (sign-off's process 16.0 GB, one
+density or main-rule deck 9.4 GB, Magic 3.7 GB; a 30 s sample of ``free``
+and the largest processes).
+
+.. code-block:: text
+
+   PASS  lock 2/2, design 14/14, size 2/2, structure 6/6, antenna, placement 3/3, equiv 6/6,
+         crossings 11/11, bench 17/17, grid 11/11, coverage 3/3, parasitics 3/3,
+         electrical 28/28, slack 60/60, corners 15/15, macros 11/11, lvs 26/26 (9,858 s),
+         exceptions 3/3, clocks 27/27, constrained 26/26, sdc 34/34, mutants 2/2,
+         drc 3/3 (12,702 s), levels, goals 2/2
+   OPEN  power, ir     the bench does not build: flat.sv:152183: wire x=x (analog pad model)
+   OPEN  routing 5/6   top_layer: 34 nets above Metal5 (the ports on their bond pads)
+   OPEN  gatesim 12/13 final/build: the same wire x=x
+   OPEN  rtl 4/6       1,341 of 12,813 registers, 7 of 2,133 macro inputs differ
+         drc note: the kit's extra rules were not run: decks.extra_rules is false
+         drc note: not counted: 920 markers inside black boxes, where a bond pad meets its I/O cell
+   N/A   frozen, rebuilt, faults; record: 19 figures written to runs/signoff.csv
+   SIGNOFF OPEN gemshorn_cdec (not signed off): 25 passed; open: gatesim, rtl, routing, power, ir
+
+Slack per mode and corner, as part 1 (section 13): func and mbist setup
++0.093 ns slow, +4.039 ns typ, +6.078 ns fast, hold +0.271 / +0.140 /
++0.050 ns; shift setup +0.523 / +4.307 / +6.476 ns, hold +0.272 / +0.140 /
++0.050 ns; TNS 0. The bench's figures: 2,005 millicycles a step, frame
+latency 14,444 cycles (also with an SDC block arriving during the MSC
+decode), low-rate 2,062 millicycles, QPSK SDC at 1/4 4,040 millicycles
+(outside the requirement). Die 3,790 x 3,790 um (14,364,100 um2), 107,621
+cells placed at the chip level, 83,199 logic cells, 121,665 cells over
+both levels. Every open item is on its pending row; the rtl row was
+restated with this run's figures: its 312 RTL and 57 netlist registers
+without a partner are those that synthesis merged or removed as constant
+(the decoders' three reset synchronisers merged into one among them), and
+1,723 of its 1,884 listed points lie in the level readers, the inverse
+blocks and the FIFOs. The three mutants of the chip level that survive
+(15, 17, 26 over all modules; 90, 91, 95 in control logic) are the ones
+carried in the README; the check passes on its shares.
+
+The verdict is OPEN, not PASS: the chip is not signed off. What stands
+between it and a PASS is the analog pad model (gatesim, power, ir), the
+bond pads on TopMetal2 (routing) and the rtl check's start from
+unreachable states, all on ``tool:`` rows with the own checks that stand
+in.

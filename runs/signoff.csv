@@ -13,19 +13,21 @@ cdec_viterbi,synth_cells,13623
 cdec_viterbi,timed_endpoints,20536
 cdec_viterbi,wire_length_um,644447
 gemshorn_cdec,bench_busy_from_ns,225153
-gemshorn_cdec,bench_busy_to_ns,693533
-gemshorn_cdec,bench_frame_latency_cycles,14438
+gemshorn_cdec,bench_busy_to_ns,693593
+gemshorn_cdec,bench_frame_latency_cycles,14444
 gemshorn_cdec,bench_lowrate_millicycles_per_step,2062
-gemshorn_cdec,bench_millicycles_per_step,2004
-gemshorn_cdec,cell_area_um2,957308
-gemshorn_cdec,core_area_um2,7.56734e+06
-gemshorn_cdec,die_area_um2,1.21801e+07
-gemshorn_cdec,excepted_endpoints,18002
+gemshorn_cdec,bench_millicycles_per_step,2005
+gemshorn_cdec,bench_sdc_during_msc_latency_cycles,14444
+gemshorn_cdec,bench_sdc_qpsk_1_4_millicycles_per_step_outside_requirement,4040
+gemshorn_cdec,cell_area_um2,1.8017e+06
+gemshorn_cdec,core_area_um2,9.30366e+06
+gemshorn_cdec,die_area_um2,1.43641e+07
+gemshorn_cdec,excepted_endpoints,30922
 gemshorn_cdec,exceptions,31
-gemshorn_cdec,hold_slack_ns,0.072703
+gemshorn_cdec,hold_slack_ns,0.05016
 gemshorn_cdec,max_delays_ns,10
 gemshorn_cdec,period_ns,10
-gemshorn_cdec,setup_slack_ns,0.052681
-gemshorn_cdec,synth_cells,91896
-gemshorn_cdec,timed_endpoints,63998
-gemshorn_cdec,wire_length_um,4.62477e+06
+gemshorn_cdec,setup_slack_ns,0.092693
+gemshorn_cdec,synth_cells,178262
+gemshorn_cdec,timed_endpoints,122191
+gemshorn_cdec,wire_length_um,7.77205e+06
