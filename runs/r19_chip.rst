@@ -552,9 +552,10 @@ decode), low-rate 2,062 millicycles, QPSK SDC at 1/4 4,040 millicycles
 (outside the requirement). Die 3,790 x 3,790 um (14,364,100 um2), 107,621
 cells placed at the chip level, 83,199 logic cells, 121,665 cells over
 both levels. Every open item is on its pending row; the rtl row was
-restated with this run's figures: its 312 RTL and 57 netlist registers
-without a partner are those that synthesis merged or removed as constant
-(the decoders' three reset synchronisers merged into one among them), and
+restated with this run's figures: by a reading of its points list (not
+a proof), its 312 RTL and 57 netlist registers without a partner are
+those that synthesis merged with a copy or removed as constant (the
+decoders' three reset synchronisers, merged into one, among them), and
 1,723 of its 1,884 listed points lie in the level readers, the inverse
 blocks and the FIFOs. The three mutants of the chip level that survive
 (15, 17, 26 over all modules; 90, 91, 95 in control logic) are the ones
@@ -562,6 +563,6 @@ carried in the README; the check passes on its shares.
 
 The verdict is OPEN, not PASS: the chip is not signed off. What stands
 between it and a PASS is the analog pad model (gatesim, power, ir), the
-bond pads on TopMetal2 (routing) and the rtl check's start from
-unreachable states, all on ``tool:`` rows with the own checks that stand
-in.
+bond pads on TopMetal2 (routing) and the rtl check's differing registers
+in the cones of merged ones, all on ``tool:`` rows with the checks that
+stand in.

@@ -9,18 +9,16 @@ punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tag
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, run
 R17, again R19). The chip's RTL changed in this release to decode standard DRM bit interleaving, which grew its own
 logic from 42,808 to 83,314 cells and its core from 2,750 to 3,050 µm. The rebuilt chip (R19) is routed, repaired
-against sign-off's parasitics, filled and handed off (`make handoff`, 32 files). No whole `signoff run` of it has
-ended: the run needs more than the build machine's 48 GB once its DRC decks start, and was killed by the memory
-limit three times (at 10, 12 and 6 cores). Its checks were therefore run in two parts on the final database
-(runs/r19_chip.rst sections 13 and 14), and neither part is a sign-off run. The first part passed slack in every
-mode at every corner (setup +0.093 ns, hold +0.050 ns, recovery +0.523 ns, removal +0.305 ns, TNS 0), electrical,
-parasitics, crossings, clocks, sdc, constrained, exceptions, grid, macros, antenna, equiv, structure, size, bench and
-coverage; power, IR and gatesim are open on their `tool:` rows. The second part (drc, lvs, routing, rtl, levels, goals and mutants, `--only` at three cores) passed LVS (26 of
-26, 6,370 s), and routing but for its `tool:` row on the bond pads (5 of 6), and was still in its DRC decks at
-this landing, so DRC and the rtl check of the rebuilt chip have no result yet; R16's chip (earlier RTL) had 0 DRC markers. The project's own checks pass on the same
+against sign-off's parasitics, filled and handed off (`make handoff`, 32 files). Its whole `signoff run --record`
+(R19, three cores, 212 min, runs/r19_chip.rst section 17) ends **SIGNOFF OPEN**: 25 checks pass, among them slack in
+every mode at every corner (setup +0.093 ns, hold +0.050 ns, TNS 0), electrical, DRC (the kit's main rules and
+density; the extra rule set left out as at a release, see open items), LVS 26 of 26, equiv, crossings, grid, macros,
+bench, coverage and mutants; gatesim, power, IR, the routing check's top layer and the rtl check are open, each on a
+`tool:` row of `signoff/pending` with the own check that stands in. The project's own checks pass on the same
 database: flat timing in every mode and corner, the scan shift of all eight chains, the four-state reset check,
-memory BIST of all nine macros, utilisation 53.0%, spares 2.17% within 171.9 µm, and IR drop at 1.25 times the
-gate-level workload power (chip VDD 1.400% of its 1.5% share). `make signoff` from a clean checkout has not been run.
+memory BIST of all nine macros, minimum metal area over the whole GDS, utilisation 53.0%, spares 2.17% within
+171.9 µm, and IR drop at 1.25 times the gate-level workload power (chip VDD 1.400% of its 1.5% share). `make signoff`
+from a clean checkout has not been run.
 
 ![Chip after the second repair pass (run R19, the rebuilt chip's final database before fill, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R16's final database of the earlier RTL is runs/r16_chip_final.png](runs/r19_chip_final.png)
 
@@ -58,7 +56,7 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
 | Chip routing | no overflow, no violation | R19 (R17c's RTL, the same database as R18) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations (10,042 s on 14 threads), setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair, setup +0.104 ns and hold -0.044 ns after its sizing, buffers and diodes (rerouted clean; the antenna round after it was fixed in d30ad49 and was routing at landing); R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R19 a3646c7, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on R19 pass 2's final database (three antenna rounds after routing, 16, 1 and 1 nets, then 0; one round of one diode in repair pass 1); R15 and R16 clean too | R19 bf21f44; R15 a61741c, R16 3d3f97b |
-| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R19 repair pass 2: filled GDS with seal ring, the kit's density deck 0 markers; no whole sign-off run has ended (memory, see open items); part 1 of its checks: 20 checks pass (slack 60 of 60 in func, shift and mbist at slow, typ and fast; electrical 28 of 28; parasitics, crossings, clocks, sdc, constrained, exceptions, grid, macros, antenna, equiv, structure, size, placement, bench, coverage, design, lock), power, ir and gatesim open on `tool:` rows; part 2: LVS 26 of 26, routing 5 of 6 (the bond-pad `tool:` row); drc and rtl not ended at this landing. R16 pass 2 (earlier RTL, `signoff run --record`, 4,006 s): DRC 0 markers on the whole die, LVS 26 of 26 | R19 bf21f44, 8173b55; R16 3d3f97b |
+| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R19 repair pass 2, whole `signoff run --record` (three cores, 212 min): SIGNOFF OPEN, 25 checks pass (DRC 0 markers on the kit's main rules and the density deck, the 920 bond-pad markers at the kit's I/O cells not counted; LVS 26 of 26; slack 60 of 60 in func, shift and mbist at slow, typ and fast; electrical 28 of 28; parasitics, crossings, clocks, sdc, constrained, exceptions, grid, macros, antenna, equiv, structure, size, placement, bench, coverage, mutants, levels, goals, lock); open on `tool:` rows: gatesim, power, ir, routing top_layer, rtl. The kit's extra rule set, left out of the whole run, ran on the same GDS in part 2: five parts 0 markers, the sixth 422 minimum-area markers all in the layout sign-off derives for the partitions; own `make min-area` on the GDS 0 markers. R16 pass 2 (earlier RTL): DRC 0 markers, LVS 26 of 26 | R19 e13aa13, d6fc6b4; R16 3d3f97b |
 
 ## Documents
 
@@ -89,6 +87,7 @@ utilisation, keep-out, spares, pads and IR drop at 1.25 times the workload's pow
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of the level's final netlist (Icarus) |
 | `make analysis` | the four-state reset check, flat timing of the chip and `make gate-power`; `make ir-drop` gives the IR estimate from RTL activity, before a netlist exists (on R19 pass 1 that estimate, 1.750% VDD, is over the chip's share, so the target fails) |
 | `make gemshorn_cdec-gds` | the chip GDS with the kit's seal ring and tiled fill, checked with the kit's density deck |
+| `make min-area`, `make min-area-faults` | the kit's minimum metal area rules (M1.d, Mn.d) on the chip's filled GDS with the partitions' layout in it, standing in for those rules of sign-off's extra rule set; the fault case plants a Metal2 and a Metal3 island, which must fail |
 | `make handoff` | the integrator's views into `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, both levels, keep-out black box) and the list of what it wrote; `make handoff-faults` plants a fault in each generator |
 | `make mbist-gate`, `make mbist-gate-fault` | memory BIST of all nine macros on the chip's final netlist (Icarus), and the same with one SRAM bit stuck, which must fail |
 | `make gate-power`, `make gate-power-faults` | the workload and low-rate runs on the final netlist (Verilator), their activity read with the final SPEF, and the IR drop at 1.25 times the larger power, which the limit is held to; the same drop from RTL activity is printed beside it as an estimate |
@@ -106,14 +105,18 @@ views as they stand once they exist; `make cdec_viterbi-views` brings them up to
 The design is not signed off, and the items below are open. Misses of a level that has a sign-off run stand in
 `signoff/pending`; the partition has none left.
 
-- **No whole sign-off run of the rebuilt chip.** `signoff run signoff/gemshorn_cdec.toml` holds about 18 GB in its
-  own process by the time its DRC decks start, and the decks take up to 10 GB each; at 10, 12 and 6 cores the run
-  filled the machine's 48 GB and was killed (R19, runs/r19_chip.rst section 13). The checks were run in two parts on
-  the same final database, which is to give every check's result but no verdict line; the second part had passed LVS and was still in
-  its DRC decks at this landing. `make signoff` now gives the chip's run three cores at most, where one DRC deck
-  alone ran for more than 50 minutes; a whole run at three cores is the next step, and then `make signoff` from a
-  clean checkout (by R19's stage times well over ten hours of flow on this machine, more than one session).
-  Release 1.0 waits for both.
+- **The chip's sign-off is OPEN, not PASS.** The whole run on R19 (runs/r19_chip.rst section 17) leaves gatesim,
+  power, IR, the routing check's top layer and the rtl check open, all on `tool:` rows (next item). It leaves out
+  the kit's extra DRC rule set (`extra_rules = false` in the chip's toml, as a release does above 10,000 cells):
+  on this die that set takes about four hours of deck time at three cores, which with LVS did not fit the run
+  into a session. It ran on the same GDS in R19's part 2 (section 16): five of its six parts found no marker,
+  and the sixth found 422 Metal2/3/4 minimum-area markers, all inside the partitions' outlines, where the layout
+  that sign-off derives for its decks keeps a via pad or a wire stub but not the other, while in the GDS the
+  two are one polygon of at least 0.1459 µm². The own `make min-area` (the kit's M1.d and Mn.d on the whole
+  hierarchy) finds no marker and fails its planted islands. Three earlier whole runs, at 10, 12 and 6 cores,
+  were killed by the machine's 48 GB once the extra rules' decks started; the run at three cores without them
+  peaked at 30.9 GB. `make signoff` from a clean checkout has not been run (by R19's stage times well over ten
+  hours of flow on this machine, more than one session). Release 1.0 waits for a PASS.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
   wire assigned to itself (still so in signoff 1.6d), so the flattened final netlist does not build in Verilator:
@@ -121,9 +124,12 @@ The design is not signed off, and the items below are open. Misses of a level th
   macros on the final netlist (`make mbist-gate`) and the IR drop from the final netlist's gate-level workload
   activity (`make gate-power`), both run on R19 pass 2. The routing check counts the 34 signal ports on their bond
   pads, which the kit draws on TopMetal2, as signal routing above Metal5; the own check holds every signal wire to
-  Metal1 to Metal5 (0 nets above Metal5 on R19). Its rtl check, run again on R16 with `patience = 16` (the setting
-  for a large design), completed in minutes and reported registers that synthesis merged or removed as constant; its
-  run on R19 had not ended at this landing. The parasitics row is gone: on R19 every loaded net extracts whole.
+  Metal1 to Metal5 (0 nets above Metal5 on R19). Its rtl check on R19 reports 1,341 of 12,813 registers and 7 macro
+  inputs as differing; by the project's reading of its points list (not a proof), its registers without a partner
+  are those that synthesis merged with a copy or removed as constant (the three decoders' reset synchronisers,
+  merged into one, among them), and the differing ones lie in their cones, where random cycles from states the RTL
+  cannot reach set a merged copy against its original. The equiv check, the bench on the synthesised netlist and
+  the own gate-level runs stand in. The parasitics row is gone: on R19 every loaded net extracts whole.
 - **Weaknesses found and not yet answered.** The address take between a reader and its inverse block spans the hub
   in one cycle (-2.74 ns after the tree in R17c, repaired after global routing). The setup margin at sign-off is
   thin: the worst path (+0.093 ns, func, slow) runs inside reader 0 from its ready flag to its pool-ready flags, and
