@@ -364,9 +364,17 @@ The chip is not signed off. The departures of this release are listed
 below, each stated in full in the README's open items.
 
 - The rebuilt chip (inverse bit address blocks, 3,790 µm die, run R19)
-  has no complete sign-off run: the whole run needs more than the 48 GB
-  of the build machine once its DRC decks start, so its checks were run
-  in two parts (README, open items).
+  ends its whole sign-off run OPEN, not PASS: gatesim, power, IR, the
+  routing check's top layer and the rtl check are open on rows where the
+  sign-off command cannot serve the chip, each with the project's check
+  that stands in. That run leaves out the kit's extra DRC rule set, as a
+  release does above 10,000 cells; the set ran on the same GDS before,
+  and its only markers lay in the layout that sign-off derives for the
+  partitions, not in the GDS (README, open items).
+- The sign-off rtl check reports 1,341 registers as differing from the
+  RTL; by a reading of its list, they lie in the cones of registers that
+  synthesis merged or removed as constant, among them the three decoder
+  reset synchronisers, merged into one that resets all three decoders.
 - QPSK SDC at code rate 1/4, which is not a DRM30 rate, decodes at 4,040
   millicycles a step, slower than the 2,222 of the DRM30 rates.
 - The sign-off routing check counts the 34 signal ports on their bond pads
