@@ -74,7 +74,8 @@ The project needs the installed tools of its machine: Yosys with `read_slang`, V
 with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff` command,
 which is the project's sign-off. Only a `SIGNOFF PASS` from `signoff` counts as signed off. The project's own scripts
 cover only what `signoff` does not measure: scan shift, the four-state reset check, flat timing across the hierarchy,
-utilisation, keep-out, spares, pads and IR drop at 1.25 times the workload's power.
+utilisation, keep-out, spares, pads and IR drop at 1.25 times the workload's power, and the stand-ins named in
+the open items where `signoff` cannot serve the chip.
 
 | Command | What it does |
 |---|---|
