@@ -128,8 +128,8 @@ The design is not signed off, and the items below are open. Misses of a level th
   Metal1 to Metal5 (0 nets above Metal5 on R19). Its rtl check on R19 reports 1,341 of 12,813 registers and 7 macro
   inputs as differing; by the project's reading of its points list (not a proof), its registers without a partner
   are those that synthesis merged with a copy or removed as constant (the three decoders' reset synchronisers,
-  merged into one, among them), and the differing ones lie in their cones, where random cycles from states the RTL
-  cannot reach set a merged copy against its original. The equiv check, the bench on the synthesised netlist and
+  merged into one, among them), and the differing ones lie in their cones, where a comparison not held to the
+  states the RTL can reach sets a merged copy against its original. The equiv check, the bench on the synthesised netlist and
   the own gate-level runs stand in. The parasitics row is gone: on R19 every loaded net extracts whole.
 - **Weaknesses found and not yet answered.** The address take between a reader and its inverse block spans the hub
   in one cycle (-2.74 ns after the tree in R17c, repaired after global routing). The setup margin at sign-off is
