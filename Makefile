@@ -124,7 +124,9 @@ test:
 
 # Every level rebuilt from nothing and signed off, partition first, with the
 # project's own scripts on each final database. This takes hours and runs
-# outside CI.
+# outside CI. SIGNOFF_RESUME=1 continues a run that a session's end cut,
+# on the same commit and build folder (scripts/run_signoff.sh).
+SIGNOFF_RESUME ?= 0
 .PHONY: signoff
 signoff:
-	NUM_CORES=$(NUM_CORES) scripts/run_signoff.sh
+	NUM_CORES=$(NUM_CORES) SIGNOFF_RESUME=$(SIGNOFF_RESUME) scripts/run_signoff.sh

@@ -12,22 +12,59 @@ cores=${NUM_CORES:-4}
 
 passed=0
 failed=0
+kept=0
+
+# SIGNOFF_RESUME=1 continues an earlier run of the same commit in the same
+# build folder, for a chain longer than one working session: a step that
+# passed there is kept (its log stays), the flow's make targets resume from
+# their last saved stage, and no build folder is removed. A run can resume
+# only on an unchanged tree at the commit of its first part; each step that
+# passes writes that commit to build/checks/signoff_NAME.pass, and each
+# step's start and end go to build/checks/signoff_steps.txt.
+commit=$(git rev-parse HEAD 2>/dev/null) || commit=
+if [ -z "$commit" ] || [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+  commit=
+fi
+resume=${SIGNOFF_RESUME:-0}
+if [ "$resume" = 1 ] && [ -z "$commit" ]; then
+  echo "FAIL resume: the tree is not an unchanged checkout of a commit" >&2
+  exit 1
+fi
+steps=$logs/signoff_steps.txt
+if [ "$resume" = 1 ]; then
+  echo "resume $(date -u +%FT%TZ) commit $commit" >> "$steps"
+else
+  rm -f "$logs"/signoff_*.pass
+  echo "start $(date -u +%FT%TZ) commit ${commit:-none (changed tree)}" > "$steps"
+fi
 
 run() {
   local name=$1
   shift
   local start=$SECONDS
+  if [ "$resume" = 1 ] && [ -f "$logs/signoff_$name.pass" ] \
+     && [ "$(cat "$logs/signoff_$name.pass")" = "$commit" ]; then
+    kept=$((kept + 1))
+    passed=$((passed + 1))
+    echo "PASS $name (kept from an earlier part of this run, commit $commit)"
+    return
+  fi
+  rm -f "$logs/signoff_$name.pass"
+  echo "begin $name $(date -u +%FT%TZ)" >> "$steps"
   if "$@" > "$logs/signoff_$name.log" 2>&1; then
     passed=$((passed + 1))
+    [ -n "$commit" ] && echo "$commit" > "$logs/signoff_$name.pass"
+    echo "pass $name $(date -u +%FT%TZ) $((SECONDS - start)) s" >> "$steps"
     echo "PASS $name ($((SECONDS - start)) s)"
   else
+    echo "fail $name $(date -u +%FT%TZ) $((SECONDS - start)) s" >> "$steps"
     failed=$((failed + 1))
     echo "FAIL $name ($((SECONDS - start)) s), see $logs/signoff_$name.log"
     tail -n 5 "$logs/signoff_$name.log" | sed 's/^/    /'
   fi
 }
 
-rm -rf build/cdec_viterbi build/gemshorn_cdec build/gemshorn_cdec_eco build/gemshorn_cdec_eco2
+[ "$resume" = 1 ] || rm -rf build/cdec_viterbi build/gemshorn_cdec build/gemshorn_cdec_eco build/gemshorn_cdec_eco2
 
 # Decoder partition, with the views that the chip reads
 run cdec_viterbi_views make cdec_viterbi-views NUM_CORES="$cores"
@@ -57,5 +94,5 @@ run handoff make handoff
 run faults make cdec_viterbi-check-faults gemshorn_cdec-check-faults scan-shift-cdec_viterbi-fault \
   scan-shift-gemshorn_cdec-fault analysis-faults gds-check-faults min-area-faults mbist-gate-fault gate-power-faults handoff-faults
 
-echo "${passed} passed, ${failed} failed"
+echo "${passed} passed (${kept} of them kept from an earlier part), ${failed} failed"
 [ "$failed" -eq 0 ]
