@@ -13,10 +13,13 @@ cores=${NUM_CORES:-4}
 passed=0
 failed=0
 kept=0
+ran=0
 
 # SIGNOFF_RESUME=1 continues an earlier run of the same commit in the same
 # build folder, for a chain longer than one working session: a step that
-# passed there is kept (its log stays), the flow's make targets resume from
+# passed there is kept (its log stays) as long as no step before it ran
+# again, since each step may read what the ones before it wrote; the flow's
+# make targets resume from
 # their last saved stage, and no build folder is removed. A run can resume
 # only on an unchanged tree at the commit of its first part; each step that
 # passes writes that commit to build/checks/signoff_NAME.pass, and each
@@ -42,13 +45,14 @@ run() {
   local name=$1
   shift
   local start=$SECONDS
-  if [ "$resume" = 1 ] && [ -f "$logs/signoff_$name.pass" ] \
+  if [ "$resume" = 1 ] && [ "$ran" = 0 ] && [ -f "$logs/signoff_$name.pass" ] \
      && [ "$(cat "$logs/signoff_$name.pass")" = "$commit" ]; then
     kept=$((kept + 1))
     passed=$((passed + 1))
     echo "PASS $name (kept from an earlier part of this run, commit $commit)"
     return
   fi
+  ran=1
   rm -f "$logs/signoff_$name.pass"
   echo "begin $name $(date -u +%FT%TZ)" >> "$steps"
   if "$@" > "$logs/signoff_$name.log" 2>&1; then
