@@ -70,6 +70,26 @@ run() {
 
 [ "$resume" = 1 ] || rm -rf build/cdec_viterbi build/gemshorn_cdec build/gemshorn_cdec_eco build/gemshorn_cdec_eco2
 
+# The chip to its final stage. The route stage (detailed routing, then the
+# post-route hook's routing ECO and antenna rounds) takes about six hours,
+# and the flow writes its result only at the end; a resumed run whose route
+# stage was cut starts the hook again from the database that detailed
+# routing left, or from the routing ECO's, where they are newer than the
+# global route (make gemshorn_cdec-post-route, as in R19).
+chip_final() {
+  local run=build/gemshorn_cdec
+  if [ "$resume" = 1 ] && [ ! -f $run/5_2_route.odb ] && [ $run/5_2_route_drt.odb -nt $run/5_1_grt.odb ]; then
+    if [ $run/5_2_route_eco.odb -nt $run/5_2_route_drt.odb ]; then
+      echo "resume: post-route hook from 5_2_route_eco.odb (antenna rounds)"
+      make gemshorn_cdec-post-route ROUTE_ECO_DONE=1 NUM_CORES="$cores" || return 1
+    else
+      echo "resume: post-route hook from 5_2_route_drt.odb"
+      make gemshorn_cdec-post-route NUM_CORES="$cores" || return 1
+    fi
+  fi
+  make gemshorn_cdec-final NUM_CORES="$cores"
+}
+
 # Decoder partition, with the views that the chip reads
 run cdec_viterbi_views make cdec_viterbi-views NUM_CORES="$cores"
 run cdec_viterbi_signoff signoff run -j "$cores" signoff/cdec_viterbi.toml --out build/signoff/cdec_viterbi
@@ -78,8 +98,9 @@ run cdec_viterbi_scan make scan-shift-cdec_viterbi
 
 # Chip, its repair against sign-off's parasitics (flow/eco), its GDS with
 # seal ring and fill, then sign-off
-run gemshorn_cdec_final make gemshorn_cdec-final NUM_CORES="$cores"
-run gemshorn_cdec_eco make gemshorn_cdec-eco NUM_CORES="$cores"
+run gemshorn_cdec_final chip_final
+run gemshorn_cdec_eco1 make gemshorn_cdec-eco-pass1 NUM_CORES="$cores"
+run gemshorn_cdec_eco2 make gemshorn_cdec-eco-pass2 NUM_CORES="$cores"
 run gemshorn_cdec_gds make gemshorn_cdec-gds
 # The kit's minimum metal area rules on the whole hierarchy, where sign-off's
 # extra rule set found markers only in shapes its own layout lacked (R19)

@@ -91,9 +91,15 @@ gemshorn_cdec-eco: gemshorn_cdec-final
 # Both passes on the final database as it stands, without bringing the
 # chip's stages up to date first (a run that drives the flow's targets
 # itself, such as one resumed after a lost session).
-.PHONY: gemshorn_cdec-eco-passes
-gemshorn_cdec-eco-passes:
+.PHONY: gemshorn_cdec-eco-passes gemshorn_cdec-eco-pass1 gemshorn_cdec-eco-pass2
+gemshorn_cdec-eco-passes: gemshorn_cdec-eco-pass1
+	$(MAKE) --no-print-directory gemshorn_cdec-eco-pass2
+
+# One pass each, so that make signoff can resume between them.
+gemshorn_cdec-eco-pass1:
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-input
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-final
+
+gemshorn_cdec-eco-pass2:
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-input $(ECO_PASS2)
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-final $(ECO_PASS2)
