@@ -60,10 +60,15 @@ areas of the level in µm².
    R19    bf21f44  chip          sign-off (1)  +0.093   0.00      +0.050   --        --     --
    R19    8173b55  chip          sign-off (2)  --       --        --       --        --     --
    R19    e13aa13  chip          sign-off      +0.093   0.00      +0.050   --        0      1,801,696
+   R20    5470e88  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
 
+- ``r20_clean.rst``: ``make signoff`` from a fresh clone, run in parts
+  because it takes longer than a working session, with the resume points
+  that make it possible; the R20 rows are its steps' sign-off figures
+  (partition: SIGNOFF PASS, R19's figures).
 - ``r19_chip.rst``: both levels rebuilt again on a new machine (the
   partition in 20 minutes on fourteen threads, signed off with R17's
   figures), a global-routing capacity trial, the chip's routing, its
