@@ -59,7 +59,7 @@ chip's sign-off runs at three cores (the script's cap).
    cdec_viterbi_signoff   1     PASS      498 s   SIGNOFF PASS cdec_viterbi: 28 passed
    cdec_viterbi_scripts   1     PASS        9 s
    cdec_viterbi_scan      1     PASS      111 s
-   gemshorn_cdec_final    1     started 19:00:49 UTC
+   gemshorn_cdec_final    1     cut     started 19:00:49 UTC
 
 The partition's timing views and abstract LEF are byte for byte R19's
 (compared with ``cmp`` against the kept R19 build folder; the GDS differs
@@ -67,3 +67,11 @@ in its bytes, and was not compared by layout). Its sign-off figures equal
 R19's: setup +1.3327 ns, hold +0.0600 ns, 13,623 cells, 0.644 m of wire,
 24.892 mW; the flow's global route ended with no overflow and detailed
 routing with 0 violations.
+
+3. End
+======
+
+The chip's final step was cut when the machine was replaced, and the
+build folder did not come back with the new one, so no stage database was
+left to resume from. R21 (r21_clean.rst) runs the chain again from
+nothing.

@@ -1,0 +1,45 @@
+..
+   ==========================================================================
+   r21_clean.rst : make signoff from a clean checkout on a new machine
+   ==========================================================================
+
+======================================================
+R21 make signoff from a clean checkout on a new machine
+======================================================
+
+1. Run
+======
+
+R20 (r20_clean.rst) was cut in the chip's final step when the machine was
+replaced; its build folder, and R19's databases with it, did not come
+back. R21 starts the same chain again, from nothing, on the new machine:
+a fresh clone of 7c898a6 (the code of 5470e88; the commits between them
+change only the records) in a folder of its own with an empty build
+folder, ``make signoff NUM_CORES=12``, started 19:45 UTC on 23 December.
+Twelve threads are pinned for every flow step and the partition's
+sign-off; the chip's sign-off runs at three cores (the script's cap). The
+chain resumes with ``SIGNOFF_RESUME=1`` where a session's end cuts it,
+as r20_clean.rst section 1 describes, if the build folder is kept.
+
+Beside it, a CI dry run of the same commit (``bash .ci/run`` in another
+fresh clone, with an empty HOME and CI=true, four flow threads and eight
+for the mutants, so the machine was oversubscribed for its 19 minutes):
+16 passed, 0 failed, 19 min 2 s.
+
+2. Steps
+========
+
+.. code-block:: text
+
+   step                   part  result  time
+   cdec_viterbi_views     1     PASS    1,692 s
+   cdec_viterbi_signoff   1     PASS      422 s   SIGNOFF PASS cdec_viterbi: 28 passed
+   cdec_viterbi_scripts   1     PASS        8 s
+   cdec_viterbi_scan      1     PASS      101 s
+   gemshorn_cdec_final    1     started 20:22:22 UTC
+
+The partition's sign-off figures equal R19's and R20's: setup +1.3327 ns
+(func and mbist, slow corner), hold +0.0600 ns (fast corner), 13,623
+cells, cell area 299,098 um2, utilisation 76.0%, 0.644 m of wire, 0 router
+violations, 0 DRC markers, 24.892 mW, IR drop 0.035%; lines 98.2%,
+branches 97.2%, mutants 96.7% (control 95.0%).

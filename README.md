@@ -18,8 +18,9 @@ bench, coverage and mutants; gatesim, power, IR, the routing check's top layer a
 database: flat timing in every mode and corner, the scan shift of all eight chains, the four-state reset check,
 memory BIST of all nine macros, minimum metal area over the whole GDS, utilisation 53.0%, spares 2.17% within
 171.9 µm, and IR drop at 1.25 times the gate-level workload power (chip VDD 1.400% of its 1.5% share). `make signoff`
-from a clean checkout (R20, runs/r20_clean.rst) runs in parts, since it takes longer than a working session; it has
-not ended.
+from a clean checkout runs in parts, since it takes longer than a working session: R20 (runs/r20_clean.rst) was cut in
+the chip's final step when the machine was replaced and its build folder lost, and R21 (runs/r21_clean.rst) runs the
+chain again from nothing; it has not ended.
 
 ![Chip after the second repair pass (run R19, the rebuilt chip's final database before fill, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R16's final database of the earlier RTL is runs/r16_chip_final.png](runs/r19_chip_final.png)
 
@@ -118,8 +119,10 @@ The design is not signed off, and the items below are open. Misses of a level th
   hierarchy) finds no marker and fails its planted islands. Three earlier whole runs, at 10, 12 and 6 cores,
   were killed by the machine's 48 GB once the extra rules' decks started; the run at three cores without them
   peaked at 30.9 GB. `make signoff` from a clean checkout takes about 17 hours on this machine by R19's stage
-  times, more than one session; it now resumes where a session's end cut it, and R20 runs it in parts from a
-  fresh clone of 5470e88 (runs/r20_clean.rst). It has not ended. Release 1.0 waits for a PASS.
+  times, more than one session; it now resumes where a session's end cut it, and R20 ran it in parts from a
+  fresh clone of 5470e88 (runs/r20_clean.rst) until the machine was replaced in the chip's final step, with the
+  build folder. R21 runs it again from a fresh clone of 7c898a6 (the same code; runs/r21_clean.rst). It has not
+  ended. Release 1.0 waits for a PASS.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
   wire assigned to itself (still so in signoff 1.6d), so the flattened final netlist does not build in Verilator:
