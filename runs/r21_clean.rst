@@ -43,3 +43,16 @@ The partition's sign-off figures equal R19's and R20's: setup +1.3327 ns
 cells, cell area 299,098 um2, utilisation 76.0%, 0.644 m of wire, 0 router
 violations, 0 DRC markers, 24.892 mW, IR drop 0.035%; lines 98.2%,
 branches 97.2%, mutants 96.7% (control 95.0%).
+
+3. Chip to global routing
+=========================
+
+The chip's final step (``chip_final``, ``make gemshorn_cdec-final``) ran
+synthesis, floorplan, placement and the clock tree from 20:22 to 21:00
+(4_cts.odb at 21:00:30) and global routing in 28 min 30 s (5_1_grt.odb
+at 21:28:59). Global routing ended with no overflow and 9,916,142 um of
+wire, R19's figures; after its repair (55 and 7 hold buffers in two
+rounds, 359, 12 and 3 diodes in its antenna rounds) the flow's report
+reads setup WS +0.08 ns (TNS 0.00) and a hold miss of -0.07 ns at the
+fast corner, as in R19. Detailed routing started at 21:29 on twelve
+threads.
