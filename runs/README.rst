@@ -62,13 +62,16 @@ areas of the level in µm².
    R19    e13aa13  chip          sign-off      +0.093   0.00      +0.050   --        0      1,801,696
    R20    5470e88  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
    R21    7c898a6  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
+   R21    7c898a6  chip          global route  0.00     0.00      -0.07    0         --     --
+   R21    7c898a6  chip          detail route  -0.34    -0.35     -0.05    0         0      --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
 
 - ``r21_clean.rst``: ``make signoff`` from a fresh clone again, on a new
   machine after R20's build folder was lost with the old one; the R21
-  row is its partition's sign-off (SIGNOFF PASS, R19's figures).
+  rows are its partition's sign-off (SIGNOFF PASS, R19's figures) and the
+  chip's global and detailed routing, again R19's figures.
 - ``r20_clean.rst``: ``make signoff`` from a fresh clone, run in parts
   because it takes longer than a working session, with the resume points
   that make it possible; the R20 rows are its steps' sign-off figures

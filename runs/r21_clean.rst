@@ -36,7 +36,7 @@ for the mutants, so the machine was oversubscribed for its 19 minutes):
    cdec_viterbi_signoff   1     PASS      422 s   SIGNOFF PASS cdec_viterbi: 28 passed
    cdec_viterbi_scripts   1     PASS        8 s
    cdec_viterbi_scan      1     PASS      101 s
-   gemshorn_cdec_final    1     started 20:22:22 UTC
+   gemshorn_cdec_final    1     running, started 20:22:22 UTC (sections 3, 4)
 
 The partition's sign-off figures equal R19's and R20's: setup +1.3327 ns
 (func and mbist, slow corner), hold +0.0600 ns (fast corner), 13,623
@@ -56,3 +56,26 @@ rounds, 359, 12 and 3 diodes in its antenna rounds) the flow's report
 reads setup WS +0.08 ns (TNS 0.00) and a hold miss of -0.07 ns at the
 fast corner, as in R19. Detailed routing started at 21:29 on twelve
 threads.
+
+4. Detailed routing
+===================
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.       (18th iteration)
+   Total wire length = 7769932 um.
+   Took 11692 seconds: detailed_route ...
+   route_eco: before setup WNS -0.336 ns, TNS -0.352 ns; hold WNS -0.048 ns
+   route_eco: 37 pins over the slew or capacitance limit
+   route_eco: 120 nets over the antenna ratio
+
+The routed database (5_2_route_drt.odb, written at 00:44) has R19's wire
+length and R19's slacks and misses before the post-route hook, so the
+chain so far rebuilds R19's chip. Twelve threads took 11,692 s on this
+machine, against 10,042 s on fourteen threads in R19 and 9,502 s on
+twelve in R18; as in R19, the iterations with under 200 violations left
+kept the load near one and a half cores. The hook's routing ECO was
+running when this record was closed, 6 h into the session; a later
+session resumes with ``make signoff NUM_CORES=12 SIGNOFF_RESUME=1`` in
+the same clone and build folder, which starts the hook again from
+5_2_route_drt.odb, or from 5_2_route_eco.odb where that was written.

@@ -20,7 +20,8 @@ memory BIST of all nine macros, minimum metal area over the whole GDS, utilisati
 171.9 µm, and IR drop at 1.25 times the gate-level workload power (chip VDD 1.400% of its 1.5% share). `make signoff`
 from a clean checkout runs in parts, since it takes longer than a working session: R20 (runs/r20_clean.rst) was cut in
 the chip's final step when the machine was replaced and its build folder lost, and R21 (runs/r21_clean.rst) runs the
-chain again from nothing; it has not ended.
+chain again from nothing: its partition is signed off again with R19's figures, and the chip is routed with R19's
+wire length and slacks; it has not ended.
 
 ![Chip after the second repair pass (run R19, the rebuilt chip's final database before fill, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R16's final database of the earlier RTL is runs/r16_chip_final.png](runs/r19_chip_final.png)
 
