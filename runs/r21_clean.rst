@@ -74,8 +74,12 @@ length and R19's slacks and misses before the post-route hook, so the
 chain so far rebuilds R19's chip. Twelve threads took 11,692 s on this
 machine, against 10,042 s on fourteen threads in R19 and 9,502 s on
 twelve in R18; as in R19, the iterations with under 200 violations left
-kept the load near one and a half cores. The hook's routing ECO was
-running when this record was closed, 6 h into the session; a later
+kept the load near one and a half cores. The hook's routing ECO then
+gave R19's first-pass figures (258 cells new, moved or resized; 85 of 213
+nets unrouted for the repair; sized setup WNS +0.230 ns, TNS 0, hold WNS
+-0.048 ns) and was routing those nets again (1,318 violations after its
+second iteration) when this record was closed at 01:40 UTC, 6 h into the
+session, before 5_2_route_eco.odb was written; a later
 session resumes with ``make signoff NUM_CORES=12 SIGNOFF_RESUME=1`` in
 the same clone and build folder, which starts the hook again from
 5_2_route_drt.odb, or from 5_2_route_eco.odb where that was written.
