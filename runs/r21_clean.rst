@@ -73,12 +73,13 @@ The routed database (5_2_route_drt.odb, written at 00:44) has R19's wire
 length and R19's slacks and misses before the post-route hook, so the
 chain so far rebuilds R19's chip. Twelve threads took 11,692 s on this
 machine, against 10,042 s on fourteen threads in R19 and 9,502 s on
-twelve in R18; as in R19, the iterations with under 200 violations left
-kept the load near one and a half cores. The hook's routing ECO then
+twelve in R18. The machine's load, sampled once a minute, read 3.1 and
+1.3 in the middle iterations (1,868 and 155 violations left), as R19
+saw, and between 1.0 and 11.9 from then to the end. The hook's routing ECO then
 gave R19's first-pass figures (258 cells new, moved or resized; 85 of 213
 nets unrouted for the repair; sized setup WNS +0.230 ns, TNS 0, hold WNS
--0.048 ns) and was routing those nets again (1,318 violations after its
-second iteration) when this record was closed at 01:40 UTC, 6 h into the
+-0.048 ns) and was routing those nets again (1,318 violations at its
+last report) when this record was closed at 01:40 UTC, 6 h into the
 session, before 5_2_route_eco.odb was written; a later
 session resumes with ``make signoff NUM_CORES=12 SIGNOFF_RESUME=1`` in
 the same clone and build folder, which starts the hook again from
