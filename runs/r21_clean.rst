@@ -36,7 +36,8 @@ for the mutants, so the machine was oversubscribed for its 19 minutes):
    cdec_viterbi_signoff   1     PASS      422 s   SIGNOFF PASS cdec_viterbi: 28 passed
    cdec_viterbi_scripts   1     PASS        8 s
    cdec_viterbi_scan      1     PASS      101 s
-   gemshorn_cdec_final    1     running, started 20:22:22 UTC (sections 3, 4)
+   gemshorn_cdec_final    1     cut at the session's end, in the post-route hook
+   gemshorn_cdec_final    2     running, resumed 01:59:23 UTC on 24 December (section 5)
 
 The partition's sign-off figures equal R19's and R20's: setup +1.3327 ns
 (func and mbist, slow corner), hold +0.0600 ns (fast corner), 13,623
@@ -84,3 +85,31 @@ session, before 5_2_route_eco.odb was written; a later
 session resumes with ``make signoff NUM_CORES=12 SIGNOFF_RESUME=1`` in
 the same clone and build folder, which starts the hook again from
 5_2_route_drt.odb, or from 5_2_route_eco.odb where that was written.
+
+5. Part 2: the post-route hook again
+====================================
+
+The next session found the clone and its build folder kept and resumed
+at 01:59:23 UTC on 24 December with ``make signoff NUM_CORES=12
+SIGNOFF_RESUME=1`` in the same folder; the tree was an unchanged checkout
+of 7c898a6. The four partition steps were kept (same commit), and the
+chip's final step started the post-route hook again from
+5_2_route_drt.odb (``resume: post-route hook from 5_2_route_drt.odb``):
+
+.. code-block:: text
+
+   route_eco: before setup WNS -0.336 ns, TNS -0.352 ns; hold WNS -0.048 ns
+   route_eco: sized  setup WNS 0.171 ns, TNS 0.000 ns; hold WNS -0.048 ns
+   route_eco: 258 cells new, moved or resized; 85 of 213 nets unrouted for the repair
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 7778314 um.
+   route_eco: after  setup WNS 0.104 ns, TNS 0.000 ns; hold WNS -0.044 ns
+   [INFO ANT-0002] Found 16 net violations.
+   post_detail_route: antenna round 1
+
+The routing ECO took 60 minutes (5_2_route_eco.odb at 02:59:40). Read
+back from the routed database, its sizing gives +0.171 ns where the
+first part, in the router's session, gave +0.230 ns; both are R19's
+figures for the same two starts (r19_chip.rst section 7), and the
+figures after the reroute (setup +0.104 ns, hold -0.044 ns, 16 nets over
+the antenna ratio) are R19's too. Antenna round 1 started at 03:00.
