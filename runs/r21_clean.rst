@@ -37,7 +37,8 @@ for the mutants, so the machine was oversubscribed for its 19 minutes):
    cdec_viterbi_scripts   1     PASS        8 s
    cdec_viterbi_scan      1     PASS      101 s
    gemshorn_cdec_final    1     cut at the session's end, in the post-route hook
-   gemshorn_cdec_final    2     running, resumed 01:59:23 UTC on 24 December (section 5)
+   gemshorn_cdec_final    2     PASS   11,025 s   resumed 01:59:24 UTC on 24 December (sections 5 to 7)
+   gemshorn_cdec_eco1     2     running, started 05:03:09 UTC
 
 The partition's sign-off figures equal R19's and R20's: setup +1.3327 ns
 (func and mbist, slow corner), hold +0.0600 ns (fast corner), 13,623
@@ -113,3 +114,51 @@ first part, in the router's session, gave +0.230 ns; both are R19's
 figures for the same two starts (r19_chip.rst section 7), and the
 figures after the reroute (setup +0.104 ns, hold -0.044 ns, 16 nets over
 the antenna ratio) are R19's too. Antenna round 1 started at 03:00.
+
+6. Antenna rounds
+=================
+
+The hook's antenna rounds then ended after two rounds, where R19 needed
+three:
+
+.. code-block:: text
+
+   after the route ECO   16 nets over the ratio    21 diodes placed
+   after round 1          3 nets                     5 diodes
+   after round 2          0 nets
+   Total wire length = 7774619 um.
+
+Each round is a full detailed-routing pass (about 38 minutes here).
+From the first round on, the chip differs from R19's (after round 1 R19
+had one net over the ratio and needed two more rounds): the rounds route
+on twelve threads here and on fourteen in R19, and the detailed router's
+result depends on its thread count. The hook ended at 04:18:36
+(5_route.odb), 2 h 19 min after the resume; the final stage followed.
+
+7. Final stage
+==============
+
+The final stage (fill cells, the flow's extraction of both corners,
+reports, the flow's GDS) ended the step at 05:03:09; the step passed in
+11,025 s of this part. Its report (reports/6_finish.rpt, the flow's
+extraction):
+
+.. code-block:: text
+
+   tns max 0.00
+   worst slack max 0.06
+   core_clk period_min = 9.94 fmax = 100.58
+   if_clk period_min = 17.75 fmax = 56.33
+   ring_clk period_min = 28.88 fmax = 34.63
+   -0.05 slack (VIOLATED)   hold, u_inverse_13.u_skips.window[436], fast
+   max slew violation count 35
+   max cap violation count 19
+   hold violation count 3
+   Design area 5186229 um^2 56% utilization.
+
+R19's final stage read worst slack +0.09 ns with the same hold miss
+(-0.05 ns on the same window register chain) and the same 35 slew and 19
+capacitance pins; the setup slack is 0.03 ns less after the different
+antenna rounds. The hold misses and the slew and capacitance pins are
+the repair passes' work (make gemshorn_cdec-eco-pass1, -pass2), the next
+two steps.
