@@ -43,10 +43,13 @@ for path in filter(None, listing.stdout.decode().split("\0")):
     else:
         recorded[path] = (digest, status.st_mtime_ns)
 
-with open(record_path + ".new", "w") as out:
+# A name of its own for each process, since make signoff runs two lanes of
+# make side by side in one build folder
+temporary = f"{record_path}.{os.getpid()}.new"
+with open(temporary, "w") as out:
     for path in sorted(recorded):
         out.write(f"{recorded[path][0]} {recorded[path][1]} {path}\n")
-os.replace(record_path + ".new", record_path)
+os.replace(temporary, record_path)
 
 if restored:
     print(f"restore_dates: {restored} files dated back by content", file=sys.stderr)

@@ -101,6 +101,34 @@ run cdec_viterbi_scan make scan-shift-cdec_viterbi
 run gemshorn_cdec_final chip_final
 run gemshorn_cdec_eco1 make gemshorn_cdec-eco-pass1 NUM_CORES="$cores"
 run gemshorn_cdec_eco2 make gemshorn_cdec-eco-pass2 NUM_CORES="$cores"
+
+# From here two lanes run side by side, since neither reads what the other
+# writes: the own checks of the final database and netlist (lane B, in the
+# background) beside the GDS, sign-off and the hand-off that copies
+# sign-off's parasitics (lane A). Run one after the other they took about
+# seven hours in R19. Lane B holds a few GB at most against sign-off's
+# 31 GB peak (R19); it is the first the kernel stops if the machine's
+# 48 GB run out, so that a memory shortage costs an own check, which can
+# run again, and not the sign-off run.
+lane_b() {
+  echo 500 > /proc/self/oom_score_adj 2>/dev/null || true
+  passed=0
+  failed=0
+  kept=0
+  run gemshorn_cdec_scripts make gemshorn_cdec-scripts
+  run gemshorn_cdec_scan make scan-shift-gemshorn_cdec
+  run analysis make analysis
+  run mbist_gate make mbist-gate
+  # Each of the project's own checks of this lane on a bad input, which it
+  # must fail
+  run faults make cdec_viterbi-check-faults gemshorn_cdec-check-faults scan-shift-cdec_viterbi-fault \
+    scan-shift-gemshorn_cdec-fault analysis-faults mbist-gate-fault gate-power-faults
+  echo "$passed $failed $kept" > "$logs/signoff_lane_b.counts"
+}
+rm -f "$logs/signoff_lane_b.counts"
+lane_b &
+lane_b_pid=$!
+
 run gemshorn_cdec_gds make gemshorn_cdec-gds
 # The kit's minimum metal area rules on the whole hierarchy, where sign-off's
 # extra rule set found markers only in shapes its own layout lacked (R19)
@@ -109,15 +137,21 @@ run gemshorn_cdec_min_area make min-area
 # decks take up to 10 GB each: at six cores and more it exceeded the 48 GB
 # of the build machine (R19), so it gets three at most.
 run gemshorn_cdec_signoff signoff run -j "$(( cores < 3 ? cores : 3 ))" signoff/gemshorn_cdec.toml --out build/signoff/gemshorn_cdec
-run gemshorn_cdec_scripts make gemshorn_cdec-scripts
-run gemshorn_cdec_scan make scan-shift-gemshorn_cdec
-run analysis make analysis
-run mbist_gate make mbist-gate
 run handoff make handoff
+# The checks of this lane on a bad input
+run faults_gds make gds-check-faults min-area-faults handoff-faults
 
-# Each of the project's own checks on a bad input, which it must fail
-run faults make cdec_viterbi-check-faults gemshorn_cdec-check-faults scan-shift-cdec_viterbi-fault \
-  scan-shift-gemshorn_cdec-fault analysis-faults gds-check-faults min-area-faults mbist-gate-fault gate-power-faults handoff-faults
+# A lane that ends without its counts (stopped, or killed for memory) is a
+# failure, never a silent pass.
+wait "$lane_b_pid"
+if read -r lane_passed lane_failed lane_kept < "$logs/signoff_lane_b.counts" 2>/dev/null; then
+  passed=$((passed + lane_passed))
+  failed=$((failed + lane_failed))
+  kept=$((kept + lane_kept))
+else
+  failed=$((failed + 1))
+  echo "FAIL lane B: it ended without its counts, see build/checks/signoff_steps.txt"
+fi
 
 echo "${passed} passed (${kept} of them kept from an earlier part), ${failed} failed"
 [ "$failed" -eq 0 ]
