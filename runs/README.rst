@@ -64,14 +64,21 @@ areas of the level in µm².
    R21    7c898a6  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
    R21    7c898a6  chip          global route  0.00     0.00      -0.07    0         --     --
    R21    7c898a6  chip          detail route  -0.34    -0.35     -0.05    0         0      --
+   R21    7c898a6  chip          final         +0.06    0.00      -0.05    --        --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
 
+- ``r22_clean.rst``: ``make signoff`` from a fresh clone of e6f521e,
+  whose chain runs the own checks of the final database in a lane beside
+  the GDS, sign-off and hand-off; started after R21 was lost.
 - ``r21_clean.rst``: ``make signoff`` from a fresh clone again, on a new
   machine after R20's build folder was lost with the old one; the R21
-  rows are its partition's sign-off (SIGNOFF PASS, R19's figures) and the
-  chip's global and detailed routing, again R19's figures.
+  rows are its partition's sign-off (SIGNOFF PASS, R19's figures), the
+  chip's global and detailed routing (R19's figures) and its final stage
+  after two antenna rounds (setup +0.06 ns where R19 read +0.09 ns after
+  three). The machine was replaced in the first repair pass, and the run
+  was lost with its build folder.
 - ``r20_clean.rst``: ``make signoff`` from a fresh clone, run in parts
   because it takes longer than a working session, with the resume points
   that make it possible; the R20 rows are its steps' sign-off figures

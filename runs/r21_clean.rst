@@ -38,7 +38,7 @@ for the mutants, so the machine was oversubscribed for its 19 minutes):
    cdec_viterbi_scan      1     PASS      101 s
    gemshorn_cdec_final    1     cut at the session's end, in the post-route hook
    gemshorn_cdec_final    2     PASS   11,025 s   resumed 01:59:24 UTC on 24 December (sections 5 to 7)
-   gemshorn_cdec_eco1     2     running, started 05:03:09 UTC
+   gemshorn_cdec_eco1     2     lost: begun 05:03:09 UTC, the machine was replaced before it ended
 
 The partition's sign-off figures equal R19's and R20's: setup +1.3327 ns
 (func and mbist, slow corner), hold +0.0600 ns (fast corner), 13,623
@@ -162,3 +162,16 @@ capacitance pins; the setup slack is 0.03 ns less after the different
 antenna rounds. The hold misses and the slew and capacitance pins are
 the repair passes' work (make gemshorn_cdec-eco-pass1, -pass2), the next
 two steps.
+
+8. End: the machine was replaced
+================================
+
+The session of part 2 ended while the first repair pass
+(``gemshorn_cdec_eco1``) was running, begun at 05:03:09 UTC on 24
+December: the machine was shut down and replaced. The next session found
+no clone, no build folder and no log of the run (``/var/cache`` of the new
+machine held none of them), so the repair pass's result is unknown and
+the chain cannot resume. R21 ends here without a verdict; what it measured
+stands in sections 2 to 7 (the partition's SIGNOFF PASS, the chip to its
+final stage on twelve threads). R22 (r22_clean.rst) starts the chain again
+from nothing.

@@ -1,0 +1,51 @@
+..
+   ==========================================================================
+   r22_clean.rst : make signoff from a clean checkout, with two lanes at the end
+   ==========================================================================
+
+=====================================================
+R22 make signoff from a clean checkout, two-lane tail
+=====================================================
+
+1. Run
+======
+
+R21 (r21_clean.rst) brought the chip to its final stage and was lost in
+its first repair pass when the machine was replaced (r21_clean.rst
+section 8). R22 runs the chain again from nothing: a fresh clone of
+e6f521e in a folder of its own with an empty build folder, ``make signoff
+NUM_CORES=12``, started 05:45:16 UTC on 24 December. Twelve threads are
+pinned for every flow step and the partition's sign-off, as in R21, so
+that the steps up to the chip's final stage repeat R21's figures; the
+chip's sign-off runs at three cores (the script's cap).
+
+e6f521e changes only the order of the chain's last steps against R21's
+7c898a6 (the design, flow, constraints, benches and sign-off
+configuration are R21's): after the second repair pass,
+``scripts/run_signoff.sh`` runs the own checks of the final database and
+netlist (floorplan targets, scan shift, analysis with gate-level power,
+IR drop, reset check and flat timing, memory BIST of the final netlist,
+and their planted faults) as a second lane in the background, beside the
+GDS assembly, the minimum-area check, the chip's sign-off and the hand-off
+with its planted faults, none of which read what the other lane writes.
+By R19's step times the chain's tail after the repair passes shortens
+from about seven hours to the sign-off run's three and a half. The lane
+is the first process that the kernel stops if the machine's memory runs
+out (its OOM score is raised), and a lane that ends without its counts
+fails the run. A mock run of the script with stand-in ``make`` and
+``signoff`` commands (every step one second, ``mbist_gate`` failing) gave
+16 passed, 1 failed and exit status 1, with both lanes' steps in
+``signoff_steps.txt``.
+
+The chain takes about seventeen hours by R19's and R21's step times, so
+it runs in parts: where a session's end cuts it, the next session resumes
+with ``make signoff NUM_CORES=12 SIGNOFF_RESUME=1`` in the same clone and
+build folder, if the machine keeps them.
+
+2. Steps
+========
+
+.. code-block:: text
+
+   step                   part  result  time
+   cdec_viterbi_views     1     running, begun 05:45:17 UTC

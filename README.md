@@ -18,10 +18,12 @@ bench, coverage and mutants; gatesim, power, IR, the routing check's top layer a
 database: flat timing in every mode and corner, the scan shift of all eight chains, the four-state reset check,
 memory BIST of all nine macros, minimum metal area over the whole GDS, utilisation 53.0%, spares 2.17% within
 171.9 µm, and IR drop at 1.25 times the gate-level workload power (chip VDD 1.400% of its 1.5% share). `make signoff`
-from a clean checkout runs in parts, since it takes longer than a working session: R20 (runs/r20_clean.rst) was cut in
-the chip's final step when the machine was replaced and its build folder lost, and R21 (runs/r21_clean.rst) runs the
-chain again from nothing: its partition is signed off again with R19's figures, and the chip is routed with R19's
-wire length and slacks; it has not ended.
+from a clean checkout runs in parts, since it takes longer than a working session, and no such run has ended yet:
+R20 (runs/r20_clean.rst) was cut in the chip's final step when the machine was replaced, and R21
+(runs/r21_clean.rst) signed the partition off again with R19's figures and brought the chip through its final stage
+(setup +0.06 ns, TNS 0, on twelve threads) before it too was lost with its machine, in the first repair pass. R22
+(runs/r22_clean.rst) runs the chain again from nothing, with the own checks of the final database in a lane beside
+the GDS and sign-off.
 
 ![Chip after the second repair pass (run R19, the rebuilt chip's final database before fill, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R16's final database of the earlier RTL is runs/r16_chip_final.png](runs/r19_chip_final.png)
 
@@ -84,7 +86,7 @@ the open items where `signoff` cannot serve the chip.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model tests, case-file checks, the chip's and the partition's benches, coverage and mutants through `signoff`, the inverse-block unit bench, the partition through placement with its floorplan checks and their planted faults, and `signoff --early` on both levels |
 | `make cdec_viterbi-place`, `make gemshorn_cdec-place` | one level through placement (other stages: `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 17 hours, outside CI); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, on the same commit and build folder |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, on the same commit and build folder |
 | `make gemshorn_cdec-post-route` | the post-route hook (routing ECO and antenna rounds) again from the database that detailed routing left (`5_2_route_drt.odb`), then the final stage |
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
 | `make cdec_viterbi-scripts`, `make gemshorn_cdec-scripts` | floorplan, pad, keep-out, spare and chain targets of a level's final database, and the spare-cell list |
@@ -119,11 +121,13 @@ The design is not signed off, and the items below are open. Misses of a level th
   two are one polygon of at least 0.1459 µm². The own `make min-area` (the kit's M1.d and Mn.d on the whole
   hierarchy) finds no marker and fails its planted islands. Three earlier whole runs, at 10, 12 and 6 cores,
   were killed by the machine's 48 GB once the extra rules' decks started; the run at three cores without them
-  peaked at 30.9 GB. `make signoff` from a clean checkout takes about 17 hours on this machine by R19's stage
-  times, more than one session; it now resumes where a session's end cut it, and R20 ran it in parts from a
-  fresh clone of 5470e88 (runs/r20_clean.rst) until the machine was replaced in the chip's final step, with the
-  build folder. R21 runs it again from a fresh clone of 7c898a6 (the same code; runs/r21_clean.rst). It has not
-  ended. Release 1.0 waits for a PASS.
+  peaked at 30.9 GB. `make signoff` from a clean checkout took about 17 hours on this machine by R19's stage
+  times, more than one session; it resumes where a session's end cut it, if the machine keeps the build folder.
+  R20 ran it in parts from a fresh clone of 5470e88 (runs/r20_clean.rst) until the machine was replaced in the
+  chip's final step, with the build folder; R21 (7c898a6, the same code; runs/r21_clean.rst) reached the chip's
+  first repair pass before the same happened. Since e6f521e the own checks of the final database run in a lane
+  beside the GDS, sign-off and hand-off, which shortens the chain by about three and a half hours; R22 runs it from
+  a fresh clone of e6f521e (runs/r22_clean.rst). No run of it has ended. Release 1.0 waits for a PASS.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
   wire assigned to itself (still so in signoff 1.6d), so the flattened final netlist does not build in Verilator:
