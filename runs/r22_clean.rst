@@ -37,8 +37,13 @@ fails the run. A mock run of the script with stand-in ``make`` and
 16 passed, 1 failed and exit status 1, with both lanes' steps in
 ``signoff_steps.txt``.
 
-The chain takes about seventeen hours by R19's and R21's step times, so
-it runs in parts: where a session's end cuts it, the next session resumes
+Beside it, a CI dry run of 651c3cf (the same code; ``bash .ci/run`` in
+another fresh clone with an empty HOME, CI=true and only the tool paths
+in its environment, at the lowest priority so that the chain kept its
+twelve threads): 16 passed, 0 failed, 18 min 51 s.
+
+The chain takes about fourteen hours by R19's and R21's step times with
+the two lanes, so it runs in parts: where a session's end cuts it, the next session resumes
 with ``make signoff NUM_CORES=12 SIGNOFF_RESUME=1`` in the same clone and
 build folder, if the machine keeps them.
 
@@ -48,4 +53,11 @@ build folder, if the machine keeps them.
 .. code-block:: text
 
    step                   part  result  time
-   cdec_viterbi_views     1     running, begun 05:45:17 UTC
+   cdec_viterbi_views     1     PASS    1,872 s
+   cdec_viterbi_signoff   1     PASS      660 s   SIGNOFF PASS cdec_viterbi: 28 passed
+   cdec_viterbi_scripts   1     PASS        9 s
+
+The partition's sign-off figures are R21's: setup +1.3327 ns, hold
++0.0600 ns, 13,623 cells, 0.644 m of wire, 24.892 mW. Its views took
+1,872 s against R21's 1,692 s and its sign-off 660 s against 422 s; the
+CI dry run shared the machine for the first 19 minutes of the views.
