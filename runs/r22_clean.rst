@@ -56,8 +56,21 @@ build folder, if the machine keeps them.
    cdec_viterbi_views     1     PASS    1,872 s
    cdec_viterbi_signoff   1     PASS      660 s   SIGNOFF PASS cdec_viterbi: 28 passed
    cdec_viterbi_scripts   1     PASS        9 s
+   cdec_viterbi_scan      1     PASS       80 s
+   gemshorn_cdec_final    1     running, begun 06:28:58 UTC
 
 The partition's sign-off figures are R21's: setup +1.3327 ns, hold
 +0.0600 ns, 13,623 cells, 0.644 m of wire, 24.892 mW. Its views took
 1,872 s against R21's 1,692 s and its sign-off 660 s against 422 s; the
 CI dry run shared the machine for the first 19 minutes of the views.
+
+3. Chip to global routing
+=========================
+
+The chip's final step ran synthesis, floorplan, placement and the clock
+tree from 06:29 to 07:06 (4_cts.odb at 07:06:39) and global routing in
+28 minutes (5_1_grt.odb at 07:34:26). Global routing repeats R21's
+figures: 9,916,142 um of wire with no overflow, 55 and 7 hold buffers,
+359, 12 and 3 diodes in its antenna rounds, worst setup slack +0.08 ns
+in the flow's report. Detailed routing started at 07:34 on twelve
+threads.
