@@ -106,6 +106,32 @@ include scripts/handoff.mk
 # Memory BIST and gate-level power of the final netlist
 include scripts/exit_checks.mk
 
+# Stand-in for sign-off's rtl check of the chip (signoff/pending,
+# gemshorn_cdec:rtl). That check completes on the chip's clock-tree database
+# (4_cts) and fails on every database after the global-route repair
+# (R22, runs/r22_clean.rst section 4), so the final netlist is tied to the
+# RTL in two proved steps: the rtl check on 4_cts (clock-tree netlist equal
+# to the RTL) and the equiv check on 4_cts and on the final database (each
+# equal to the synthesised netlist). check_passed.py reads each report,
+# since a run with --only exits 0 where a check on a pending row fails.
+RTL_STANDIN_RUN ?= $(BUILD)/gemshorn_cdec
+RTL_STANDIN_STAGE ?= 4_cts
+RTL_STANDIN_OUT ?= $(BUILD)/signoff/gemshorn_cdec.rtl_standin
+RTL_STANDIN_FINAL_RUN ?= $(CHIP_RUN)
+.PHONY: rtl-stand-in rtl-stand-in-fault
+rtl-stand-in:
+	$(SIGNOFF) signoff/gemshorn_cdec.toml --only rtl,equiv -D run=$(RTL_STANDIN_RUN) -D stage=$(RTL_STANDIN_STAGE) \
+	  --out $(RTL_STANDIN_OUT)
+	python3 scripts/check_passed.py $(RTL_STANDIN_OUT)/report.json rtl equiv
+	$(SIGNOFF) signoff/gemshorn_cdec.toml --only equiv -D run=$(RTL_STANDIN_FINAL_RUN) --out $(RTL_STANDIN_OUT)_final
+	python3 scripts/check_passed.py $(RTL_STANDIN_OUT)_final/report.json equiv
+
+# The same on the global-routed database, where the rtl check fails: the
+# stand-in must fail there.
+rtl-stand-in-fault:
+	scripts/expect_failure.sh <(printf '%s\n' "rtl") $(MAKE) --no-print-directory rtl-stand-in \
+	  RTL_STANDIN_STAGE=5_1_grt RTL_STANDIN_OUT=$(BUILD)/signoff/gemshorn_cdec.rtl_standin_fault
+
 # ----------------------------------------------------------------------------
 # Every level, one stage
 # ----------------------------------------------------------------------------

@@ -74,3 +74,77 @@ figures: 9,916,142 um of wire with no overflow, 55 and 7 hold buffers,
 359, 12 and 3 diodes in its antenna rounds, worst setup slack +0.08 ns
 in the flow's report. Detailed routing started at 07:34 on twelve
 threads.
+
+4. The rtl check on the chip's intermediate databases
+=====================================================
+
+The pending row ``gemshorn_cdec:rtl`` read the rtl check's failure on
+R16's and R19's final netlists as a comparison that sets registers merged
+by synthesis against their originals. While R22's detailed routing ran,
+the check was run on R22's own earlier databases, each with ``signoff run
+signoff/gemshorn_cdec.toml --only rtl -D run=... -D stage=STAGE`` (signoff
+1.6d, patience 16, one or two cores, a folder of its own; the partition's
+views of R22):
+
+.. code-block:: text
+
+   database              rtl check                                             time
+   3_place.odb           PASS 6 of 6: 14,347 of 14,347 registers' next states,   852 s
+                         14,166 clocks and resets, 2,133 of 2,133 macro inputs
+                         proved equal to the RTL (scan_en = 0)
+   4_cts.odb             PASS 6 of 6, the same counts                            860 s
+   5_1_grt.odb           OPEN 4 of 6: 1,083 of 12,967 registers and 7 of 2,133   630 s
+                         macro inputs differ (rst_n of decoders 1 and 2,
+                         A_BIST_EN of five banks); 751 RTL registers unmatched
+   5_1_grt.odb, copy     OPEN 4 of 6, the same 1,083 and 7                       549 s
+   without its 1,049
+   antenna diodes
+
+   equiv check (against the synthesised netlist 1_2_yosys.v)
+   4_cts.odb             PASS 6 of 6                                              71 s
+   5_1_grt.odb           PASS 6 of 6                                              77 s
+
+So the placed and clock-tree netlists, which hold the same synthesis and
+its merged registers, pass, and the reading of the row is wrong. Between
+the clock tree and the global route the flow adds 1,049 antenna diodes,
+254 buffers and 62 hold delay cells and resizes 84 cells (a comparison of
+the two written netlists, instance by instance); removing the diodes does
+not change the result. The cones of the seven differing macro inputs are
+cell for cell the same in both netlists (the buffer chain from decoder 0's
+reset synchroniser to decoder 1's rst_n, and from bank 5's bist_select
+register to bank 4's A_BIST_EN), yet the check proves them at 4_cts and
+finds them different at 5_1_grt, and the equiv check proves both
+netlists equal to the synthesised one. The failure thus follows the
+check's matching of registers across a larger netlist, not a change of
+function: the row stays a ``tool:`` row, restated with these figures.
+
+Its stand-in is now ``make rtl-stand-in``: the rtl and equiv checks on
+the clock-tree database (that netlist equal to the RTL, and to the
+synthesised one) and the equiv check on the final database (equal to the
+synthesised one), each read from its report by
+``scripts/check_passed.py``, since a run with ``--only`` exits 0 where a
+check on a pending row fails. Together these tie the final netlist to the
+RTL in proved steps with scan_en = 0. ``make rtl-stand-in-fault`` runs
+the same on the global-routed database, where it must fail.
+
+Both targets were run on R22's databases (the partition's views and the
+chip's run folder linked into the working tree's build folder, one core,
+beside the router):
+
+.. code-block:: text
+
+   make rtl-stand-in            4_cts: PASS equiv 6 of 6 (98 s), PASS rtl 6 of 6 (914 s), check_passed.py:
+                                PASS rtl, PASS equiv; then the final database's equiv:
+                                ERROR equiv "there is no file .../gemshorn_cdec_eco2/1_2_yosys.v"
+                                (R22 has no final database yet), and the target fails, as a check
+                                that cannot run must
+   make rtl-stand-in-fault      5_1_grt: PASS equiv 6 of 6 (117 s), OPEN rtl 4 of 6 (741 s, the
+                                1,083 registers and 7 macro inputs); check_passed.py: FAIL rtl: open;
+                                the fault case passes (12 min 39 s)
+
+The stand-in's last step, equiv on the final database, is the whole
+sign-off run's own equiv check, which R22 runs in its chain. These
+commits (the target, scripts/check_passed.py and the restated pending
+row) come after e6f521e, the clone's commit: R22's chain does not run the
+target, and its sign-off run carries the row's earlier text, whose
+verdict (the rtl check open on a ``tool:`` row) is the same.

@@ -95,6 +95,7 @@ the open items where `signoff` cannot serve the chip.
 | `make gemshorn_cdec-gds` | the chip GDS with the kit's seal ring and tiled fill, checked with the kit's density deck |
 | `make min-area`, `make min-area-faults` | the kit's minimum metal area rules (M1.d, Mn.d) on the chip's filled GDS with the partitions' layout in it, standing in for those rules of sign-off's extra rule set; the fault case plants a Metal2 and a Metal3 island, which must fail |
 | `make handoff` | the integrator's views into `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, both levels, keep-out black box) and the list of what it wrote; `make handoff-faults` plants a fault in each generator |
+| `make rtl-stand-in`, `make rtl-stand-in-fault` | the stand-in for sign-off's rtl check of the chip: `signoff run --only rtl,equiv` on the chip's clock-tree database and `--only equiv` on its final database, each report read by `scripts/check_passed.py`; the fault case runs it on the global-routed database, where the rtl check fails |
 | `make mbist-gate`, `make mbist-gate-fault` | memory BIST of all nine macros on the chip's final netlist (Icarus), and the same with one SRAM bit stuck, which must fail |
 | `make gate-power`, `make gate-power-faults` | the workload and low-rate runs on the final netlist (Verilator), their activity read with the final SPEF, and the IR drop at 1.25 times the larger power, which the limit is held to; the same drop from RTL activity is printed beside it as an estimate |
 | `sh tests/unit/run_cdec_inverse_block.sh` | the inverse address blocks against the model's inverse permutation (also in CI) |
@@ -136,11 +137,13 @@ The design is not signed off, and the items below are open. Misses of a level th
   activity (`make gate-power`), both run on R19 pass 2. The routing check counts the 34 signal ports on their bond
   pads, which the kit draws on TopMetal2, as signal routing above Metal5; the own check holds every signal wire to
   Metal1 to Metal5 (0 nets above Metal5 on R19). Its rtl check on R19 reports 1,341 of 12,813 registers and 7 macro
-  inputs as differing; by the project's reading of its points list (not a proof), its registers without a partner
-  are those that synthesis merged with a copy or removed as constant (the three decoders' reset synchronisers,
-  merged into one, among them), and the differing ones lie in their cones, where a comparison not held to the
-  states the RTL can reach sets a merged copy against its original. The equiv check, the bench on the synthesised netlist and
-  the own gate-level runs stand in. The parasitics row is gone: on R19 every loaded net extracts whole.
+  inputs as differing. On R22's own databases the same check proves the placed and the clock-tree netlists equal to
+  the RTL (14,347 registers, 2,133 macro inputs) and fails from the global-routed one on, with the same seven macro
+  inputs whose cones are cell for cell unchanged, while the equiv check proves both netlists equal to the
+  synthesised one (runs/r22_clean.rst section 4); the earlier reading, that registers merged by synthesis caused it,
+  was wrong. `make rtl-stand-in` stands in: rtl and equiv on the clock-tree database and equiv on the final one,
+  which tie the final netlist to the RTL in proved steps; it fails on the global-routed database
+  (`make rtl-stand-in-fault`). The parasitics row is gone: on R19 every loaded net extracts whole.
 - **Weaknesses found and not yet answered.** The address take between a reader and its inverse block spans the hub
   in one cycle (-2.74 ns after the tree in R17c, repaired after global routing). The setup margin at sign-off is
   thin: the worst path (+0.093 ns, func, slow) runs inside reader 0 from its ready flag to its pool-ready flags, and
