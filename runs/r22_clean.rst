@@ -40,7 +40,8 @@ fails the run. A mock run of the script with stand-in ``make`` and
 Beside it, a CI dry run of 651c3cf (the same code; ``bash .ci/run`` in
 another fresh clone with an empty HOME, CI=true and only the tool paths
 in its environment, at the lowest priority so that the chain kept its
-twelve threads): 16 passed, 0 failed, 18 min 51 s.
+twelve threads): 16 passed, 0 failed, 18 min 51 s; of fca6f31, the same
+way beside the router: 16 passed, 0 failed, 19 min 25 s.
 
 The chain takes about fourteen hours by R19's and R21's step times with
 the two lanes, so it runs in parts: where a session's end cuts it, the next session resumes
