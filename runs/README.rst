@@ -65,13 +65,19 @@ areas of the level in µm².
    R21    7c898a6  chip          global route  0.00     0.00      -0.07    0         --     --
    R21    7c898a6  chip          detail route  -0.34    -0.35     -0.05    0         0      --
    R21    7c898a6  chip          final         +0.06    0.00      -0.05    --        --     --
+   R22    e6f521e  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
+   R22    e6f521e  chip          global route  +0.08    0.00      --       0         --     --
+   R22    e6f521e  chip          detail route  -0.34    -0.35     -0.05    0         0      --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
 
 - ``r22_clean.rst``: ``make signoff`` from a fresh clone of e6f521e,
   whose chain runs the own checks of the final database in a lane beside
-  the GDS, sign-off and hand-off; started after R21 was lost.
+  the GDS, sign-off and hand-off; started after R21 was lost. Its rows
+  repeat R21's figures through detailed routing; its section 4 runs the
+  rtl check on the chip's placed, clock-tree and global-routed databases
+  (pass, pass, fail), which restated the check's tool: row.
 - ``r21_clean.rst``: ``make signoff`` from a fresh clone again, on a new
   machine after R20's build folder was lost with the old one; the R21
   rows are its partition's sign-off (SIGNOFF PASS, R19's figures), the

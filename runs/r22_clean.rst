@@ -58,7 +58,7 @@ build folder, if the machine keeps them.
    cdec_viterbi_signoff   1     PASS      660 s   SIGNOFF PASS cdec_viterbi: 28 passed
    cdec_viterbi_scripts   1     PASS        9 s
    cdec_viterbi_scan      1     PASS       80 s
-   gemshorn_cdec_final    1     running, begun 06:28:58 UTC
+   gemshorn_cdec_final    1     cut at the session's end, in the post-route hook's routing ECO
 
 The partition's sign-off figures are R21's: setup +1.3327 ns, hold
 +0.0600 ns, 13,623 cells, 0.644 m of wire, 24.892 mW. Its views took
@@ -149,3 +149,31 @@ commits (the target, scripts/check_passed.py and the restated pending
 row) come after e6f521e, the clone's commit: R22's chain does not run the
 target, and its sign-off run carries the row's earlier text, whose
 verdict (the rtl check open on a ``tool:`` row) is the same.
+
+5. Detailed routing, and where part 1 ends
+==========================================
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.       (18th iteration)
+   Total wire length = 7769932 um.
+   Took 11636 seconds: detailed_route ...
+   route_eco: before setup WNS -0.336 ns, TNS -0.352 ns; hold WNS -0.048 ns
+   route_eco: 37 pins over the slew or capacitance limit
+   route_eco: 120 nets over the antenna ratio
+   route_eco: sized  setup WNS 0.230 ns, TNS 0.000 ns; hold WNS -0.048 ns
+
+Detailed routing repeats R21 on the same twelve threads: 0 violations
+after the 18th iteration, 7,769,932 um of wire, and the routing ECO's
+first figures in the router's session (+0.230 ns after sizing) are
+R21's part-1 figures. It took 11,636 s (R21 11,692 s); 5_2_route_drt.odb
+was written at 10:48:45. The rtl-check runs of section 4 and a CI dry run
+shared the machine at one core each and the lowest priority.
+
+Part 1 ends at the session's end in the hook's routing ECO, before
+5_2_route_eco.odb. A later session resumes with ``make signoff
+NUM_CORES=12 SIGNOFF_RESUME=1`` in the same clone
+(/var/cache/gemshorn-clean/src, an unchanged checkout of e6f521e) and
+build folder, which keeps the four partition steps and starts the hook
+again from 5_2_route_drt.odb; if the machine does not keep them, the
+chain starts again from nothing.

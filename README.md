@@ -23,7 +23,8 @@ R20 (runs/r20_clean.rst) was cut in the chip's final step when the machine was r
 (runs/r21_clean.rst) signed the partition off again with R19's figures and brought the chip through its final stage
 (setup +0.06 ns, TNS 0, on twelve threads) before it too was lost with its machine, in the first repair pass. R22
 (runs/r22_clean.rst) runs the chain again from nothing, with the own checks of the final database in a lane beside
-the GDS and sign-off.
+the GDS and sign-off: in its first part the partition is signed off again and the chip routed with 0 violations,
+both with R21's figures; it resumes from the routed database.
 
 ![Chip after the second repair pass (run R19, the rebuilt chip's final database before fill, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R16's final database of the earlier RTL is runs/r16_chip_final.png](runs/r19_chip_final.png)
 
