@@ -107,9 +107,9 @@ include scripts/handoff.mk
 include scripts/exit_checks.mk
 
 # Stand-in for sign-off's rtl check of the chip (signoff/pending,
-# gemshorn_cdec:rtl). That check completes on the chip's clock-tree database
-# (4_cts) and fails on every database after the global-route repair
-# (R22, runs/r22_clean.rst section 4), so the final netlist is tied to the
+# gemshorn_cdec:rtl). That check passes on the chip's clock-tree database
+# (4_cts) and fails on the global-routed one (R22, runs/r22_clean.rst
+# section 4) as on R16's and R19's final ones, so the final netlist is tied to the
 # RTL in two proved steps: the rtl check on 4_cts (clock-tree netlist equal
 # to the RTL) and the equiv check on 4_cts and on the final database (each
 # equal to the synthesised netlist). check_passed.py reads each report,

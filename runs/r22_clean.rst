@@ -115,8 +115,9 @@ cell for cell the same in both netlists (the buffer chain from decoder 0's
 reset synchroniser to decoder 1's rst_n, and from bank 5's bist_select
 register to bank 4's A_BIST_EN), yet the check proves them at 4_cts and
 finds them different at 5_1_grt, and the equiv check proves both
-netlists equal to the synthesised one. The failure thus follows the
-check's matching of registers across a larger netlist, not a change of
+netlists equal to the synthesised one. By this reading of the results
+(not a proof about the check's own working), the failure follows the
+check's matching of registers across the larger netlist, not a change of
 function: the row stays a ``tool:`` row, restated with these figures.
 
 Its stand-in is now ``make rtl-stand-in``: the rtl and equiv checks on

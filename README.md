@@ -139,7 +139,7 @@ The design is not signed off, and the items below are open. Misses of a level th
   pads, which the kit draws on TopMetal2, as signal routing above Metal5; the own check holds every signal wire to
   Metal1 to Metal5 (0 nets above Metal5 on R19). Its rtl check on R19 reports 1,341 of 12,813 registers and 7 macro
   inputs as differing. On R22's own databases the same check proves the placed and the clock-tree netlists equal to
-  the RTL (14,347 registers, 2,133 macro inputs) and fails from the global-routed one on, with the same seven macro
+  the RTL (14,347 registers, 2,133 macro inputs) and fails on the global-routed one, with the same seven macro
   inputs whose cones are cell for cell unchanged, while the equiv check proves both netlists equal to the
   synthesised one (runs/r22_clean.rst section 4); the earlier reading, that registers merged by synthesis caused it,
   was wrong. `make rtl-stand-in` stands in: rtl and equiv on the clock-tree database and equiv on the final one,
