@@ -77,7 +77,9 @@
       "tests/cases/ring.hex",
       "tests/cases/framing.hex",
       "tests/cases/test_mode.hex",
-      "tests/cases/reset_decode.hex"
+      "tests/cases/reset_decode.hex",
+      "tests/cases/empty_level.hex",
+      "tests/cases/frame_queue.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -90,9 +92,9 @@
       "+test=apply",
       "+test=mbist",
       "+test=ring",
-      "+test=framing",
+      "+test=framing,frame_queue",
       "+test=test_mode",
-      "+test=reset_decode"
+      "+test=reset_decode,empty_level"
     ]
   },
   "spec": "doc/specification.rst",

@@ -94,6 +94,8 @@ module cdec_frame_sequencer (
 
     localparam logic [9:0] SDC_BASE = 10'd960;
 
+    localparam int QUEUE_DEPTH = 6;
+
     logic restarting;
     logic tables_usable;
 
@@ -103,8 +105,11 @@ module cdec_frame_sequencer (
 
     logic        msc_pending;
     logic [2:0]  msc_pending_region;
+    logic [2:0]  queue_count;
+    logic [QUEUE_DEPTH-1:0][2:0] queue_region;
+    logic [5:0]  queue_busy;
     logic        sdc_pending;
-    logic        sdc_first;
+    logic [2:0]  sdc_ahead;
     logic        active;
     logic        active_sdc;
     logic [2:0]  active_region;
@@ -117,8 +122,7 @@ module cdec_frame_sequencer (
     logic        finish;
     logic        msc_due;
     logic        sdc_due;
-    logic        msc_pending_next;
-    logic [2:0]  msc_pending_region_next;
+    logic [5:0]  queue_busy_next;
     logic        sdc_pending_next;
     logic        active_next;
     logic        active_sdc_next;
@@ -209,7 +213,7 @@ module cdec_frame_sequencer (
             take_wrap = take_wrap - 4'd6;
         end
         take_region = take_wrap[2:0];
-        take_decode = window_complete && window_started && !spoiled[take_region] && !msc_pending;
+        take_decode = window_complete && window_started && !spoiled[take_region];
     end
 
     always_ff @(posedge core_clk or negedge rst_n) begin
@@ -242,9 +246,14 @@ module cdec_frame_sequencer (
 
     // Decodes run one at a time, in the order in which they became due, and
     // the next one waits until the packer has drained the output regions and
-    // the inverse address tables are complete.
+    // the inverse address tables are complete. Due MSC frames wait in a
+    // queue, and a waiting SDC block goes after the sdc_ahead frames that
+    // were due before it.
+    assign msc_pending        = queue_count != 3'd0;
+    assign msc_pending_region = queue_region[0];
+
     assign start_msc = !active && take_state == TAKE_IDLE && tables_usable && msc_pending
-                    && (!sdc_pending || !sdc_first);
+                    && (!sdc_pending || sdc_ahead != 3'd0);
     assign start_sdc = !active && take_state == TAKE_IDLE && tables_usable && sdc_pending && !start_msc;
     // The decoders raise dec_busy a few cycles after their start, so the end
     // of a decode is not looked for until settle has run out.
@@ -255,8 +264,13 @@ module cdec_frame_sequencer (
 
     // next pending and active state
     always_comb begin
-        msc_pending_next        = msc_due || (msc_pending && !start_msc);
-        msc_pending_region_next = msc_due ? take_region : msc_pending_region;
+        queue_busy_next = queue_busy;
+        if (start_msc) begin
+            queue_busy_next[msc_pending_region] = 1'b0;
+        end
+        if (msc_due) begin
+            queue_busy_next[take_region] = 1'b1;
+        end
         sdc_pending_next        = sdc_due || (sdc_pending && !start_sdc);
         active_next             = start_msc || start_sdc || (active && !finish);
         active_sdc_next         = start_msc ? 1'b0 : (start_sdc ? 1'b1 : active_sdc);
@@ -265,26 +279,35 @@ module cdec_frame_sequencer (
 
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
-            msc_pending        <= 1'b0;
-            msc_pending_region <= '0;
-            sdc_pending        <= 1'b0;
-            sdc_first          <= 1'b0;
+            queue_count  <= '0;
+            queue_region <= '0;
+            queue_busy   <= '0;
+            sdc_pending  <= 1'b0;
+            sdc_ahead    <= '0;
         end else begin
-            msc_pending        <= msc_pending_next;
-            msc_pending_region <= msc_pending_region_next;
-            sdc_pending        <= sdc_pending_next;
-            if (msc_due) begin
-                sdc_first <= sdc_pending;
-            end
-            if (sdc_due) begin
-                if (!msc_pending) begin
-                    sdc_first <= 1'b1;
+            queue_count <= queue_count + 3'(msc_due) - 3'(start_msc);
+            if (start_msc) begin
+                for (int q = 0; q < QUEUE_DEPTH - 1; q++) begin
+                    queue_region[q] <= queue_region[q + 1];
                 end
-            end else if (start_sdc) begin
-                sdc_first <= 1'b0;
+            end
+            if (msc_due) begin
+                queue_region[queue_count - 3'(start_msc)] <= take_region;
+            end
+            queue_busy  <= queue_busy_next;
+            sdc_pending <= sdc_pending_next;
+            if (sdc_due) begin
+                sdc_ahead <= queue_count - 3'(start_msc);
+            end else if (start_msc && sdc_pending) begin
+                sdc_ahead <= sdc_ahead - 3'd1;
             end
         end
     end
+
+    // Each queued frame holds its region busy, so with all six queued every
+    // further cell is dropped and no frame can fall due.
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+        msc_due |-> queue_count != 3'(QUEUE_DEPTH) || start_msc);
 
     always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -321,10 +344,7 @@ module cdec_frame_sequencer (
     // The busy flags leave from flops, loaded from the next pending and
     // active state, because the writer's drop decision behind them is long.
     always_comb begin
-        region_busy_next = '0;
-        if (msc_pending_next) begin
-            region_busy_next[msc_pending_region_next] = 1'b1;
-        end
+        region_busy_next = queue_busy_next;
         if (active_next && !active_sdc_next) begin
             region_busy_next[active_region_next] = 1'b1;
         end

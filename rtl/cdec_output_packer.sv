@@ -407,6 +407,7 @@ module cdec_output_packer (
     logic         zero_present;
     logic         zero_pop;
     logic         zero_done;
+    logic         zero_empty;
     logic [1:0]       chunk_fill;
     logic [1:0][7:0]  chunk_queue_bits;
     logic [1:0][3:0]  chunk_queue_count;
@@ -439,6 +440,9 @@ module cdec_output_packer (
     logic [13:0]  next_length;
     logic         next_part_over;
     logic         extract;
+
+    // A level 0 without steps gives no word, not even a last one.
+    assign zero_empty    = steps_a[0] == 13'd0 && steps_b[0] == 13'd0;
 
     assign level         = level_of(segment);
     assign segment_after = next_segment(segment_valid, segment);
@@ -546,7 +550,7 @@ module cdec_output_packer (
             running        <= 1'b1;
             segment        <= SEGMENT_START;
             zero_taken     <= 1'b0;
-            zero_done      <= 1'b0;
+            zero_done      <= zero_empty;
         end else begin
             zero_taken <= zero_pop;
             if (zero_taken && dec_last[0]) begin

@@ -155,6 +155,8 @@ module gemshorn_cdec_tb;
             "framing":      begin if_period = 19.977; ring_period = 40.021; if_phase = 9.4;  ring_phase = 25.8; watchdog_us = 450.0;  end
             "test_mode":    begin if_period = 20.017; ring_period = 39.983; if_phase = 5.5;  ring_phase = 11.1; watchdog_us = 1300.0; end
             "reset_decode": begin if_period = 19.993; ring_period = 40.047; if_phase = 13.3; ring_phase = 3.7;  watchdog_us = 1600.0; end
+            "empty_level":  begin if_period = 20.011; ring_period = 39.993; if_phase = 7.9;  ring_phase = 31.7; watchdog_us = 700.0;  end
+            "frame_queue":  begin if_period = 19.983; ring_period = 40.017; if_phase = 12.6; ring_phase = 5.1;  watchdog_us = 900.0;  end
             default:        fail($sformatf("unknown test '%s'", test_name));
         endcase
         core_phase = 0.37 * core_period;
@@ -249,6 +251,9 @@ module gemshorn_cdec_tb;
 
         for (int i = 0; i < CASE_WORDS; i++)
             case_words[i] = '1;
+        config_count = 0;
+        frame_count  = 0;
+        decode_count = 0;
         for (int i = 0; i < MAX_RECORDS; i++) begin
             config_at[i]   = 0;
             config_size[i] = 0;
@@ -2250,9 +2255,154 @@ module gemshorn_cdec_tb;
         check_counters(3, -1, -1, -1, 1, 0);
     endtask
 
+    // MSC level 0 without steps, whose decoder gives no word: each decode
+    // ends once level 1's bytes have left, is counted, and lets the next one
+    // start. Then an SDC block whose only level has no steps. That part
+    // starts from a core reset, so that a decode left running by the first
+    // part cannot hide its outcome.
+    task automatic run_empty_level();
+        start_chip();
+        load_config(0);
+        apply_config(1);
+
+        for (int f = 0; f < 3; f++) begin
+            push_frame(f);
+            expect_decode(f);
+        end
+        wait_decodes_out(20000);
+        wait_input_drained();
+        check_counters(3, 0, 0, 0, 0, 0);
+        expect_register(REG_STATUS, 16'h0000);
+
+        // SDC block without information bits
+        ring_write(REG_SDC_CELLS, 16'(config_value(1, REG_SDC_CELLS)));
+        ring_write(REG_CONTROL, CONTROL_CORE);
+        expect_register(REG_STATUS, 16'h0002, 16'h0002);
+        for (int d = 0; d < 3; d++)
+            abandon_decode(d);
+        apply_config(1);
+        push_frame(3);
+        push_frame(4);
+        wait_input_drained();
+        wait_register(REG_SDC_DECODED, 16'd1, 10);
+        expect_register(REG_STATUS, 16'h0000);
+
+        push_frame(5);
+        expect_decode(3);
+        wait_decodes_out(5000);
+        wait_input_drained();
+        check_counters(1, 1, 0, 0, 1, 0);
+        expect_register(REG_STATUS, 16'h0000);
+    endtask
+
+    // Six frames back to back, each decode about eight frames long: frames
+    // that fall due while a decode runs wait for it and are decoded in order.
+    // Then an SDC block falls due while two frames wait, and its bytes leave
+    // between theirs and those of the frame after it.
+    task automatic run_frame_queue();
+        logic [7:0] address;
+
+        start_chip();
+        load_config(0);
+        apply_config(1);
+
+        for (int f = 0; f < 6; f++) begin
+            push_frame(f);
+            expect_decode(f);
+        end
+        wait_decodes_out(20000);
+        wait_input_drained();
+        check_counters(6, 0, 0, 0, 0, 0);
+        if (!decode_done[0] || frame_last_time[5] >= decode_done_time[0])
+            fail("the last frame was not in before the first decode had left, so no frame waited");
+
+        // SDC block among waiting frames. Frames of the first part that have
+        // not left by now never will, so they are no longer expected.
+        for (int d = 0; d < 6; d++)
+            abandon_decode(d);
+        ring_write(REG_SDC_CELLS, 16'(config_value(1, REG_SDC_CELLS)));
+        for (int offset = 0; offset < 9; offset++) begin
+            address = LEVEL_SDC_0 + 8'(offset);
+            ring_write(address, 16'(config_value(1, address)));
+        end
+        apply_config(0);
+        push_frame(6);
+        wait_input_drained();
+        wait_apply_taken();
+
+        for (int f = 7; f < 12; f++)
+            push_frame(f);
+        for (int d = 6; d < 11; d++)
+            expect_decode(d);
+        wait_decodes_out(20000);
+        wait_input_drained();
+        check_counters(10, 1, 0, 0, 1, 0);
+        if (!decode_done[6] || frame_last_time[10] >= decode_done_time[6])
+            fail("the SDC block was not complete while the frames before it waited");
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
+
+    string tests [$];
+
+    // A run may chain tests, separated by commas
+    function automatic void split_tests(input string list);
+        int first;
+        first = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list[i] == ",") begin
+                tests.push_back(list.substr(first, i - 1));
+                first = i + 1;
+            end
+        end
+    endfunction
+
+    // Bench state that one test of a chain leaves behind
+    task automatic clear_run_state();
+        beat_queue.delete();
+        expect_queue.delete();
+        idle_run            = 0;
+        idle_requests       = 0;
+        sparse_input        = 1'b0;
+        input_quiet         = 1'b0;
+        accept_unchecked    = 1'b0;
+        reset_quiet         = 1'b0;
+        monitor_position    = 0;
+        start_watch_armed   = 1'b0;
+        release_check_armed = 1'b0;
+        dropped_low_total   = 0;
+        dropped_high_total  = 0;
+        worst_millicycles   = 0;
+        for (int i = 0; i < MAX_RECORDS; i++) begin
+            frame_last_time[i]     = 0.0;
+            frame_cells_sampled[i] = 0;
+            decode_done[i]         = 1'b0;
+            decode_done_time[i]    = 0.0;
+            decode_mismatches[i]   = 0;
+        end
+    endtask
+
+    task automatic run_test();
+        case (test_name)
+            "workload":     run_workload();
+            "lowrate":      run_lowrate();
+            "uep":          run_uep();
+            "reset_chip":   run_reset_chip();
+            "reset_core":   run_reset_core();
+            "reset_if":     run_reset_if();
+            "apply":        run_apply();
+            "mbist":        run_mbist();
+            "ring":         run_ring();
+            "framing":      run_framing();
+            "test_mode":    run_test_mode();
+            "reset_decode": run_reset_decode();
+            "empty_level":  run_empty_level();
+            "frame_queue":  run_frame_queue();
+            default:        fail("no such run");
+        endcase
+    endtask
 
     initial begin : watchdog
         wait (setup_done);
@@ -2263,40 +2413,45 @@ module gemshorn_cdec_tb;
     end
 
     initial begin : main
+        string list;
         string period_text;
+        real   watchdog_total;
+        int    errors_before;
 
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "workload";
+        if (!$value$plusargs("test=%s", list))
+            list = "workload";
+        split_tests(list);
         if ($value$plusargs("period_ns=%s", period_text))
             core_period = period_text.atoreal();
-        choose_clocks();
-        load_case();
-        note($sformatf("run %s: core %0.3f ns, if %0.3f ns, ring %0.3f ns", test_name, core_period,
-                       if_period, ring_period));
-        setup_done = 1'b1;
 
-        if (error_count == 0) begin
-            case (test_name)
-                "workload":     run_workload();
-                "lowrate":      run_lowrate();
-                "uep":          run_uep();
-                "reset_chip":   run_reset_chip();
-                "reset_core":   run_reset_core();
-                "reset_if":     run_reset_if();
-                "apply":        run_apply();
-                "mbist":        run_mbist();
-                "ring":         run_ring();
-                "framing":      run_framing();
-                "test_mode":    run_test_mode();
-                "reset_decode": run_reset_decode();
-                default:        fail("no such run");
-            endcase
+        // The loop runs backwards, so that the first test's clocks stay. The
+        // watchdog covers every test.
+        watchdog_total = 0.0;
+        for (int t = tests.size() - 1; t >= 0; t--) begin
+            test_name = tests[t];
+            choose_clocks();
+            watchdog_total += watchdog_us;
         end
+        watchdog_us = watchdog_total;
 
-        // Stale bytes may still be on their way
-        wait_if_cycles(200);
-        if (expect_queue.size() != 0)
-            fail($sformatf("%0d expected decodes never came out", expect_queue.size()));
+        // Each test starts from its own chip reset and case file
+        foreach (tests[t]) begin
+            test_name = tests[t];
+            if (t > 0)
+                clear_run_state();
+            errors_before = error_count;
+            load_case();
+            note($sformatf("run %s: core %0.3f ns, if %0.3f ns, ring %0.3f ns", test_name, core_period,
+                           if_period, ring_period));
+            setup_done = 1'b1;
+            if (error_count == errors_before)
+                run_test();
+
+            // Stale bytes may still be on their way
+            wait_if_cycles(200);
+            if (expect_queue.size() != 0)
+                fail($sformatf("%s: %0d expected decodes never came out", test_name, expect_queue.size()));
+        end
         note($sformatf("%0d bytes out, %0d ring frames", bytes_received, ring_frames));
         if (error_count == 0)
             $display("BENCH PASS");

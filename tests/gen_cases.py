@@ -25,6 +25,7 @@ every case below is part of the contract with the run of the same name.
 """
 
 import argparse
+import dataclasses
 import difflib
 import pathlib
 import sys
@@ -734,6 +735,124 @@ def case_reset_decode():
     return case
 
 
+def case_empty_level():
+    """Configurations 0 (no SDC) and 1 (an SDC block of 8 cells); frames:
+
+    0 to 2  transmission frames, each followed by 2,000 idle cycles
+    3       a lone frame-start cell, under configuration 1
+    4       an SDC block, whose level has no step and gives no byte
+    5       transmission frame
+    Decodes: one for each of frames 0, 1, 2 and 5.
+    """
+    case = Case("empty_level", "a level without steps: 16-QAM MSC level 0, then the QPSK SDC level")
+
+    # MSC level 0 keeps only its tail bits, and level 1 keeps 16 bits against
+    # 12 channel bits, so neither level fits its parts. The SDC level
+    # registers keep their reset values.
+    empty = model.LevelConfig(steps_a=0, steps_b=0, period_a=1, period_b=1, mask_a=0x3, mask_b=0x3, tail=0x333)
+    short = model.LevelConfig(steps_a=2, steps_b=3, period_a=1, period_b=1, mask_a=0x3, mask_b=0x3, tail=0x333)
+    cfg = model.Config(msc_qam64=False, sdc_qam16=False, long_interleave=False, n_mux=6, n1=2, n_sdc=0,
+                       msc_levels=[empty, short, model.LevelConfig()],
+                       sdc_levels=[model.LevelConfig(), model.LevelConfig()])
+    cfg.check()
+    sdc = dataclasses.replace(cfg, n_sdc=8)
+    expect(model.payload_sizes(cfg) == (2, 3) and model.sdc_payload_size(sdc) == 0,
+           "empty_level: the levels carry other payloads")
+
+    random = np.random.default_rng(1013)
+    channel = model.Channel(snr_db=12.0, seed=24, weight="random")
+    cells, decodes = msc_frames(cfg, 4, random, channel)
+    sdc_cells, sdc_decodes = sdc_blocks(sdc, 1, random, channel)
+    expect(sdc_decodes == [[]], "empty_level: the SDC block gives bytes")
+    frames = model.transmission_frames(cfg, cells)
+
+    case.config(cfg, "16-QAM, 6 cells, N1 2, MSC level 0 without steps, short interleaver")
+    case.config(sdc, "the same with an SDC block of 8 cells, SDC levels at their reset values")
+    for index in range(3):
+        case.frame(msc_ops(frames[index]) + [idle_op(2000)], f"transmission frame {index}, then 2,000 idle cycles")
+    case.frame([cell_op(model.MARKER_START, junk_cells(random, 1)[0])], "a lone frame-start cell")
+    case.frame(sdc_ops(sdc_cells[0]), "SDC block without information bits")
+    case.frame(msc_ops(frames[3]), "transmission frame 1 after the change")
+    for index in range(3):
+        case.decode(DECODE_MSC, index, decodes[index], f"multiplex frame {index}")
+    case.decode(DECODE_MSC, 3, decodes[3], "multiplex frame 1 after the change")
+
+    receiver = model.Receiver(cfg)
+    for ops in case.frames[:3]:
+        replay(receiver, ops)
+    expect(receiver.output == [pair for pairs in case.decodes[:3] for pair in pairs],
+           "empty_level: model output of configuration 0 differs")
+    expect(receiver.counters()["FRAMES_DECODED"] == 3, "empty_level: the model decodes other than three frames")
+    receiver = model.Receiver(sdc)
+    for ops in case.frames[3:]:
+        replay(receiver, ops)
+    check_replay(receiver, case, 3, {"FRAMES_DECODED": 1, "FRAMES_SKIPPED": 1, "CELLS_DROPPED": 0,
+                                     "SDC_DECODED": 1, "SDC_SKIPPED": 0})
+    return case
+
+
+def case_frame_queue():
+    """Configurations 0 (no SDC) and 1 (a QPSK SDC block of 40 cells); frames:
+
+    0 to 5  transmission frames, back to back
+    6       a lone frame-start cell, at which configuration 1 is taken
+    7 to 9  transmission frames, back to back
+    10      SDC block, right after frame 9
+    11      transmission frame, right after the SDC block
+    Decodes: one for each of frames 0 to 5 and 7 to 9, the SDC block, frame 11.
+    """
+    case = Case("frame_queue", "frames due while earlier decodes run: 64-QAM, 20 cells, 300 steps a level")
+
+    # Each level takes 606 bits from 40 channel bits, so a decode lasts about
+    # 620 core cycles against 80 for a frame.
+    levels = [model.LevelConfig(steps_a=0, steps_b=300, period_a=1, period_b=1, mask_a=0, mask_b=0x3, tail=0x333)
+              for _ in range(3)]
+    cfg = model.Config(msc_qam64=True, sdc_qam16=False, long_interleave=False, n_mux=20, n1=0, n_sdc=0,
+                       msc_levels=levels, sdc_levels=[model.LevelConfig(), model.LevelConfig()])
+    cfg.check()
+    sdc_levels = model.Config.build(msc="64qam", n_mux=20, sdc="qpsk", sdc_rates=("1/2",), n_sdc=40,
+                                    long_interleave=False).sdc_levels
+    sdc = dataclasses.replace(cfg, n_sdc=40, sdc_levels=sdc_levels)
+
+    random = np.random.default_rng(1014)
+    channel = model.Channel(snr_db=14.0, seed=25, weight="random")
+    cells, decodes = msc_frames(cfg, 10, random, channel)
+    sdc_cells, sdc_decodes = sdc_blocks(sdc, 1, random, channel)
+    frames = model.transmission_frames(cfg, cells)
+
+    case.config(cfg, "64-QAM, 20 cells, 300 steps at 1/2 in part B of each level, short interleaver")
+    case.config(sdc, "the same with a QPSK SDC block of 40 cells at 1/2")
+    for index in range(6):
+        case.frame(msc_ops(frames[index]), f"transmission frame {index}")
+    case.frame([cell_op(model.MARKER_START, junk_cells(random, 1)[0])],
+               "a lone frame-start cell, at which configuration 1 is taken")
+    for index in range(6, 9):
+        case.frame(msc_ops(frames[index]), f"transmission frame {index - 5} after the change")
+    case.frame(sdc_ops(sdc_cells[0]), "SDC block, due while two frames wait")
+    case.frame(msc_ops(frames[9]), "transmission frame 4 after the change")
+    for index in range(6):
+        case.decode(DECODE_MSC, index, decodes[index], f"multiplex frame {index}")
+    for index in range(6, 9):
+        case.decode(DECODE_MSC, index - 5, decodes[index], f"multiplex frame {index - 5} after the change")
+    case.decode(DECODE_SDC, 0, sdc_decodes[0], "SDC block")
+    case.decode(DECODE_MSC, 4, decodes[9], "multiplex frame 4 after the change")
+
+    receiver = model.Receiver(cfg)
+    for ops in case.frames[:6]:
+        replay(receiver, ops)
+    expect(receiver.output == [pair for pairs in case.decodes[:6] for pair in pairs],
+           "frame_queue: model output of configuration 0 differs")
+    expect(receiver.counters() == {"FRAMES_DECODED": 6, "FRAMES_SKIPPED": 0, "CELLS_DROPPED": 0,
+                                   "SDC_DECODED": 0, "SDC_SKIPPED": 0},
+           "frame_queue: model counters of configuration 0 differ from the bench's")
+    receiver = model.Receiver(sdc)
+    for ops in case.frames[6:]:
+        replay(receiver, ops)
+    check_replay(receiver, case, 6, {"FRAMES_DECODED": 4, "FRAMES_SKIPPED": 1, "CELLS_DROPPED": 0,
+                                     "SDC_DECODED": 1, "SDC_SKIPPED": 0})
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "lowrate": case_lowrate,
@@ -747,6 +866,8 @@ CASES = {
     "framing": case_framing,
     "test_mode": case_test_mode,
     "reset_decode": case_reset_decode,
+    "empty_level": case_empty_level,
+    "frame_queue": case_frame_queue,
 }
 
 
