@@ -415,6 +415,63 @@ def check_pads(block, targets):
            + (f", astray {', '.join(astray)}" if astray else ""))
 
 
+def check_sources(block, targets):
+    """Each IR feed point lies on its own core supply pad's strap, between the pad and the core.
+
+    The points are the [power] sources of the sign-off configuration, which the
+    IR-drop runs read as well. FLOORPLAN_SOURCES names another table.
+    """
+    masters = targets["pads"]["masters"]
+    path = os.environ.get("FLOORPLAN_SOURCES", targets["pads"]["sources"])
+    try:
+        sources = tomllib.load(open(path, "rb"))["power"]["sources"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        record("pads/sources", False, f"no feed points read from {path}: {error}")
+        return
+
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    pads = {net: [inst for inst in block.getInsts() if inst.getMaster().getName() == masters[f"core_{net.lower()}"]]
+            for net in ("VDD", "VSS")}
+    faults, fed = [], set()
+    for net in ("VDD", "VSS"):
+        points = sources.get(net, [])
+        shapes = [box for swire in block.findNet(net).getSWires() for box in swire.getWires()
+                  if not box.isVia()]
+        for layer, x_um, y_um in points:
+            x, y = round(x_um * dbu), round(y_um * dbu)
+            label = f"{net} {layer} ({x_um:g}, {y_um:g})"
+            if core.xMin() <= x <= core.xMax() and core.yMin() <= y <= core.yMax():
+                faults.append(f"{label} inside the core")
+                continue
+            if not any(box.getTechLayer().getName() == layer and box.xMin() <= x <= box.xMax()
+                       and box.yMin() <= y <= box.yMax() for box in shapes):
+                faults.append(f"{label} on no {net} strap")
+                continue
+            owners = []
+            for inst in pads[net]:
+                box = inst.getBBox()
+                side = side_of(block, box)
+                if side in ("west", "east"):
+                    beside = box.yMin() <= y <= box.yMax() and (x < core.xMin() if side == "west" else x > core.xMax())
+                else:
+                    beside = box.xMin() <= x <= box.xMax() and (y < core.yMin() if side == "south" else y > core.yMax())
+                if beside:
+                    owners.append(inst.getName())
+            if len(owners) != 1:
+                faults.append(f"{label} beside {len(owners)} {net} pads")
+            elif owners[0] in fed:
+                faults.append(f"{label} is a second point of {owners[0]}")
+            else:
+                fed.add(owners[0])
+        unfed = [inst.getName() for inst in pads[net] if inst.getName() not in fed]
+        if unfed:
+            faults.append(f"{net} pads without a point: {', '.join(unfed)}")
+    count = sum(len(points) for points in sources.values())
+    record("pads/sources", not faults,
+           f"{count} feed points from {path}" + (f", {'; '.join(faults[:4])}" if faults else ""))
+
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -504,6 +561,7 @@ def main():
         check_pins(block, targets)
     if "pads" in targets:
         check_pads(block, targets)
+        check_sources(block, targets)
     check_wires(block, targets)
     if "spares" in targets:
         check_spares(block, targets)

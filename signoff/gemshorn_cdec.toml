@@ -212,9 +212,10 @@ extra_rules = false
 # ----------------------------------------------------------------------------
 
 # Only the six core VDD and six core VSS pads feed the grid: one point on the
-# strap from each pad to the core ring (floorplan.py writes these points to
-# floorplan_sources.toml beside the floorplan).
+# strap from each pad to the core ring, as floorplan.py writes them to
+# floorplan_sources.toml beside the floorplan. The chip's floorplan check
+# fails where a point is off its pad's strap.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 314.29, 595.44], ["TopMetal2", 314.29, 2762.50], ["TopMetal2", 3175.75, 2335.44], ["TopMetal2", 1246.75, 3176.89], ["TopMetal2", 528.75, 314.47], ["TopMetal2", 2927.75, 314.47]]
-sources.VSS = [["TopMetal2", 332.54, 2365.44], ["TopMetal2", 3157.50, 566.00], ["TopMetal2", 3157.50, 2785.44], ["TopMetal1", 595.08, 3158.64], ["TopMetal1", 1895.08, 3158.64], ["TopMetal1", 1835.08, 332.72]]
+sources.VDD = [["TopMetal2", 314.29, 655.44], ["TopMetal2", 314.29, 3049.50], ["TopMetal2", 3475.75, 2571.50], ["TopMetal2", 1302.75, 3476.20], ["TopMetal2", 553.75, 314.47], ["TopMetal2", 3202.75, 314.47]]
+sources.VSS = [["TopMetal2", 332.54, 2545.44], ["TopMetal2", 3457.50, 685.44], ["TopMetal2", 3457.50, 3025.44], ["TopMetal1", 595.08, 3457.95], ["TopMetal1", 1995.08, 3457.95], ["TopMetal1", 2055.08, 332.72]]

@@ -30,11 +30,13 @@ gemshorn_cdec-scripts: gemshorn_cdec-settings
 	openroad -python -no_splash scripts/spare_list.py $(CHIP_FINAL) $(CHIP_CHECKS)/spare_cells.csv
 
 # A copy of the placed chip with planted faults, on which the check must fail
-# with exactly the listed items.
+# with exactly the listed items. The IR feed points are read from a table of
+# points off the pads.
 gemshorn_cdec-check-faults:
 	mkdir -p $(CHIP_CHECKS)
 	GOOD_ODB=$(CHIP_PLACED) FAULTED_ODB=$(CHIP_CHECKS)/faulted.odb \
 	  openroad -no_splash -exit tests/cases/floorplan_faults_chip.tcl
-	scripts/expect_failure.sh tests/cases/floorplan_faults_chip.expected \
+	FLOORPLAN_SOURCES=tests/cases/floorplan_faults_chip_sources.toml \
+	  scripts/expect_failure.sh tests/cases/floorplan_faults_chip.expected \
 	  openroad -python -no_splash scripts/check_floorplan.py $(CHIP_TARGETS) \
 	  $(CHIP_CHECKS)/faulted.odb tests/cases/floorplan_faults_chip_settings.txt
