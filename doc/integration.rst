@@ -140,7 +140,7 @@ functional operation.
 3. Keep ``rst_n`` low for at least 6 ``ring_clk`` cycles (240 ns) with all
    three clocks running, then release it. The release may fall anywhere in
    any clock's cycle.
-4. The ring works from the first ``ring_clk`` edge after the release. A read
+4. The ring works from the fourth ``ring_clk`` edge after the release. A read
    of ``ID`` returns 0xCDEC.
 5. Program the configuration and apply it (section 4).
 
@@ -198,11 +198,12 @@ are listed below, each counted in ``FRAMES_SKIPPED``.
    ==================  ===========================================  =====================================
 
 The first bytes follow the completing frame by at most 16,000 ``core_clk``
-cycles. An SDC block that arrives before the first frame-start marker after
-a restart is dropped, so the first SDC block decoded is the next
-superframe's. With DRM30 transmission frames of 400 ms, an apply with the
-long interleaver therefore stops the MSC output for about 2 s, and the host
-should apply only after a change of configuration.
+cycles in DRM30 configurations, in which every level is split at ``N1`` and
+runs at the standard's code rates. An SDC block that arrives before the
+first frame-start marker after a restart is dropped, so the first SDC block
+decoded is the next superframe's. With DRM30 transmission frames of 400 ms,
+an apply with the long interleaver therefore stops the MSC output for about
+2 s, and the host should apply only after a change of configuration.
 
 5. Scan shift
 =============

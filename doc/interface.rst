@@ -81,7 +81,8 @@ beats, in the cases below:
 - After any restart (interface specification section 6, specification
   section 6.1), every cell is dropped until the next frame-start marker.
 - MSC cells beyond ``N_MUX`` in a transmission frame, SDC cells beyond
-  ``N_SDC`` in a block, and cells whose region is still being decoded.
+  ``N_SDC`` in a block, and cells whose region is being decoded or waits
+  to be decoded.
 - Every cell that arrives while the input FIFO's either side is in reset
   or while ``mbist_en`` is high. These are not counted, because the
   counters are in reset too.
@@ -145,14 +146,17 @@ before the next edge.
 
 The configuration registers live on ``ring_clk``. The core works from its
 own copy, which is loaded only through ``APPLY``. Writing 1 to
-``CONTROL.APPLY`` sets ``STATUS.APPLY_PENDING``. The same write also
-stores ``CORE_RESET`` and ``IF_RESET``, so the host writes 0x0010 to
-apply with both soft resets released. The core takes the copy at the next
-frame-start marker that arrives while no decode is running or waiting to
-start, or at once if no frame has started since the last restart. It then
-restarts, and ``APPLY_PENDING`` clears. Writes to configuration registers
-while ``APPLY_PENDING`` is set are ignored. The host should apply only
-after a change, because each apply skips the frames in the interleaver.
+``CONTROL.APPLY`` sets ``STATUS.APPLY_PENDING``. The same write also stores
+``CORE_RESET`` and ``IF_RESET``, so the host writes 0x0010 to apply with
+both soft resets released. The core takes the copy at the next frame-start
+marker that arrives while no decode is running or waiting to start, or at
+once if no frame has started since the last restart. It then restarts, and
+``APPLY_PENDING`` clears. A take at a marker that ends an incomplete
+transmission frame discards that frame and the SDC block in progress without
+counting them. An apply written with ``CORE_RESET`` set stays pending and is
+taken when the core leaves reset. Writes to configuration registers while
+``APPLY_PENDING`` is set are ignored. The host should apply only after a
+change, because each apply skips the frames in the interleaver.
 
 4.3 Status transfer
 -------------------
@@ -167,7 +171,8 @@ in reset, they read 0.
 
 Registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
 Writes to read-only registers are ignored. Every register is reset by
-``rst_n`` alone, except the counters, which the core reset clears too.
+``rst_n`` alone, except the counters (0x03 to 0x0A), which the core reset
+clears too.
 
 .. table:: Control and status registers
 
@@ -203,10 +208,11 @@ each decoder's last MSC or SDC decode.
    0x13     ``SDC_CELLS``        RW      0x0000   [9:0] ``N_SDC``, at most 704
    =======  ===================  ======  =======  =================================================
 
-A write whose 16-bit value is above 3,840 to ``MSC_CELLS`` stores 3,840,
-and above 704 to ``SDC_CELLS`` stores 704. ``MSC_CELLS_A`` stores bits 11:0
-of the written value, and the core takes an ``N1`` above ``N_MUX`` as
-``N_MUX``.
+A write whose 16-bit value is above 3,840 to ``MSC_CELLS`` stores 3,840, and
+above 704 to ``SDC_CELLS`` stores 704. With ``N_MUX`` of 0 no frame is
+decoded and no byte leaves, and the counts are free. ``MSC_CELLS_A`` stores
+bits 11:0 of the written value, and the core takes an ``N1`` above ``N_MUX``
+as ``N_MUX``.
 
 Each decoder level has a block of nine registers. The MSC levels 0, 1 and
 2 start at 0x20, 0x30 and 0x40, and the SDC levels 0 and 1 at 0x50 and
@@ -230,8 +236,9 @@ Each decoder level has a block of nine registers. The MSC levels 0, 1 and
 
 Keep-mask bit ``4 j + k`` keeps coded bit ``k`` at period step ``j``
 (specification, section 5.2). ``STEPS_A + STEPS_B`` must not exceed 6,144
-for MSC level 1 and SDC level 1, and 6,912 for MSC level 2; beyond that
-the decoded bytes are undefined, but the chip keeps running.
+for MSC level 1 and SDC level 1, and 6,912 for MSC level 2. Beyond that
+the decoded bytes are undefined, but the chip keeps running. Level 0 (MSC
+and SDC) has no limit below the registers' 8,191 steps a part.
 
 6. Resets
 =========
@@ -251,8 +258,10 @@ The outcome of each reset, alone, is listed below.
                            and the configuration stay. After release the core restarts.
    ``IF_RESET`` set        Interface domain in reset: both FIFOs cleared, input dropped,
                            ``out_valid`` low. The core keeps decoding, and bytes that it
-                           produces while the output FIFO is in reset are lost. After
-                           release the core restarts.
+                           produces while the output FIFO is in reset are lost. A decode
+                           that is running or due when ``IF_RESET`` is set still runs.
+                           Whether the transmission frame cut by the reset is counted in
+                           ``FRAMES_SKIPPED`` is free. After release the core restarts.
    ``mbist_en`` high       Core functional logic in reset as for ``CORE_RESET``; BIST
                            runs. After it falls the core restarts.
    ======================  ===============================================================
@@ -261,9 +270,12 @@ A restart means the input accepts cells only from the next frame-start
 marker, the transmission frame count starts again and every multiplex
 frame not wholly received since is skipped (specification, section 6.1).
 The ring works during every reset but ``rst_n``: a read of a core counter
-returns 0 while the core is in reset. A beat in the first ``if_clk``
-cycle after a reset ends is taken by the normal rules, so a frame-start
-beat there starts transmission frame 0.
+returns 0 while the core is in reset. Beats are taken from the sixth
+``if_clk`` edge after the release of ``rst_n``, after the ``ring_clk`` edge
+that executes a write clearing ``CORE_RESET`` or ``IF_RESET``, and after the
+fall of ``mbist_en``. Earlier beats are dropped uncounted. An apply drops no
+beat. The first beat taken follows the normal rules, so a frame-start beat
+there starts transmission frame 0.
 
 7. Shared resources
 ===================
@@ -278,8 +290,9 @@ Where requests can meet on one resource, the outcome is as follows:
    Bank: writer and any reader            Writer granted; the reader retries. Order among readers free.
    Bank: decoder word write and packer    Write first; the packer's read waits a bounded time.
    Bank: two reader ports                 Round-robin; each read returns its own word.
-   Writer and a decode on one region      Cannot happen in order; a cell for a region being decoded is
-                                          dropped and counted, and its frame skipped.
+   Writer and a decode on one region      Cannot happen in order; a cell for a region being decoded or
+                                          waiting is dropped and counted, and its frame skipped.
+   MSC frames due during a decode         Each waits, and they are decoded in the order they fell due.
    SDC block during an MSC decode         SDC decode waits for the MSC decode to end.
    MSC frame due during an SDC decode     MSC decode waits for the SDC decode to end.
    New decode, output regions full        Decode waits until the previous frame's regions drain.

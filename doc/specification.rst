@@ -650,10 +650,10 @@ The banks hold six frame regions, an SDC region and two output regions.
 Multiplex frame ``m`` uses frame region ``m mod 6``. With the long
 interleaver, transmission frame ``n`` writes the regions of multiplex
 frames ``n − 4`` to ``n``, while the frame completed at the end of frame
-``n − 1`` is decoded from the sixth. A cell whose region is still being
-decoded is dropped and counted, and its multiplex frame is skipped. This
-happens only when consecutive frame starts are less than about 16,000
-core cycles apart, which no DRM30 signal does.
+``n − 1`` is decoded from the sixth. A cell whose region is being decoded
+or waits to be decoded is dropped and counted, and its multiplex frame is
+skipped. This happens only when consecutive frame starts are less than
+about 16,000 core cycles apart, which no DRM30 signal does.
 
 6.3 SDC block
 -------------
@@ -665,20 +665,23 @@ and counted. A frame-start marker that arrives after one or more SDC cells
 of an incomplete block discards the block and counts it in
 ``SDC_SKIPPED``. An SDC block that
 arrives before the first frame-start marker after a restart is dropped.
+SDC cells that arrive while the previous SDC block is being decoded are
+dropped and counted, and their block is counted in ``SDC_SKIPPED``.
 
 6.4 Decode order
 ----------------
 
 An MSC decode starts when a multiplex frame is complete and the previous
-frame's output regions have drained. The levels are decoded in parallel
-and independently, and levels 1 and 2 do not use level 0 decisions. An
-SDC decode starts when its block is complete and no MSC decode is
-running. An MSC decode that becomes due during an SDC decode waits for
-it. MSC and SDC decodes never overlap, and their bytes leave in the order
-in which the decodes started. A configuration apply is taken at a
-frame-start marker only while no decode is running or waiting, and no
-decode starts until the inverse address tables of the new configuration
-are built.
+frame's output regions have drained. The levels are decoded in parallel and
+independently, and levels 1 and 2 do not use level 0 decisions. An SDC
+decode starts when its block is complete and no MSC decode is running. An
+MSC decode that becomes due during an SDC decode waits for it. Decodes start
+one at a time, in the order in which they fell due, and each waiting MSC
+frame holds its region. MSC and SDC decodes never overlap, and their bytes
+leave in the order in which the decodes started. A configuration apply is
+taken at a frame-start marker only while no decode is running or waiting,
+and no decode starts until the inverse address tables of the new
+configuration are built.
 
 With 64-QAM all three decoders run. With 16-QAM only decoders 0 and 1 run.
 The SDC uses decoder 0 (QPSK) or decoders 0 and 1 (16-QAM).
@@ -768,18 +771,19 @@ at 4/5, level 2 at 8/9), all three decoders busy.
    Total                                           about 15,800 of 16,000
    ==============================================  ====================
 
-A decoder takes one step every two cycles at every code rate, so its
-reader must supply ``1 / R`` soft bits a step, or ``1 / (2 R)`` a cycle.
-The lowest code rates of DRM30 are 1/4 for 64-QAM level 0, which reader 0
-reads by words, 1/3 for 16-QAM level 0, which takes 1.5 soft bits a cycle
-from the two lanes of the I0 block, and 1/2 for the QPSK SDC, which takes
-one soft bit a cycle from the I1 block. Levels 1 and 2 of 64-QAM and level
-1 of 16-QAM run at R = 1/2 or higher and take at most one soft bit a cycle
-from one lane. A level programmed below the rate of its lanes still
-decodes correctly, at the lanes' rate. The QPSK SDC at 1/4 belongs to
-robustness mode E, which this chip does not serve. The bench decodes it
-bit-exact and reports its step figure (4,040 millicycles a step, one
-address a cycle), which lies outside the requirement. The read loads of
+A decoder takes one step every two cycles at every code rate, so its reader
+must supply ``1 / R`` soft bits a step, or ``1 / (2 R)`` a cycle. The lowest
+code rates of DRM30 are 1/4 for 64-QAM level 0, which reader 0 reads by
+words, 1/3 for 16-QAM level 0, which takes 1.5 soft bits a cycle from the
+two lanes of the I0 block, and 1/2 for the QPSK SDC, which takes one soft
+bit a cycle from the I1 block. Levels 1 and 2 of 64-QAM and level 1 of
+16-QAM run at R = 1/2 or higher and take at most one soft bit a cycle from
+one lane. A level programmed below the rate of its lanes still decodes
+correctly, at the lanes' rate. Below the DRM30 rates, a level's reads can
+also slow the other levels. The goals hold at DRM30 rates. The QPSK SDC at
+1/4 belongs to robustness mode E, which this chip does not serve. The bench
+decodes it bit-exact and reports its step figure (4,040 millicycles a step,
+one address a cycle), which lies outside the requirement. The read loads of
 the worst cases are given below.
 
 .. table:: Bank reads per core cycle
@@ -807,7 +811,10 @@ pins, and ``millicycles_per_step``, the slowest decoder's busy cycles per
 trellis step times 1,000, read from the ``CYCLES_L*`` registers. Busy
 cycles run from the start of a decode to its last ACS step, less the
 cycles in which the decoder is held by its output. The goals are 16,000
-and 2,222.
+and 2,222. The latency goal holds for DRM30 configurations, in which every
+level is split at ``N1`` and runs at the standard's code rates. The
+step-rate goal holds for the workload and the low-rate frames. Each decode
+adds a start-up of about 30 busy cycles.
 
 9. Clocks, resets and modes
 ===========================

@@ -178,3 +178,12 @@ NUM_CORES=12 SIGNOFF_RESUME=1`` in the same clone
 build folder, which keeps the four partition steps and starts the hook
 again from 5_2_route_drt.odb; if the machine does not keep them, the
 chain starts again from nothing.
+
+6. Lost with the machine
+========================
+
+The machine was replaced after part 1. The next session found no clone,
+no build folder and no log of R22 (/var/cache held neither), so the chain
+was not resumed. What R22 measured stands in sections 2 to 5. The RTL
+changed after it (4b54975, decode control), so the next clean chain (R23,
+r23_clean.rst) builds the changed design rather than R22's.
