@@ -1,0 +1,75 @@
+..
+   ==========================================================================
+   r23_clean.rst : the changed decode control, rebuilt from a clean checkout
+   ==========================================================================
+
+=================================================
+R23 decode control and IR feed points, new layout
+=================================================
+
+1. Run
+======
+
+Three faults found after R19 change the chip. Two are in the decode
+control, and their mends are in 4b54975:
+
+- A decode whose level 0 has no information bit (``STEPS_A`` and
+  ``STEPS_B`` of 0, the reset values) never ended. Decoder 0 then gives no
+  word, and the output packer waited for its last one, so ``STATUS`` read
+  0x0008 for good and only a reset recovered the chip. The packer now
+  takes level 0 as done at the start of such a decode, for MSC and SDC.
+- A complete frame that fell due while one decode ran and another waited
+  was counted in ``FRAMES_SKIPPED``, because the sequencer held a single
+  waiting MSC decode. It now queues up to six, each holding its region
+  busy, and a waiting SDC block goes after the frames due before it.
+
+The bench gained two runs, each seen to fail on the earlier RTL and to
+pass on the mended one (chained onto two existing runs, since sign-off
+allows twelve):
+
+.. code-block:: text
+
+   run           earlier RTL (b9cc109's bench on a26af69's RTL)            mended RTL
+   empty_level   BENCH FAIL (11 errors): register 03 reads 0000,          BENCH PASS, 4 decodes
+                 expected 0003; register 02 reads 0008, expected 0000;    of 2 bytes, 0 wrong
+                 register 06 reads 0000 after 10 reads, expected 0001
+   frame_queue   BENCH FAIL (12 errors): register 03 reads 0002,          BENCH PASS, decodes 0 to
+                 expected 0006; register 04 reads 0004, expected 0000;    10 in the order due,
+                 decode 8 byte 0: got tag 1 83, expected tag 3 d5         0 wrong
+
+On the mended RTL, ``signoff run --only lock,design,bench,coverage,mutants``
+of the chip passes: bench 17 of 17 items (the runs take 40 s together),
+coverage 3 of 3, mutants 2 of 2 (546 s at seven cores).
+
+The third fault is in the IR-drop feed. The twelve feed points of
+``[power] sources``, which sign-off, ``make gate-power`` and ``make
+ir-drop`` read, were those of the 3,490 um die and were never moved when
+the die grew to 3,790 um. None lay on its pad's strap, and the east and
+north points lay inside the core, so R19's IR figures (chip VDD 1.400%)
+fed the core grid directly and left out the pad straps, the core ring and
+the outer grid. a0e1d72 takes the points from the present floorplan
+(``floorplan_sources.toml``) and makes the chip's floorplan check fail
+where a point is off its pad's strap (item ``pads/sources``). On the
+chip's floorplan database of the working tree:
+
+.. code-block:: text
+
+   PASS pads/sources: 12 feed points from signoff/gemshorn_cdec.toml
+   FAIL pads/sources: 12 feed points from tests/cases/floorplan_faults_chip_sources.toml,
+        VDD TopMetal2 (314.29, 595.44) on no VDD strap; VDD TopMetal2 (314.29, 2762.5) on no
+        VDD strap; VDD TopMetal2 (3175.75, 2335.44) inside the core; ...
+
+No routed database of R19 or R22 was left on the machine, so the mends go
+into a new layout rather than an ECO. R23 is ``make signoff
+NUM_CORES=12`` in a fresh clone of b9cc109 with an empty build folder,
+started 21:49:17 UTC on 24 December, on the same pinned twelve threads as
+R21 and R22. It runs in parts: where a session's end cuts it, the next
+session resumes with ``make signoff NUM_CORES=12 SIGNOFF_RESUME=1`` in the
+same clone and build folder, if the machine keeps them.
+
+2. Steps
+========
+
+.. code-block:: text
+
+   step                   part  result  time

@@ -6,25 +6,21 @@ interleaving, demaps each 64-QAM, 16-QAM or QPSK level, removes each level's bit
 specification defines it (coded bit j at channel bit Π⁻¹(j), computed by two inverse address blocks), runs three
 punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros
 (six 1024x64 interleaver banks and three 512x32 traceback memories) and a 64-pad ring sit in a square die of
-3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, run
-R17, again R19). The chip's RTL changed in this release to decode standard DRM bit interleaving, which grew its own
-logic from 42,808 to 83,314 cells and its core from 2,750 to 3,050 µm. The rebuilt chip (R19) is routed, repaired
-against sign-off's parasitics, filled and handed off (`make handoff`, 32 files). Its whole `signoff run --record`
-(R19, three cores, 212 min, runs/r19_chip.rst section 17) ends **SIGNOFF OPEN**: 25 checks pass, among them slack in
-every mode at every corner (setup +0.093 ns, hold +0.050 ns, TNS 0), electrical, DRC (the kit's main rules and
-density; the extra rule set left out as at a release, see open items), LVS 26 of 26, equiv, crossings, grid, macros,
-bench, coverage and mutants; gatesim, power, IR, the routing check's top layer and the rtl check are open, each on a
-`tool:` row of `signoff/pending` with the own check that stands in. The project's own checks pass on the same
-database: flat timing in every mode and corner, the scan shift of all eight chains, the four-state reset check,
-memory BIST of all nine macros, minimum metal area over the whole GDS, utilisation 53.0%, spares 2.17% within
-171.9 µm, and IR drop at 1.25 times the gate-level workload power (chip VDD 1.400% of its 1.5% share). `make signoff`
-from a clean checkout runs in parts, since it takes longer than a working session, and no such run has ended yet:
-R20 (runs/r20_clean.rst) was cut in the chip's final step when the machine was replaced, and R21
-(runs/r21_clean.rst) signed the partition off again with R19's figures and brought the chip through its final stage
-(setup +0.06 ns, TNS 0, on twelve threads) before it too was lost with its machine, in the first repair pass. R22
-(runs/r22_clean.rst) runs the chain again from nothing, with the own checks of the final database in a lane beside
-the GDS and sign-off: in its first part the partition is signed off again and the chip routed with 0 violations,
-both with R21's figures; it resumes from the routed database.
+3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, runs
+R17, R19 and R22). No layout of the present RTL exists yet. The decode control changed in 4b54975: a decode whose
+level 0 has no information bit no longer stalls the chip, and frames that fall due while decodes run or wait are
+queued instead of skipped. The IR-drop feed points were found to be those of an earlier, smaller die and now follow
+the floorplan, which the chip's floorplan check holds them to (a0e1d72). R23 (runs/r23_clean.rst) rebuilds every
+level from a clean checkout of b9cc109 with `make signoff`, which takes about fourteen hours and runs in parts over
+working sessions; it was running at this commit. The last whole chip layout, R19, is of the RTL before 4b54975.
+Its whole `signoff run --record` (three cores, 212 min, runs/r19_chip.rst section 17) ended **SIGNOFF OPEN**: 25
+checks passed, among them slack in every mode at every corner (setup +0.093 ns, hold +0.050 ns, TNS 0), electrical,
+DRC (the kit's main rules and density; the extra rule set left out as at a release, see open items), LVS 26 of 26,
+equiv, crossings, grid, macros, bench, coverage and mutants; gatesim, power, IR, the routing check's top layer and
+the rtl check were open, each on a `tool:` row of `signoff/pending` with the own check that stands in. The own
+checks passed on that database, except that its IR figures (chip VDD 1.400% of the 1.5% share) were fed from the
+wrong points and are withdrawn. R20, R21 and R22, earlier clean runs of R19's RTL, were each lost with their machine
+before the end (runs/r20_clean.rst to r22_clean.rst).
 
 ![Chip after the second repair pass (run R19, the rebuilt chip's final database before fill, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R16's final database of the earlier RTL is runs/r16_chip_final.png](runs/r19_chip_final.png)
 
@@ -32,13 +28,14 @@ both with R21's figures; it resumes from the routed database.
 
 The table gives every target of the specification against its latest measured figure, with the run and commit
 that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures are the flow's own (slow corner,
-1.08 V, 125 C, 5% OCV, 3% setup uncertainty), not sign-off's.
+1.08 V, 125 C, 5% OCV, 3% setup uncertainty), not sign-off's. The chip's figures of R19 and earlier runs are of
+the RTL before 4b54975 and stand until R23 measures the present RTL; the bench figures are of the present RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Decoder step rate, workload | at most 2,222 millicycles a step | 2,005 | sign-off bench, deb9640 |
-| Decoder step rate, low-rate frames (DRM30 rates) | at most 2,222 | 2,062 (QPSK SDC at 1/4, not a DRM30 rate: 4,040, reported only) | sign-off bench, deb9640 |
-| Frame latency, workload | at most 16,000 core cycles | 14,444; 14,444 for the MSC frame after an SDC block that arrives during a decode | sign-off bench, deb9640 |
+| Decoder step rate, workload | at most 2,222 millicycles a step | 2,005 | sign-off bench, 4b54975 (also deb9640) |
+| Decoder step rate, low-rate frames (DRM30 rates) | at most 2,222 | 2,062 (QPSK SDC at 1/4, not a DRM30 rate: 4,040, reported only) | sign-off bench, 4b54975 (also deb9640) |
+| Frame latency, workload | at most 16,000 core cycles | 14,444; 14,444 for the MSC frame after an SDC block that arrives during a decode | sign-off bench, 4b54975 (also deb9640) |
 | Bank conflicts | at most 10% of the decoder rate | 0.4% worst at DRM30 rates (16-QAM SDC) | reader unit bench, 4860691 |
 | core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +1.33 ns setup, +0.06 ns hold (sign-off) | R17, 4860691; again R19, a3646c7 |
 | core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -1.65 ns (R17c, ideal clocks, nominal wires); R17b -2.90 ns; the first placement of the grown chip read -8.2 ns in the inverse blocks before they were pipelined | R17c 5807e47 |
@@ -51,10 +48,10 @@ that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures ar
 | Partition utilisation (own target) | at most 78% routed | 76.0% | R17, 4860691 |
 | DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass | R17, 4860691 |
 | Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
-| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | R16 (earlier RTL) from the final netlist's gate-level workload activity (112.3 mW): chip VDD 0.821%, VSS 0.803%, partition 0.097%, 0.062%, sum 0.919%, 0.866%; from RTL activity (176.6 mW, estimate) chip 1.390%, 1.307%. R19 repair pass 1 and pass 2 netlists (185.2 mW workload, 231.5 mW at 1.25x, both): chip VDD 1.400%, VSS 1.244%, partition 0.067%, 0.062%, sum 1.467%, 1.306%, pass; from RTL activity (257.5 mW, estimate, not judged) chip 1.750% VDD | R16 3d3f97b; R19 pass 1 f00f64b, pass 2 bf21f44 |
+| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | not measured on the present feed points; R23 measures it. R19's figures (chip VDD 1.400%, VSS 1.244% at 231.5 mW) and R16's were fed from points of the earlier die, up to 262 µm inside the core, so they left out the pad straps, the core ring and the outer grid, and are withdrawn | a0e1d72 |
 | Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.17% (2,310 of 106,335), 171.9 µm (R19 repair pass 2) | R17; R19 bf21f44, own floorplan check |
-| Mutants caught | 85% of the draw, and of its control mutants | chip 27 of 30, 17 of 20 in control; partition 29 of 30, 19 of 20 | deb9640; R17 |
-| Coverage | 90% of lines and branches | chip 99.3% and 98.3%; partition 98.2% and 97.2% | deb9640; R17 |
+| Mutants caught | 85% of the draw, and of its control mutants | chip 27 of 30, 16 of 20 in control; partition 29 of 30, 19 of 20 | 4b54975; R17 |
+| Coverage | 90% of lines and branches | chip 99.4% and 98.4%; partition 98.2% and 97.2% | 4b54975; R17 |
 | Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 3,935, 3,936 and 3,936 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip's final netlist with the partition's final netlist in each copy (1,223 s); a cut link fails it | R19 repair pass 2, bf21f44 |
 | Flat timing across the hierarchy (own script) | met in every mode and corner | met on R19 repair pass 2 with the partition's netlist and SPEF in each copy, every loaded net annotated: setup +0.093 ns slow (func, mbist), +0.523 ns (shift), hold +0.263 ns slow, +0.050 ns fast, TNS 0 everywhere; the if_data scan-in paths that failed on R16 are cut by the scan gate; partition met | R19, 64cb4b5 |
 | Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release (137 s); the fault case fails | RTL at bf21f44 |
@@ -128,8 +125,9 @@ The design is not signed off, and the items below are open. Misses of a level th
   R20 ran it in parts from a fresh clone of 5470e88 (runs/r20_clean.rst) until the machine was replaced in the
   chip's final step, with the build folder; R21 (7c898a6, the same code; runs/r21_clean.rst) reached the chip's
   first repair pass before the same happened. Since e6f521e the own checks of the final database run in a lane
-  beside the GDS, sign-off and hand-off, which shortens the chain by about three and a half hours; R22 runs it from
-  a fresh clone of e6f521e (runs/r22_clean.rst). No run of it has ended. Release 1.0 waits for a PASS.
+  beside the GDS, sign-off and hand-off, which shortens the chain by about three and a half hours. R22 (e6f521e) was
+  lost with its machine after detailed routing (runs/r22_clean.rst). R23 runs it from a fresh clone of b9cc109, the
+  first chain of the present RTL (runs/r23_clean.rst). No run of it has ended. Release 1.0 waits for a PASS.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
   wire assigned to itself (still so in signoff 1.6d), so the flattened final netlist does not build in Verilator:
@@ -149,11 +147,14 @@ The design is not signed off, and the items below are open. Misses of a level th
   in one cycle (-2.74 ns after the tree in R17c, repaired after global routing). The setup margin at sign-off is
   thin: the worst path (+0.093 ns, func, slow) runs inside reader 0 from its ready flag to its pool-ready flags, and
   the output packer's last-word flags follow at +0.20 ns. QPSK SDC at code rate 1/4, which is not a DRM30 rate, takes 4,040
-  millicycles a step on the one-lane block (reported, not required). Three chip mutants and one partition mutant
-  survive that were argued, not proved, to change nothing at the pins (the decoders' cycle-counter saturation, the
-  traceback write enable, a cell-writer start term, reader 2's level field, an unused builder gap bit and a window
-  load flop's reset). The chip bench's reset-release check asserts an exact count of dropped cells, which ties it to
-  the synchronisers' depth. The IR estimate from RTL activity is over the chip's share on the rebuilt chip (R19 pass 1, 1.750% VDD against 1.5%), while the netlist's activity gives 1.400%. The gate-level power runs have zero delay and no glitch power; the IR figures rest on the
+  millicycles a step on the one-lane block (reported, not required). The chip's mutant draw on 4b54975 leaves seven survivors and the partition's one, each
+  argued, not proved, to change nothing at the pins: the decoders' cycle-counter saturation, the traceback write
+  enable, a cell-writer start term, reader 2's level field, an unused builder gap bit, a window load flop's reset,
+  and the write condition of the sequencer's queue tail, whose slot already holds the due frame's region from the
+  cycle before. The chip bench's reset-release check asserts an exact count of dropped cells, which ties it to
+  the synchronisers' depth. R19's IR figures from RTL activity (1.750% VDD, over the 1.5% share) and from the netlist's activity
+  (1.400%) were both fed from points inside the core (a0e1d72); the pad straps, the core ring and the outer grid add
+  to the drop, so the chip's share may be missed on R23. The gate-level power runs have zero delay and no glitch power; the IR figures rest on the
   project's own script at typical-corner power. The keep-out's supply pins sit at strap ends that must be bridged at
   assembly. The fill pieces sit 0.42 µm from signal wires and add coupling that sign-off's extraction does not see; the
   own IR script's thin links between overlapping cell pin shapes give a local spot in the partition; the flow still
@@ -168,9 +169,9 @@ The design is not signed off, and the items below are open. Misses of a level th
 The RTL was frozen at a538d46 and reopened for the standard's bit deinterleaving (review findings R2-1 and DR-14
 to DR-19), the scan gate in front of each decoder's scan_in, and the bank read latency of the readers (4860691).
 The blocks were pipelined for the placement report of R17 (deb9640), and the decoders' reset and the sequencer's
-decode start were registered for the clock-tree report of R17b. The RTL is frozen again at the commit that
-carries this section. A later RTL change needs a reason from a report, a review or a failing test, named in its
-commit.
+decode start were registered for the clock-tree report of R17b. It was reopened at 4b54975 for two faults of the
+decode control, each shown by a bench run that fails on the RTL before it (empty_level, frame_queue). A later RTL
+change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Sizing
 
