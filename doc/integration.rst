@@ -364,18 +364,22 @@ in through a reserved pad.
 The chip is not signed off. The departures of this release are listed
 below, each stated in full in the README's open items.
 
-- The rebuilt chip (inverse bit address blocks, 3,790 µm die, run R19)
-  ends its whole sign-off run OPEN, not PASS: gatesim, power, IR, the
+- No layout of this release's RTL has been completed. The figures below
+  are of run R19, whose RTL lacked the decode-control mends of this
+  release (a level 0 without steps, frames due while decodes wait).
+- The chip of run R19 (inverse bit address blocks, 3,790 µm die) ends its
+  whole sign-off run OPEN, not PASS: gatesim, power, IR, the
   routing check's top layer and the rtl check are open on rows where the
   sign-off command cannot serve the chip, each with the project's check
   that stands in. That run leaves out the kit's extra DRC rule set, as a
   release does above 10,000 cells; the set ran on the same GDS before,
   and its only markers lay in the layout that sign-off derives for the
   partitions, not in the GDS (README, open items).
-- The sign-off rtl check reports 1,341 registers as differing from the
-  RTL; by a reading of its list, they lie in the cones of registers that
-  synthesis merged or removed as constant, among them the three decoder
-  reset synchronisers, merged into one that resets all three decoders.
+- The sign-off rtl check proves the placed and clock-tree netlists equal
+  to the RTL but reports registers as differing from the global route on
+  (1,341 on R19's final netlist), while the equivalence check proves every
+  later netlist equal to the synthesised one. The project's stand-in ties
+  the final netlist to the RTL through the clock-tree netlist.
 - QPSK SDC at code rate 1/4, which is not a DRM30 rate, decodes at 4,040
   millicycles a step, slower than the 2,222 of the DRM30 rates.
 - The sign-off routing check counts the 34 signal ports on their bond pads
