@@ -67,9 +67,55 @@ R21 and R22. It runs in parts: where a session's end cuts it, the next
 session resumes with ``make signoff NUM_CORES=12 SIGNOFF_RESUME=1`` in the
 same clone and build folder, if the machine keeps them.
 
+Beside it, a CI dry run of b9cc109 (``bash .ci/run`` in another fresh
+clone, an empty HOME, CI=true and only the tool paths in its environment,
+at the lowest priority): 16 passed, 0 failed, 15 min 9 s.
+
 2. Steps
 ========
 
 .. code-block:: text
 
    step                   part  result  time
+   cdec_viterbi_views     1     PASS    1,503 s
+   cdec_viterbi_signoff   1     PASS      557 s   SIGNOFF PASS cdec_viterbi: 28 passed
+   cdec_viterbi_scripts   1     PASS        7 s
+   cdec_viterbi_scan      1     PASS       78 s
+   gemshorn_cdec_final    1     started 22:25:03
+
+The partition's RTL did not change, and its sign-off repeats R21's and
+R22's figures: setup +1.3327 ns, hold +0.0600 ns, 13,623 cells, 0.644 m
+of wire, 24.892 mW.
+
+3. Early checks on the working tree's placed chip
+=================================================
+
+While the chain ran, the working tree's own build folder placed the chip
+of the same RTL (``make gemshorn_cdec-place NUM_CORES=3``, partition
+views of the same RTL) to check the feed points before a final database
+exists. The chip's floorplan check passes on it (42 of 42, among them
+``PASS pads/sources: 12 feed points from signoff/gemshorn_cdec.toml``),
+and ``make gemshorn_cdec-check-faults`` fails as it must, with the stale
+table's points on no strap and inside the core.
+
+The IR script was run on the placed database with RTL activity (``make
+power-activity``, workload 182.7 mW, 228.4 mW at 1.25 times), no
+parasitics and no clock tree, once with the present points and once with
+the stale table. These are estimates, not judged:
+
+.. code-block:: text
+
+   feed points                    chip VDD     chip VSS     worst node
+   present pad straps (a0e1d72)   1.1597%      1.1389%      (1820.2, 1848.8) um
+   stale table (earlier die)      1.0772%      1.0628%      the same
+
+The correct feed adds about 0.08% of the rail, the drop across the pad
+straps and the core ring; the rest, about 1.0% in the middle of the core,
+is the core grid's. Added to R19's figure from the final netlist (1.400%
+VDD with the stale table), that puts the chip's VDD drop on R23's final
+database at about 1.48% to 1.51% (adding the 0.08%, or scaling by the
+same 7.7%), against the 1.5% share. The chain goes on unchanged, so that
+the final database gives the judged figure. If it misses, the lever is the
+core grid's TopMetal2 straps (8 um at 60 um), which carry most of the
+horizontal current; widening them changes the floorplan and starts the
+chip again from there.
