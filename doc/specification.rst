@@ -814,7 +814,8 @@ cycles in which the decoder is held by its output. The goals are 16,000
 and 2,222. The latency goal holds for DRM30 configurations, in which every
 level is split at ``N1`` and runs at the standard's code rates. The
 step-rate goal holds for the workload and the low-rate frames. Each decode
-adds a start-up of about 30 busy cycles.
+adds a start-up of about 15 busy cycles for 64-QAM level 0, which is read by
+words, and about 30 for the interleaved levels.
 
 9. Clocks, resets and modes
 ===========================
