@@ -68,9 +68,17 @@ areas of the level in µm².
    R22    e6f521e  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
    R22    e6f521e  chip          global route  +0.08    0.00      --       0         --     --
    R22    e6f521e  chip          detail route  -0.34    -0.35     -0.05    0         0      --
+   R23    b9cc109  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
+   R23    b9cc109  chip          global route  +0.06    0.00      --       0         --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
+
+- ``r23_clean.rst``: the decode-control mends (a level 0 without steps,
+  frames due while decodes wait) and the IR feed points of the present
+  die, with ``make signoff`` from a fresh clone of b9cc109, the first
+  chain of the present RTL; an IR estimate on a placed chip shows the
+  correct feed adding about 0.08% of the rail.
 
 - ``r22_clean.rst``: ``make signoff`` from a fresh clone of e6f521e,
   whose chain runs the own checks of the final database in a lane beside

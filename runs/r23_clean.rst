@@ -119,3 +119,30 @@ the final database gives the judged figure. If it misses, the lever is the
 core grid's TopMetal2 straps (8 um at 60 um), which carry most of the
 horizontal current; widening them changes the floorplan and starts the
 chip again from there.
+
+4. Chip to global routing
+=========================
+
+The chip's final step ran synthesis, floorplan, placement and the clock
+tree from 22:25 to 23:00 (4_cts.odb at 23:00:56) and global routing in 26
+minutes (5_1_grt.odb at 23:26:29). The changed sequencer moves the chip
+little from R22:
+
+.. code-block:: text
+
+   Total          6650154       1056410           15.89%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 9916444 um
+   [INFO RSZ-0032] Inserted 31 hold buffers.
+   [INFO GRT-0015] Inserted 380 diodes.        (then 20, and jumpers in three rounds)
+   worst slack max 0.06
+   worst slack min 0.08
+
+.. code-block:: text
+
+   figure                    R22 (e6f521e)    R23 (b9cc109)
+   wire length               9,916,142 um     9,916,444 um
+   overflow                  0                0
+   worst setup slack         +0.08 ns         +0.06 ns
+   hold buffers              55 and 7         31 and 1
+
+Detailed routing started at 23:26 on twelve threads.
