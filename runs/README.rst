@@ -85,7 +85,8 @@ The records are:
   the GDS, sign-off and hand-off; started after R21 was lost. Its rows
   repeat R21's figures through detailed routing; its section 4 runs the
   rtl check on the chip's placed, clock-tree and global-routed databases
-  (pass, pass, fail), which restated the check's tool: row.
+  (pass, pass, fail), which restated the check's tool: row. It was lost
+  with its machine after detailed routing.
 - ``r21_clean.rst``: ``make signoff`` from a fresh clone again, on a new
   machine after R20's build folder was lost with the old one; the R21
   rows are its partition's sign-off (SIGNOFF PASS, R19's figures), the
