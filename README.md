@@ -7,12 +7,13 @@ specification defines it (coded bit j at channel bit Π⁻¹(j), computed by two
 punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros
 (six 1024x64 interleaver banks and three 512x32 traceback memories) and a 64-pad ring sit in a square die of
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, runs
-R17, R19 and R22). No layout of the present RTL exists yet. The decode control changed in 4b54975: a decode whose
+R17, R19, R22 and R23). No layout of the present RTL exists yet. The decode control changed in 4b54975: a decode whose
 level 0 has no information bit no longer stalls the chip, and frames that fall due while decodes run or wait are
 queued instead of skipped. The IR-drop feed points were found to be those of an earlier, smaller die and now follow
 the floorplan, which the chip's floorplan check holds them to (a0e1d72). R23 (runs/r23_clean.rst) rebuilds every
 level from a clean checkout of b9cc109 with `make signoff`, which takes about fourteen hours and runs in parts over
-working sessions; it was running at this commit. The last whole chip layout, R19, is of the RTL before 4b54975.
+working sessions. Its first part signed the partition off again with R22's figures and brought the chip through
+global routing (9,916,444 µm, no overflow, +0.06 ns); detailed routing was running at this commit. The last whole chip layout, R19, is of the RTL before 4b54975.
 Its whole `signoff run --record` (three cores, 212 min, runs/r19_chip.rst section 17) ended **SIGNOFF OPEN**: 25
 checks passed, among them slack in every mode at every corner (setup +0.093 ns, hold +0.050 ns, TNS 0), electrical,
 DRC (the kit's main rules and density; the extra rule set left out as at a release, see open items), LVS 26 of 26,
