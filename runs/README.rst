@@ -70,6 +70,7 @@ areas of the level in µm².
    R22    e6f521e  chip          detail route  -0.34    -0.35     -0.05    0         0      --
    R23    b9cc109  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
    R23    b9cc109  chip          global route  +0.06    0.00      --       0         --     --
+   R23    b9cc109  chip          detail route  -0.36    -0.36     +0.06    0         0      --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:

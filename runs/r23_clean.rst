@@ -81,7 +81,7 @@ at the lowest priority): 16 passed, 0 failed, 15 min 9 s.
    cdec_viterbi_signoff   1     PASS      557 s   SIGNOFF PASS cdec_viterbi: 28 passed
    cdec_viterbi_scripts   1     PASS        7 s
    cdec_viterbi_scan      1     PASS       78 s
-   gemshorn_cdec_final    1     started 22:25:03
+   gemshorn_cdec_final    1     cut at the session's end, in the post-route hook's routing ECO
 
 The partition's RTL did not change, and its sign-off repeats R21's and
 R22's figures: setup +1.3327 ns, hold +0.0600 ns, 13,623 cells, 0.644 m
@@ -146,3 +146,29 @@ little from R22:
    hold buffers              55 and 7         31 and 1
 
 Detailed routing started at 23:26 on twelve threads.
+
+5. Detailed routing, and where part 1 ends
+==========================================
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 7739575 um.
+   Took 8312 seconds: detailed_route ...
+   route_eco: before setup WNS -0.364 ns, TNS -0.364 ns; hold WNS 0.060 ns
+   route_eco: 50 pins over the slew or capacitance limit
+   route_eco: 113 nets over the antenna ratio
+   route_eco: sized  setup WNS 0.058 ns, TNS 0.000 ns; hold WNS 0.060 ns
+
+Detailed routing ended with 0 violations and 7,739,575 um of wire in
+8,312 s (R22 11,636 s, 7,769,932 um); 5_2_route_drt.odb was written at
+01:45:16. The routing ECO of the post-route hook starts from setup -0.364
+ns (R22 -0.336 ns) and hold +0.060 ns (R22 -0.048 ns), and its sizing
+brings setup to +0.058 ns with TNS 0; its buffers, diodes and rerouting
+were running when the session's end cut part 1.
+
+A later session resumes with ``make signoff NUM_CORES=12
+SIGNOFF_RESUME=1`` in the same clone (/var/cache/gemshorn-clean/src, an
+unchanged checkout of b9cc109) and build folder, which keeps the four
+partition steps and starts the hook again from 5_2_route_drt.odb. If the
+machine does not keep them, the chain starts again from nothing.

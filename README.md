@@ -13,7 +13,8 @@ queued instead of skipped. The IR-drop feed points were found to be those of an 
 the floorplan, which the chip's floorplan check holds them to (a0e1d72). R23 (runs/r23_clean.rst) rebuilds every
 level from a clean checkout of b9cc109 with `make signoff`, which takes about fourteen hours and runs in parts over
 working sessions. Its first part signed the partition off again with R22's figures and brought the chip through
-global routing (9,916,444 µm, no overflow, +0.06 ns); detailed routing was running at this commit. The last whole chip layout, R19, is of the RTL before 4b54975.
+global routing (9,916,444 µm, no overflow, +0.06 ns) and detailed routing (0 violations, 7,739,575 µm); the next part
+resumes from the routed database. The last whole chip layout, R19, is of the RTL before 4b54975.
 Its whole `signoff run --record` (three cores, 212 min, runs/r19_chip.rst section 17) ended **SIGNOFF OPEN**: 25
 checks passed, among them slack in every mode at every corner (setup +0.093 ns, hold +0.050 ns, TNS 0), electrical,
 DRC (the kit's main rules and density; the extra rule set left out as at a release, see open items), LVS 26 of 26,
