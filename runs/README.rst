@@ -80,7 +80,6 @@ The records are:
   die, with ``make signoff`` from a fresh clone of b9cc109, the first
   chain of the present RTL; an IR estimate on a placed chip shows the
   correct feed adding about 0.08% of the rail.
-
 - ``r22_clean.rst``: ``make signoff`` from a fresh clone of e6f521e,
   whose chain runs the own checks of the final database in a lane beside
   the GDS, sign-off and hand-off; started after R21 was lost. Its rows
