@@ -71,6 +71,8 @@ areas of the level in µm².
    R23    b9cc109  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
    R23    b9cc109  chip          global route  +0.06    0.00      --       0         --     --
    R23    b9cc109  chip          detail route  -0.36    -0.36     +0.06    0         0      --
+   R23    b9cc109  chip          route ECO     -0.10    -0.10     +0.06    0         --     --
+   R23    b9cc109  chip          final         -0.10    -0.10     +0.05    --        --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -79,7 +81,12 @@ The records are:
   frames due while decodes wait) and the IR feed points of the present
   die, with ``make signoff`` from a fresh clone of b9cc109, the first
   chain of the present RTL; an IR estimate on a placed chip shows the
-  correct feed adding about 0.08% of the rail.
+  correct feed adding about 0.08% of the rail. Its chip rows run through
+  the post-route hook (two antenna rounds) and the final stage, whose
+  one setup miss (-0.10 ns) is left to the repair passes; the IR drop
+  from gate-level activity on the final stage's database, ahead of the
+  repair passes, is chip VDD 1.403% and VSS 1.389% of the 1.5% share;
+  the layout picture of that database is ``r23_chip_final_stage.png``.
 - ``r22_clean.rst``: ``make signoff`` from a fresh clone of e6f521e,
   whose chain runs the own checks of the final database in a lane beside
   the GDS, sign-off and hand-off; started after R21 was lost. Its rows

@@ -170,5 +170,107 @@ were running when the session's end cut part 1.
 A later session resumes with ``make signoff NUM_CORES=12
 SIGNOFF_RESUME=1`` in the same clone (/var/cache/gemshorn-clean/src, an
 unchanged checkout of b9cc109) and build folder, which keeps the four
-partition steps and starts the hook again from 5_2_route_drt.odb. If the
-machine does not keep them, the chain starts again from nothing.
+partition steps and starts the hook again from 5_2_route_drt.odb.
+
+6. Part 2: the post-route hook and the final stage
+==================================================
+
+The machine kept the clone and its build folder. Part 2 began at
+02:18:46 UTC on 25 December with ``make signoff NUM_CORES=12
+SIGNOFF_RESUME=1``: the four partition steps were kept (same commit),
+and the chip's step started the post-route hook again from
+5_2_route_drt.odb (build/checks/signoff_steps.txt, logs/run.log).
+
+.. code-block:: text
+
+   route_eco: before setup WNS -0.364 ns, TNS -0.364 ns; hold WNS 0.060 ns
+   route_eco: 113 nets over the antenna ratio
+   route_eco: sized  setup WNS 0.058 ns, TNS 0.000 ns; hold WNS 0.060 ns
+   route_eco: 50 pins over the slew or capacitance limit, 15 standard-cell nets to buffer
+   [INFO GRT-0015] Inserted 224 diodes.
+   route_eco: 298 cells new, moved or resized; 133 of 254 nets unrouted for the repair
+   [INFO DRT-0199]   Number of violations = 0.
+   route_eco: after  setup WNS -0.101 ns, TNS -0.101 ns; hold WNS 0.057 ns
+   post_detail_route: antenna round 1    17 nets over the ratio, 31 diodes
+   post_detail_route: antenna round 2     2 nets, 5 diodes
+   [INFO ANT-0002] Found 0 net violations.
+
+The sizing met setup before rerouting (+0.058 ns), and the rerouted
+nets gave 0.159 ns of it back (-0.101 ns after). Two antenna rounds
+followed, each a detailed-routing pass ending with 0 violations, and
+left no net over the ratio. The final stage (fill cells, the flow's
+extraction of both corners, reports, the flow's GDS) ended the step at
+05:02:51; the step passed in 9,844 s of this part. Its report
+(reports/6_finish.rpt, the flow's extraction):
+
+.. code-block:: text
+
+   tns max -0.10
+   worst slack max -0.10
+   core_clk period_min = 10.10 fmax = 99.01
+   if_clk period_min = 17.78 fmax = 56.23
+   ring_clk period_min = 29.65 fmax = 33.73
+   -0.10 slack (VIOLATED)  u_core.u_bank_mbist.expect_value[2] to u_core.u_bank_mbist.fail, slow
+   max slew violation count 28
+   max fanout violation count 22
+   max cap violation count 17
+   setup violation count 1
+   hold violation count 0
+   Design area 5193124 um^2 56% utilization.
+
+One setup path misses by 0.10 ns and no hold path misses (R21's final
+stage: setup +0.06 ns, hold -0.05 ns). Of the 28 slew pins, 14 are the
+output pads' (3.75 ns at the 10 pF board load against the pad
+Liberty's 1.2 ns limit), which sign-off judges under
+[[timing.macro_pin]]; the setup miss and the standard cells' slew,
+fanout and capacitance pins are the work of the two repair
+passes (make gemshorn_cdec-eco-pass1, -pass2), which began at
+05:02:51.
+
+7. IR drop on the final stage's database, ahead of the repair passes
+====================================================================
+
+The repair passes change a few hundred cells of about 106,000, so the
+gate-level IR drop was measured on the final stage's database while
+the first pass ran, as a look ahead; the figure that the limit is held
+to is the one of the final database, which the chain's own-check lane
+measures after the second pass. In the clone, beside the chain (three
+threads, 04:46:43 to 05:41:19 UTC, 54 min 35 s)::
+
+   make gate-power EXIT_CHIP_RUN=build/gemshorn_cdec EXIT_CHECKS=/var/cache/gemshorn-clean/preview EXIT_THREADS=3
+
+.. code-block:: text
+
+   gate_power: gate activity in 1879 s
+   gate_power: workload passes on the netlist, 9 decode lines and window as at RTL
+   gate_power: lowrate passes on the netlist, 11 decode lines and window as at RTL
+   gate ANNOTATED workload power_activity_tb/bench/dut: 104286 internal nets, 100.0% of 104296 driven nets
+   gate POWER workload dut 185.299 mW
+   gate POWER lowrate dut 155.437 mW
+   gate POWER chosen workload dut: 185.299 mW, scaled by 1.25 to 231.624 mW
+   ESTIMATE gate_power rtl activity VDD: chip 1.8043% (share 1.5%) + partition 0.1305% (share 0.5%) = 1.9348% (limit 2%)
+   ESTIMATE gate_power rtl activity VSS: chip 1.7580% (share 1.5%) + partition 0.0869% (share 0.5%) = 1.8449% (limit 2%)
+   PASS gate_power gate activity VDD: chip 1.4027% (share 1.5%) + partition 0.0665% (share 0.5%) = 1.4692% (limit 2%)
+   PASS gate_power gate activity VSS: chip 1.3886% (share 1.5%) + partition 0.0618% (share 0.5%) = 1.4504% (limit 2%)
+
+Fed from the twelve core supply pads' straps of the present die
+(a0e1d72), the chip's drop from the final netlist's workload activity
+is 1.403% on VDD and 1.389% on VSS, within the 1.5% share; with the
+partition's own drop the sums are 1.469% and 1.450% of the 2% limit.
+R19's withdrawn figures, fed inside the core of a layout of the earlier
+RTL, were 1.400% and 1.244%; the two layouts differ, so the change is
+not the feed's alone. The drop from RTL activity (1.804%, over the
+share) is printed beside it as an estimate; the limit is held to the
+final netlist's activity (make gate-power).
+
+A scratch trial on the working tree's placed chip (RTL activity, no
+parasitics, not a check) widened the core's 102 TopMetal2 straps from 8
+to 12 um: the drop fell from 1.160% to 1.074% on VDD, so the straps'
+width is a weak lever here; the drop is a bowl over the core's middle,
+about 1 mV of it in the pad straps and the core ring.
+
+The layout picture of the final stage's database, written by ``make
+gemshorn_cdec-picture`` on a copy of it
+(``CHIP_PICTURE_RUN=/var/cache/gemshorn-clean/picture
+CHIP_PICTURE_STAGE=6_final``), is ``r23_chip_final_stage.png``.
+

@@ -7,14 +7,20 @@ specification defines it (coded bit j at channel bit Π⁻¹(j), computed by two
 punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros
 (six 1024x64 interleaver banks and three 512x32 traceback memories) and a 64-pad ring sit in a square die of
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, runs
-R17, R19, R22 and R23). No layout of the present RTL exists yet. The decode control changed in 4b54975: a decode whose
+R17, R19, R22 and R23). The present RTL's layout, R23, is through its final stage but not yet repaired or signed off.
+The decode control changed in 4b54975: a decode whose
 level 0 has no information bit no longer stalls the chip, and frames that fall due while decodes run or wait are
 queued instead of skipped. The IR-drop feed points were found to be those of an earlier, smaller die and now follow
 the floorplan, which the chip's floorplan check holds them to (a0e1d72). R23 (runs/r23_clean.rst) rebuilds every
 level from a clean checkout of b9cc109 with `make signoff`, which takes about fourteen hours and runs in parts over
 working sessions. Its first part signed the partition off again with R22's figures and brought the chip through
-global routing (9,916,444 µm, no overflow, +0.06 ns) and detailed routing (0 violations, 7,739,575 µm); the next part
-resumes from the routed database. The last whole chip layout, R19, is of the RTL before 4b54975.
+global routing (9,916,444 µm, no overflow, +0.06 ns) and detailed routing (0 violations, 7,739,575 µm). Its second
+part ran the post-route hook (routing ECO, two antenna rounds, no net left over the ratio) and the final stage
+(setup -0.10 ns on one memory BIST path, hold met, TNS -0.10 ns), whose setup miss and slew pins are the two repair
+passes' work; the IR drop from the final netlist's gate-level activity on that database, ahead of the repair passes,
+is chip VDD 1.403% and VSS 1.389% of the 1.5% share (runs/r23_clean.rst sections 6 and 7). The repair passes, the GDS,
+sign-off and the own checks of the final database follow in the next part. The last signed-off chip layout, R19, is
+of the RTL before 4b54975.
 Its whole `signoff run --record` (three cores, 212 min, runs/r19_chip.rst section 17) ended **SIGNOFF OPEN**: 25
 checks passed, among them slack in every mode at every corner (setup +0.093 ns, hold +0.050 ns, TNS 0), electrical,
 DRC (the kit's main rules and density; the extra rule set left out as at a release, see open items), LVS 26 of 26,
@@ -24,7 +30,7 @@ checks passed on that database, except that its IR figures (chip VDD 1.400% of t
 wrong points and are withdrawn. R20, R21 and R22, earlier clean runs of R19's RTL, were each lost with their machine
 before the end (runs/r20_clean.rst to r22_clean.rst).
 
-![Chip after the second repair pass (run R19, the rebuilt chip's final database before fill, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R16's final database of the earlier RTL is runs/r16_chip_final.png](runs/r19_chip_final.png)
+![Chip of the present RTL after its final stage (run R23, the final stage's database ahead of the repair passes, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R19's final database of the earlier RTL is runs/r19_chip_final.png](runs/r23_chip_final_stage.png)
 
 ## Targets and results
 
@@ -50,7 +56,7 @@ the RTL before 4b54975 and stand until R23 measures the present RTL; the bench f
 | Partition utilisation (own target) | at most 78% routed | 76.0% | R17, 4860691 |
 | DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass | R17, 4860691 |
 | Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
-| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | not measured on the present feed points; R23 measures it. R19's figures (chip VDD 1.400%, VSS 1.244% at 231.5 mW) and R16's were fed from points of the earlier die, up to 262 µm inside the core, so they left out the pad straps, the core ring and the outer grid, and are withdrawn | a0e1d72 |
+| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | not yet measured on the present layout's final database. On R23's final stage database, ahead of the repair passes, fed from the present pads (make gate-power, 231.6 mW): chip VDD 1.403%, VSS 1.389% of the 1.5% share; with the partition's 0.067% and 0.062%, 1.469% and 1.450% of 2%. R19's figures (chip VDD 1.400%, VSS 1.244%) and R16's were fed from points of the earlier die, up to 262 µm inside the core, and are withdrawn | R23 b9cc109 (runs/r23_clean.rst section 7); a0e1d72 |
 | Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.17% (2,310 of 106,335), 171.9 µm (R19 repair pass 2) | R17; R19 bf21f44, own floorplan check |
 | Mutants caught | 85% of the draw, and of its control mutants | chip 27 of 30, 16 of 20 in control; partition 29 of 30, 19 of 20 | 4b54975; R17 |
 | Coverage | 90% of lines and branches | chip 99.4% and 98.4%; partition 98.2% and 97.2% | 4b54975; R17 |
@@ -154,9 +160,9 @@ The design is not signed off, and the items below are open. Misses of a level th
   enable, a cell-writer start term, reader 2's level field, an unused builder gap bit, a window load flop's reset,
   and the write condition of the sequencer's queue tail, whose slot already holds the due frame's region from the
   cycle before. The chip bench's reset-release check asserts an exact count of dropped cells, which ties it to
-  the synchronisers' depth. R19's IR figures from RTL activity (1.750% VDD, over the 1.5% share) and from the netlist's activity
-  (1.400%) were both fed from points inside the core (a0e1d72); the pad straps, the core ring and the outer grid add
-  to the drop, so the chip's share may be missed on R23. The gate-level power runs have zero delay and no glitch power; the IR figures rest on the
+  the synchronisers' depth. The chip's IR drop from the netlist's activity on R23's final stage (1.403% VDD) leaves
+  0.1% of the 1.5% share; from RTL activity it reads 1.804%, over the share, and the gate-level power runs have zero
+  delay and no glitch power, so glitches the runs leave out would eat into that margin. The IR figures rest on the
   project's own script at typical-corner power. The keep-out's supply pins sit at strap ends that must be bridged at
   assembly. The fill pieces sit 0.42 µm from signal wires and add coupling that sign-off's extraction does not see; the
   own IR script's thin links between overlapping cell pin shapes give a local spot in the partition; the flow still
