@@ -274,3 +274,61 @@ gemshorn_cdec-picture`` on a copy of it
 (``CHIP_PICTURE_RUN=/var/cache/gemshorn-clean/picture
 CHIP_PICTURE_STAGE=6_final``), is ``r23_chip_final_stage.png``.
 
+
+8. First repair pass
+====================
+
+``make gemshorn_cdec-eco-pass1`` (the chain's step gemshorn_cdec_eco1,
+05:02:51 to 06:23:47 UTC, 4,856 s) repaired the final stage's database
+against sign-off's extraction of it, read per corner
+(reports/6_eco.rpt of build/gemshorn_cdec_eco):
+
+.. code-block:: text
+
+   before   setup WNS -0.100 ns, TNS -0.100 ns; hold WNS 0.054 ns; 31 pins over the slew or capacitance limit
+   limits 1 setup WNS -0.100 ns, TNS -0.100 ns; hold WNS 0.054 ns; 18 pins over the slew or capacitance limit
+   sized    setup WNS 0.088 ns, TNS 0.000 ns; hold WNS 0.054 ns; 18 pins over the slew or capacitance limit
+   hold     setup WNS 0.088 ns, TNS 0.000 ns; hold WNS 0.054 ns; 18 pins over the slew or capacitance limit
+   14 of 24 nets unrouted for the repair
+   2 of 24 nets routed again with a detour
+   [INFO DRT-0199]   Number of violations = 0.
+
+The 14 output pads' pins are left to sign-off's macro-pin limits, as in
+R19. The pass's own final report (the flow's extraction, both corners):
+
+.. code-block:: text
+
+   tns max 0.00
+   worst slack max 0.17
+   core_clk period_min = 9.83 fmax = 101.69
+   max slew violation count 14
+   max fanout violation count 22
+   max cap violation count 15
+   setup violation count 0
+   hold violation count 0
+
+The second pass (gemshorn_cdec_eco2) began at 06:23:47.
+
+9. The rtl stand-in's first part
+================================
+
+Sign-off's rtl check of the chip sits on a ``tool:`` row (signoff/pending,
+gemshorn_cdec:rtl); ``make rtl-stand-in`` stands in. It ran in the clone
+beside the first repair pass (05:48:38 to 06:00:45 UTC, three cores),
+with its final-database part pointed at the final stage's database,
+since the final database comes after the second repair pass::
+
+   make rtl-stand-in SIGNOFF_CORES=3 RTL_STANDIN_OUT=/var/cache/gemshorn-clean/standin/rtl RTL_STANDIN_FINAL_RUN=build/gemshorn_cdec
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 54 s       (4_cts)
+   PASS  rtl          6 of 6 items passed, 647 s      (4_cts)
+   PASS  equiv        6 of 6 items passed, 65 s       (6_final of the final stage)
+   PASS rtl: 6 of 6 items passed
+   PASS equiv: 6 of 6 items passed
+
+The clock-tree netlist of the present RTL's chip is proved equal to the
+RTL (with scan_en = 0, as sign-off compares), and both the clock-tree
+and the final stage's netlists to the synthesised one. The stand-in's
+part on the final database after the second repair pass has not run.
