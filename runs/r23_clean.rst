@@ -332,3 +332,67 @@ The clock-tree netlist of the present RTL's chip is proved equal to the
 RTL (with scan_en = 0, as sign-off compares), and both the clock-tree
 and the final stage's netlists to the synthesised one. The stand-in's
 part on the final database after the second repair pass has not run.
+
+10. A bank output over its capacitance limit after the first pass
+=================================================================
+
+Sign-off's electrical check on the first pass's database, run alone
+beside the second pass (06:25:12 to 06:37:57 UTC, two cores)::
+
+   signoff run -j 2 signoff/gemshorn_cdec.toml --only electrical -D run=build/gemshorn_cdec_eco --out /var/cache/gemshorn-clean/elec
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed, 762 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_bank_arbiter.banks[0].u_bank.u_macro/A_DOUT[53] 69.89 fF (at most 64)
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; (the same pin)
+           fail capacitance/mbist/slow_1p08V_125C: 1 pins over; (the same pin)
+           note: antenna diodes count as capacitance, and not as fanout
+
+Bank 0's output A_DOUT[53] (pin at (1,131.25, 1,969.51) um on the bank's
+south edge) was over its limit before the first pass, which buffered it
+at the driver; the buffer was legalised at (1,256.64, 1,980.72) um,
+beside the bank's east edge, and the pin's net to it is longer than
+before. A_DOUT[56]'s buffer went the same way, and the second pass's new
+buffer for A_DOUT[53] too (at (1,266.72, 1,976.94) um, 142.9 um of
+displacement, its net routed with a detour). The flow's own final
+report of the first pass counts 22 fanout pins over 8; they are
+antenna diodes, which sign-off does not count as fanout.
+
+Cause, found by legalising the same three buffers on the final stage's
+database in a scratch session: the repair starts a buffer at its
+driver's pin, which for a macro lies on the macro's edge inside its
+8 um halo blockage, and takes fill out around the changed cells only.
+The macro counts as a changed cell (its net changed), so the fill along
+its whole outline comes out, while the rows just below the halo keep
+theirs; the nearest free site is then the strip beside the macro's far
+edge. Started on the pin with the macros in the list, the scratch
+buffers landed at (1,256.64, 1,980.72) and (1,256.64, 1,973.16) um, the
+first pass's places. Started in the middle of the first row clear of the
+macro and its halo (signoff_eco::clear_of_block), they landed at
+(1,129.44, 1,946.70) and (1,164.96, 1,950.48) um, 11.3 um from the start
+at most, under their pins. ``make eco-macro-buffer-test`` (flow/eco/
+macro_buffer_test.tcl) makes this a test on a final stage's database
+before the repair; on R23's, with ECO_TEST_ODB pointed at it:
+
+.. code-block:: text
+
+   make eco-macro-buffer-test
+   PASS macro_buffer u_core.u_bank_arbiter.banks\[0\].u_bank.u_macro/A_DOUT[53]: buffer at (1129.44, 1946.70) um, 24.6 um from the pin
+   PASS macro_buffer u_core.u_bank_arbiter.banks\[0\].u_bank.u_macro/A_DOUT[56]: buffer at (1164.96, 1950.48) um, 19.0 um from the pin
+   PASS macro_buffer u_core.u_bank_arbiter.banks\[3\].u_bank.u_macro/A_DOUT[35]: buffer at (2018.40, 2717.82) um, 20.4 um from the pin
+   make eco-macro-buffer-test-fault   (buffers started on the pin: must fail, and does)
+   FAIL macro_buffer u_core.u_bank_arbiter.banks\[0\].u_bank.u_macro/A_DOUT[53]: buffer at (1256.64, 1980.72) um, 136.6 um from the pin (at most 30)
+   FAIL macro_buffer u_core.u_bank_arbiter.banks\[0\].u_bank.u_macro/A_DOUT[56]: buffer at (1256.64, 1973.16) um, 95.3 um from the pin (at most 30)
+   PASS macro_buffer u_core.u_bank_arbiter.banks\[3\].u_bank.u_macro/A_DOUT[35]: buffer at (2018.40, 2717.82) um, 20.4 um from the pin
+
+The distances are from the pin to the buffer's origin. The test's pins
+are the three that R23's first pass buffered, so its fault case belongs
+to this layout: on another layout the same pins may land near the pin
+either way. It is not part of ``make signoff``. A whole repair pass
+with the mend has not run.
+
+The mend is in the repair script after b9cc109, so R23's chain (a clone
+of b9cc109) runs without it, and its second pass is expected to leave
+the pin over its limit; its sign-off would then fail on electrical. The
+layout of issue 25 needs the repair passes again with the mend.

@@ -103,3 +103,21 @@ gemshorn_cdec-eco-pass1:
 gemshorn_cdec-eco-pass2:
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-input $(ECO_PASS2)
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-final $(ECO_PASS2)
+
+# Where the repair's buffers at macro pins land (flow/eco/macro_buffer_test.tcl),
+# on a final stage's database before the repair: the three bank outputs that
+# R23's first pass buffered. Started on the pin itself, as before
+# clear_of_block, bank 0's buffers land beside the bank's east edge and the
+# test must fail.
+ECO_TEST_ODB  ?= $(BUILD)/gemshorn_cdec/6_final.odb
+ECO_TEST_PINS  = *banks*0*.u_bank.u_macro A_DOUT[53] *banks*0*.u_bank.u_macro A_DOUT[56] \
+                 *banks*3*.u_bank.u_macro A_DOUT[35]
+.PHONY: eco-macro-buffer-test eco-macro-buffer-test-fault
+eco-macro-buffer-test:
+	MACRO_BUFFER_ODB=$(ECO_TEST_ODB) MACRO_BUFFER_PINS='$(ECO_TEST_PINS)' \
+	  openroad -no_splash -threads 2 -exit flow/eco/macro_buffer_test.tcl
+
+eco-macro-buffer-test-fault:
+	MACRO_BUFFER_ODB=$(ECO_TEST_ODB) MACRO_BUFFER_PINS='$(ECO_TEST_PINS)' MACRO_BUFFER_START=pin \
+	  scripts/expect_failure.sh <(printf '%s\n' "macro_buffer u_core.u_bank_arbiter.banks") \
+	  openroad -no_splash -threads 2 -exit flow/eco/macro_buffer_test.tcl

@@ -11,17 +11,21 @@
 # antenna rounds run in a second session (ECO_RESUME=1), since in the
 # repair's session the detailed router's second run stopped with DRT-0352.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-if {[env_var_equals ECO_RESUME 1]} {
-  load_design 6_eco_routed.odb 6_eco_in.sdc
-} else {
-  load_design 6_eco_in.odb 6_eco_in.sdc
-}
-set_propagated_clock [all_clocks]
+# A script that sets ::signoff_eco_procs_only first, with a database
+# loaded, gets the procedures alone (flow/eco/macro_buffer_test.tcl).
+if {![info exists ::signoff_eco_procs_only]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  if {[env_var_equals ECO_RESUME 1]} {
+    load_design 6_eco_routed.odb 6_eco_in.sdc
+  } else {
+    load_design 6_eco_in.odb 6_eco_in.sdc
+  }
+  set_propagated_clock [all_clocks]
 
-set_dont_use $::env(DONT_USE_CELLS)
-set ::route_eco_procs_only 1
-source $::env(FLOW_COMMON)/route_eco.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  set ::route_eco_procs_only 1
+  source $::env(FLOW_COMMON)/route_eco.tcl
+}
 
 namespace eval signoff_eco {
   variable report
@@ -168,6 +172,9 @@ proc signoff_eco::repair_limits {round} {
       set box [$driver getBBox]
       set x [$box xCenter]
       set y [$box yCenter]
+      if {[[$inst getMaster] isBlock]} {
+        lassign [clear_of_block $inst $x $y] x y
+      }
       insert_buffer -buffer_cell $route_eco::buffer_cell -net $net_name \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name signoff_eco_buffer_${round}_$count -net_name signoff_eco_net_${round}_$count
@@ -176,6 +183,63 @@ proc signoff_eco::repair_limits {round} {
     incr count
   }
   return $count
+}
+
+# A macro's pin lies on its edge, inside the macro's halo blockage. A buffer
+# started there is legalised wherever a free site is nearest, which may be
+# beside another edge of the macro (R23 pass 1: 125 um east of a bank's
+# output, its net 69.9 fF against the pin's 64 fF limit), and the fill is
+# taken out only around that start. The start point moves out from the
+# pin's nearest edge past the macro and every placement blockage in the
+# way, into the middle of the first row beyond them.
+proc signoff_eco::clear_of_block {inst x y} {
+  variable block
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set box [$inst getBBox]
+  set side [lindex [lsort -integer -index 0 [list \
+    [list [expr {$x - [$box xMin]}] west] [list [expr {[$box xMax] - $x}] east] \
+    [list [expr {$y - [$box yMin]}] south] [list [expr {[$box yMax] - $y}] north]]] 0 1]
+  set rects [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set b [$blockage getBBox]
+    lappend rects [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  # Step past each rectangle that holds the point until none does.
+  for {set moved 1} {$moved} {} {
+    set moved 0
+    foreach r $rects {
+      lassign $r x0 y0 x1 y1
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        continue
+      }
+      switch $side {
+        west  { set x [expr {$x0 - 1}] }
+        east  { set x [expr {$x1 + 1}] }
+        south { set y [expr {$y0 - 1}] }
+        north { set y [expr {$y1 + 1}] }
+      }
+      set moved 1
+    }
+  }
+  # The middle of the first row wholly beyond the last edge passed (a row
+  # that the blockage overlaps in part has no free site under it).
+  set origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+  switch $side {
+    west  { set x [expr {$x - 2 * $row_height}] }
+    east  { set x [expr {$x + 2 * $row_height}] }
+    south {
+      set k [expr {int(floor(double($y + 1 - $origin) / $row_height))}]
+      set y [expr {$origin + ($k - 1) * $row_height + $row_height / 2}]
+    }
+    north {
+      set k [expr {int(ceil(double($y - 1 - $origin) / $row_height))}]
+      set y [expr {$origin + $k * $row_height + $row_height / 2}]
+    }
+  }
+  return [list $x $y]
 }
 
 # Fill cells in the rows around the given cells, by row.
@@ -530,7 +594,9 @@ proc signoff_eco::replay_pad_straps {script} {
   }
 }
 
-if {[env_var_equals ECO_RESUME 1]} {
+if {[info exists ::signoff_eco_procs_only]} {
+  # procedures only
+} elseif {[env_var_equals ECO_RESUME 1]} {
   # The antenna rounds on the routed repair (6_eco_routed.odb).
   set signoff_eco::report [open $::env(REPORTS_DIR)/6_eco_resume.rpt w]
   signoff_eco::antenna_rounds [signoff_eco::route_args]
