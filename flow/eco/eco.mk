@@ -106,9 +106,8 @@ gemshorn_cdec-eco-pass2:
 
 # Where the repair's buffers at macro pins land (flow/eco/macro_buffer_test.tcl),
 # on a final stage's database before the repair: the three bank outputs that
-# R23's first pass buffered. Started on the pin itself, as before
-# clear_of_block, bank 0's buffers land beside the bank's east edge and the
-# test must fail.
+# R23's first pass buffered. Started on the pin itself (the planted fault),
+# bank 0's buffers land beside the bank's east edge and the test must fail.
 ECO_TEST_ODB  ?= $(BUILD)/gemshorn_cdec/6_final.odb
 ECO_TEST_PINS  = *banks*0*.u_bank.u_macro A_DOUT[53] *banks*0*.u_bank.u_macro A_DOUT[56] \
                  *banks*3*.u_bank.u_macro A_DOUT[35]

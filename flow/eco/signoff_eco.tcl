@@ -185,13 +185,13 @@ proc signoff_eco::repair_limits {round} {
   return $count
 }
 
-# A macro's pin lies on its edge, inside the macro's halo blockage. A buffer
-# started there is legalised wherever a free site is nearest, which may be
-# beside another edge of the macro (R23 pass 1: 125 um east of a bank's
-# output, its net 69.9 fF against the pin's 64 fF limit), and the fill is
-# taken out only around that start. The start point moves out from the
-# pin's nearest edge past the macro and every placement blockage in the
-# way, into the middle of the first row beyond them.
+# A macro's pin lies on its edge, inside the macro's halo blockage. The
+# macro is a changed cell, so the fill along its whole outline comes out,
+# while the rows just beyond the halo keep theirs: a buffer started on the
+# pin lands at the nearest free site, which can be beside the macro's far
+# edge. The start moves out from the pin's nearest edge past the macro and
+# every hard placement blockage in the way, into the middle of the first
+# row wholly beyond them, where the fill comes out around it.
 proc signoff_eco::clear_of_block {inst x y} {
   variable block
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
