@@ -19,8 +19,11 @@ part ran the post-route hook (routing ECO, two antenna rounds, no net left over 
 (setup -0.10 ns on one memory BIST path, hold met, TNS -0.10 ns), whose setup miss and slew pins are the two repair
 passes' work; the IR drop from the final netlist's gate-level activity on that database, ahead of the repair passes,
 is chip VDD 1.403% and VSS 1.389% of the 1.5% share (runs/r23_clean.rst sections 6 and 7). The repair passes, the GDS,
-sign-off and the own checks of the final database follow in the next part. The last signed-off chip layout, R19, is
-of the RTL before 4b54975.
+sign-off and the own checks of the final database follow in the next part. Sign-off's electrical check on the first
+repair pass fails on one bank output (A_DOUT[53] of bank 0, 69.89 fF against 64 fF, in three modes): the repair legalised
+its buffer beside the bank's far edge. The repair script is mended after b9cc109 (6cc9ece, runs/r23_clean.rst section
+10), so R23's chain, a clone of b9cc109, runs without the mend and its sign-off is expected to fail there; the layout
+needs the repair passes again with the mend. The last signed-off chip layout, R19, is of the RTL before 4b54975.
 Its whole `signoff run --record` (three cores, 212 min, runs/r19_chip.rst section 17) ended **SIGNOFF OPEN**: 25
 checks passed, among them slack in every mode at every corner (setup +0.093 ns, hold +0.050 ns, TNS 0), electrical,
 DRC (the kit's main rules and density; the extra rule set left out as at a release, see open items), LVS 26 of 26,
@@ -95,6 +98,7 @@ the open items where `signoff` cannot serve the chip.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, on the same commit and build folder |
 | `make gemshorn_cdec-post-route` | the post-route hook (routing ECO and antenna rounds) again from the database that detailed routing left (`5_2_route_drt.odb`), then the final stage |
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
+| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB): each within 30 µm of its pin; started on the pin itself (the planted fault) bank 0's land beside the bank's far edge and the test fails. Its pins are those R23's first pass buffered, so its fault case belongs to that layout; not part of `make signoff` |
 | `make cdec_viterbi-scripts`, `make gemshorn_cdec-scripts` | floorplan, pad, keep-out, spare and chain targets of a level's final database, and the spare-cell list |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of the level's final netlist (Icarus) |
 | `make analysis` | the four-state reset check, flat timing of the chip and `make gate-power`; `make ir-drop` gives the IR estimate from RTL activity, before a netlist exists (on R19 pass 1 that estimate, 1.750% VDD, is over the chip's share, so the target fails) |
@@ -135,7 +139,9 @@ The design is not signed off, and the items below are open. Misses of a level th
   first repair pass before the same happened. Since e6f521e the own checks of the final database run in a lane
   beside the GDS, sign-off and hand-off, which shortens the chain by about three and a half hours. R22 (e6f521e) was
   lost with its machine after detailed routing (runs/r22_clean.rst). R23 runs it from a fresh clone of b9cc109, the
-  first chain of the present RTL (runs/r23_clean.rst). No run of it has ended. Release 1.0 waits for a PASS.
+  first chain of the present RTL (runs/r23_clean.rst), and has reached the second repair pass; made without the mend of
+  the repair's bank-output buffers (6cc9ece), its sign-off is expected to fail electrical on one pin. No run of
+  `make signoff` has ended. Release 1.0 waits for a PASS.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
   wire assigned to itself (still so in signoff 1.6d), so the flattened final netlist does not build in Verilator:
