@@ -15,13 +15,14 @@ failed=0
 kept=0
 ran=0
 
-# SIGNOFF_RESUME=1 continues an earlier run of the same commit in the same
-# build folder, for a chain longer than one working session: a step that
-# passed there is kept (its log stays) as long as no step before it ran
-# again, since each step may read what the ones before it wrote; the flow's
-# make targets resume from
-# their last saved stage, and no build folder is removed. A run can resume
-# only on an unchanged tree at the commit of its first part; each step that
+# SIGNOFF_RESUME=1 continues an earlier run in the same build folder, for a
+# chain longer than one working session: a step that passed there is kept
+# (its log stays) as long as no step before it ran again, since each step
+# may read what the ones before it wrote; the flow's make targets resume
+# from their last saved stage, and no build folder is removed. A step is
+# kept if it passed at this commit, or before the repair at an earlier one
+# whose changes up to this one it does not read (unread_since). A run can
+# resume only on an unchanged tree; each step that
 # passes writes that commit to build/checks/signoff_NAME.pass, and each
 # step's start and end go to build/checks/signoff_steps.txt.
 commit=$(git rev-parse HEAD 2>/dev/null) || commit=
@@ -41,15 +42,51 @@ else
   echo "start $(date -u +%FT%TZ) commit ${commit:-none (changed tree)}" > "$steps"
 fi
 
+# A step that passed at an earlier commit is kept too, if it comes before
+# the repair and nothing it reads changed since: the commits between touch
+# only the documents (README.md, doc/, runs/), the repair's scripts
+# (flow/eco/, which the stages before it do not read), pending rows of the
+# chip (signoff/pending lines that do not name cdec_viterbi) and this
+# script outside the commands of those steps.
+step_commands() {
+  git show "$1:scripts/run_signoff.sh" | sed -n '/^chip_final()/,/^}/p; /^run cdec_viterbi_/p; /^run gemshorn_cdec_final /p'
+}
+before_repair="cdec_viterbi_views cdec_viterbi_signoff cdec_viterbi_scripts cdec_viterbi_scan gemshorn_cdec_final"
+unread_since() {
+  local name=$1 then=$2 file
+  case " $before_repair " in *" $name "*) ;; *) return 1 ;; esac
+  git merge-base --is-ancestor "$then" "$commit" 2>/dev/null || return 1
+  for file in $(git diff --name-only "$then" "$commit") ; do
+    case $file in
+      README.md|doc/*|runs/*|flow/eco/*) ;;
+      signoff/pending)
+        git diff "$then" "$commit" -- signoff/pending | grep -E '^[-+]' | grep -vE '^(---|[+]{3}) ' \
+          | grep -q cdec_viterbi && return 1 ;;
+      scripts/run_signoff.sh)
+        [ "$(step_commands "$then")" = "$(step_commands "$commit")" ] || return 1 ;;
+      *) return 1 ;;
+    esac
+  done
+  return 0
+}
+
 run() {
   local name=$1
   shift
   local start=$SECONDS
-  if [ "$resume" = 1 ] && [ "$ran" = 0 ] && [ -f "$logs/signoff_$name.pass" ] \
-     && [ "$(cat "$logs/signoff_$name.pass")" = "$commit" ]; then
+  local then=
+  [ -f "$logs/signoff_$name.pass" ] && then=$(cat "$logs/signoff_$name.pass")
+  if [ "$resume" = 1 ] && [ "$ran" = 0 ] && [ -n "$then" ] && [ "$then" = "$commit" ]; then
     kept=$((kept + 1))
     passed=$((passed + 1))
     echo "PASS $name (kept from an earlier part of this run, commit $commit)"
+    return
+  fi
+  if [ "$resume" = 1 ] && [ "$ran" = 0 ] && [ -n "$then" ] && unread_since "$name" "$then"; then
+    kept=$((kept + 1))
+    passed=$((passed + 1))
+    echo "keep $name $then" >> "$steps"
+    echo "PASS $name (kept from commit $then: nothing it reads changed since)"
     return
   fi
   ran=1

@@ -95,7 +95,7 @@ the open items where `signoff` cannot serve the chip.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model tests, case-file checks, the chip's and the partition's benches, coverage and mutants through `signoff`, the inverse-block unit bench, the partition through placement with its floorplan checks and their planted faults, and `signoff --early` on both levels |
 | `make cdec_viterbi-place`, `make gemshorn_cdec-place` | one level through placement (other stages: `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, on the same commit and build folder |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, in the same build folder on an unchanged tree: it keeps the steps passed at this commit, and the steps before the repair passed at an earlier commit whose changes up to this one they do not read (documents, flow/eco/, the chip's pending rows, the chain script outside their commands) |
 | `make gemshorn_cdec-post-route` | the post-route hook (routing ECO and antenna rounds) again from the database that detailed routing left (`5_2_route_drt.odb`), then the final stage |
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
 | `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB): each within 30 µm of its pin; started on the pin itself (the planted fault) bank 0's land beside the bank's far edge and the test fails. Its pins are those R23's first pass buffered, so its fault case belongs to that layout; not part of `make signoff` |
