@@ -73,6 +73,7 @@ areas of the level in µm².
    R23    b9cc109  chip          detail route  -0.36    -0.36     +0.06    0         0      --
    R23    b9cc109  chip          route ECO     -0.10    -0.10     +0.06    0         --     --
    R23    b9cc109  chip          final         -0.10    -0.10     +0.05    --        --     --
+   R23    b9cc109  chip          repair, 1     +0.088   0.00      +0.054   --        --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -87,6 +88,10 @@ The records are:
   from gate-level activity on the final stage's database, ahead of the
   repair passes, is chip VDD 1.403% and VSS 1.389% of the 1.5% share;
   the layout picture of that database is ``r23_chip_final_stage.png``.
+  Its first repair pass met setup and hold on sign-off's extraction but
+  left one bank output over its capacitance limit (sign-off electrical
+  25 of 28), through a buffer legalised beside the bank's far edge; the
+  repair is mended after b9cc109 (section 10).
 - ``r22_clean.rst``: ``make signoff`` from a fresh clone of e6f521e,
   whose chain runs the own checks of the final database in a lane beside
   the GDS, sign-off and hand-off; started after R21 was lost. Its rows

@@ -396,3 +396,22 @@ The mend is in the repair script after b9cc109, so R23's chain (a clone
 of b9cc109) runs without it, and its second pass is expected to leave
 the pin over its limit; its sign-off would then fail on electrical. The
 layout of issue 25 needs the repair passes again with the mend.
+
+11. Where part 2 ends, and how the layout goes on
+=================================================
+
+The second repair pass (gemshorn_cdec_eco2, from 06:23:47) runs the
+repair of b9cc109, without the mend; its log shows the new buffer for
+A_DOUT[53] legalised at (1,266.72, 1,976.94) um with 142.9 um of
+displacement. The session's end cuts the chain after it.
+
+Since 4a87ac4, ``make signoff SIGNOFF_RESUME=1`` keeps the steps before
+the repair that passed at an earlier commit when nothing they read
+changed since (scripts/run_signoff.sh, unread_since). The commits after
+b9cc109 change only documents, flow/eco/, a chip pending row and the
+chain script outside those steps' commands, so the next part checks out
+the latest commit in the same clone and resumes: the partition's four
+steps and the chip's final stage are kept from b9cc109, and the two
+repair passes, with the mend, run again on the final stage's database,
+followed by the GDS, sign-off, the own checks and the hand-off.
+
