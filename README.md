@@ -7,23 +7,23 @@ specification defines it (coded bit j at channel bit Π⁻¹(j), computed by two
 punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros
 (six 1024x64 interleaver banks and three 512x32 traceback memories) and a 64-pad ring sit in a square die of
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, runs
-R17, R19, R22 and R23). The present RTL's layout, R23, is through its final stage but not yet repaired or signed off.
-The decode control changed in 4b54975: a decode whose
-level 0 has no information bit no longer stalls the chip, and frames that fall due while decodes run or wait are
-queued instead of skipped. The IR-drop feed points were found to be those of an earlier, smaller die and now follow
-the floorplan, which the chip's floorplan check holds them to (a0e1d72). R23 (runs/r23_clean.rst) rebuilds every
-level from a clean checkout of b9cc109 with `make signoff`, which takes about fourteen hours and runs in parts over
-working sessions. Its first part signed the partition off again with R22's figures and brought the chip through
-global routing (9,916,444 µm, no overflow, +0.06 ns) and detailed routing (0 violations, 7,739,575 µm). Its second
-part ran the post-route hook (routing ECO, two antenna rounds, no net left over the ratio) and the final stage
-(setup -0.10 ns on one memory BIST path, hold met, TNS -0.10 ns), whose setup miss and slew pins are the two repair
-passes' work; the IR drop from the final netlist's gate-level activity on that database, ahead of the repair passes,
-is chip VDD 1.403% and VSS 1.389% of the 1.5% share (runs/r23_clean.rst sections 6 and 7). The repair passes, the GDS,
-sign-off and the own checks of the final database follow in the next part. Sign-off's electrical check on the first
-repair pass fails on one bank output (A_DOUT[53] of bank 0, 69.89 fF against 64 fF, in three modes): the repair legalised
-its buffer beside the bank's far edge. The repair script is mended after b9cc109 (6cc9ece, runs/r23_clean.rst section
-10), so R23's chain, a clone of b9cc109, runs without the mend and its sign-off is expected to fail there; the layout
-needs the repair passes again with the mend. The last signed-off chip layout, R19, is of the RTL before 4b54975.
+R17, R19, R22 and R23). The present RTL's chip layout, R23, has reached its repair passes and has no sign-off yet.
+The decode control changed in 4b54975: a decode whose level 0 has no information bit no longer stalls the chip, and
+frames that fall due while decodes run or wait are queued instead of skipped. The IR-drop feed points were found to
+be those of an earlier, smaller die and now follow the floorplan, which the chip's floorplan check holds them to
+(a0e1d72). R23 (runs/r23_clean.rst) rebuilds every level from a clean checkout of b9cc109 with `make signoff`, which
+takes about fourteen hours and runs in parts over working sessions. Its first part signed the partition off again
+with R22's figures and brought the chip through global routing (9,916,444 µm, no overflow, +0.06 ns) and detailed
+routing (0 violations, 7,739,575 µm). Its second part ran the post-route hook (routing ECO, two antenna rounds, no
+net left over the ratio), the final stage (setup -0.10 ns on one memory BIST path, hold met) and the first repair
+pass (setup +0.088 ns and hold +0.054 ns on sign-off's extraction, TNS 0). The IR drop from the final netlist's
+gate-level activity on the final stage's database, ahead of the repair, is chip VDD 1.403% and VSS 1.389% of the
+1.5% share (runs/r23_clean.rst sections 6 to 8). Sign-off's electrical check on the first repair pass fails on one
+bank output (A_DOUT[53] of bank 0, 69.89 fF against 64 fF, in three modes): the repair legalised its buffer beside
+the bank's far edge. The repair script is mended after b9cc109 (6cc9ece, section 10), so R23's passes, made from a
+clone of b9cc109, run without the mend; the next part runs both passes again with it from the chip's final stage
+(`make signoff SIGNOFF_RESUME=1` at the latest commit keeps the steps before the repair), then the GDS, sign-off and
+the own checks. The last chip layout with a whole sign-off run, R19, is of the RTL before 4b54975.
 Its whole `signoff run --record` (three cores, 212 min, runs/r19_chip.rst section 17) ended **SIGNOFF OPEN**: 25
 checks passed, among them slack in every mode at every corner (setup +0.093 ns, hold +0.050 ns, TNS 0), electrical,
 DRC (the kit's main rules and density; the extra rule set left out as at a release, see open items), LVS 26 of 26,
