@@ -74,6 +74,7 @@ areas of the level in µm².
    R23    b9cc109  chip          route ECO     -0.10    -0.10     +0.06    0         --     --
    R23    b9cc109  chip          final         -0.10    -0.10     +0.05    --        --     --
    R23    b9cc109  chip          repair, 1     +0.088   0.00      +0.054   --        --     --
+   R23    b9cc109  chip          repair, 2     +0.166   0.00      +0.054   --        --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
@@ -91,7 +92,8 @@ The records are:
   Its first repair pass met setup and hold on sign-off's extraction but
   left one bank output over its capacitance limit (sign-off electrical
   25 of 28), through a buffer legalised beside the bank's far edge; the
-  repair is mended after b9cc109 (section 10).
+  second pass made it worse (89.26 fF, 19 of 28). The repair is mended
+  after b9cc109 (section 10).
 - ``r22_clean.rst``: ``make signoff`` from a fresh clone of e6f521e,
   whose chain runs the own checks of the final database in a lane beside
   the GDS, sign-off and hand-off; started after R21 was lost. Its rows

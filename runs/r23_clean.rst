@@ -400,10 +400,31 @@ layout of issue 25 needs the repair passes again with the mend.
 11. Where part 2 ends, and how the layout goes on
 =================================================
 
-The second repair pass (gemshorn_cdec_eco2, from 06:23:47) runs the
-repair of b9cc109, without the mend; its log shows the new buffer for
-A_DOUT[53] legalised at (1,266.72, 1,976.94) um with 142.9 um of
-displacement. The session's end cuts the chain after it.
+The second repair pass (gemshorn_cdec_eco2, 06:23:47 to 07:40:11 UTC,
+4,584 s) ran the repair of b9cc109, without the mend. On sign-off's
+extraction it found setup +0.166 ns, TNS 0, hold +0.054 ns and 15 pins
+over their limits (the 14 output pads and A_DOUT[53]); it buffered
+A_DOUT[53] again, and the buffer was legalised at (1,266.72, 1,976.94)
+um with 142.9 um of displacement. Its own final report: setup +0.17 ns,
+TNS 0, 0 setup and 0 hold misses, and A_DOUT[53] at 0.09 pF against
+0.06. Sign-off's electrical check on it, alone beside the chain's GDS
+step (07:40:23 to 07:53:10 UTC, two cores)::
+
+   signoff run -j 2 signoff/gemshorn_cdec.toml --only electrical -D run=build/gemshorn_cdec_eco2 --out /var/cache/gemshorn-clean/elec2
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 28 items passed, 763 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_bank_arbiter.banks[0].u_bank.u_macro/A_DOUT[53] 89.26 fF (at most 64)
+           fail capacitance/func/typ_1p20V_25C: ... 81.12 fF (at most 64)
+           fail capacitance/func/fast_1p32V_m40C: ... 73.08 fF (at most 64)
+           (the same three in shift and in mbist)
+
+The second buffer made the pin's net longer (89.26 fF against 69.89 fF
+after the first pass), and it now fails at every corner: R23's final
+database, made without the mend, cannot sign off. The chain went on
+into the GDS and the own-check lane at 07:40:11; the session's end cuts
+it there.
 
 Since 4a87ac4, ``make signoff SIGNOFF_RESUME=1`` keeps the steps before
 the repair that passed at an earlier commit when nothing they read

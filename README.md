@@ -20,8 +20,9 @@ pass (setup +0.088 ns and hold +0.054 ns on sign-off's extraction, TNS 0). The I
 gate-level activity on the final stage's database, ahead of the repair, is chip VDD 1.403% and VSS 1.389% of the
 1.5% share (runs/r23_clean.rst sections 6 to 8). Sign-off's electrical check on the first repair pass fails on one
 bank output (A_DOUT[53] of bank 0, 69.89 fF against 64 fF, in three modes): the repair legalised its buffer beside
-the bank's far edge. The repair script is mended after b9cc109 (6cc9ece, section 10), so R23's passes, made from a
-clone of b9cc109, run without the mend; the next part runs both passes again with it from the chip's final stage
+the bank's far edge, and the second pass, which buffered it again the same way, left it at 89.26 fF, over at every
+corner. The repair script is mended after b9cc109 (6cc9ece, section 10), so R23's passes, made from a clone of
+b9cc109, ran without the mend; the next part runs both passes again with it from the chip's final stage
 (`make signoff SIGNOFF_RESUME=1` at the latest commit keeps the steps before the repair), then the GDS, sign-off and
 the own checks. The last chip layout with a whole sign-off run, R19, is of the RTL before 4b54975.
 Its whole `signoff run --record` (three cores, 212 min, runs/r19_chip.rst section 17) ended **SIGNOFF OPEN**: 25
@@ -139,8 +140,8 @@ The design is not signed off, and the items below are open. Misses of a level th
   first repair pass before the same happened. Since e6f521e the own checks of the final database run in a lane
   beside the GDS, sign-off and hand-off, which shortens the chain by about three and a half hours. R22 (e6f521e) was
   lost with its machine after detailed routing (runs/r22_clean.rst). R23 runs it from a fresh clone of b9cc109, the
-  first chain of the present RTL (runs/r23_clean.rst), and has reached the second repair pass; made without the mend of
-  the repair's bank-output buffers (6cc9ece), its sign-off is expected to fail electrical on one pin. No run of
+  first chain of the present RTL (runs/r23_clean.rst), through both repair passes; made without the mend of the
+  repair's bank-output buffers (6cc9ece), its final database fails sign-off's electrical check on one pin. No run of
   `make signoff` has ended. Release 1.0 waits for a PASS.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
