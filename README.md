@@ -169,7 +169,10 @@ The design is not signed off, and the items below are open. Misses of a level th
   cycle before. The chip bench's reset-release check asserts an exact count of dropped cells, which ties it to
   the synchronisers' depth. The chip's IR drop from the netlist's activity on R23's final stage (1.403% VDD) leaves
   0.1% of the 1.5% share; from RTL activity it reads 1.804%, over the share, and the gate-level power runs have zero
-  delay and no glitch power, so glitches the runs leave out would eat into that margin. The IR figures rest on the
+  delay and no glitch power, so glitches the runs leave out would eat into that margin. The repair's macro-buffer test (`make eco-macro-buffer-test`) names the three bank outputs that R23's first pass
+  buffered, so its planted fault belongs to that layout, and no whole repair pass has yet run with the mend it tests. The
+  resume across commits rests on a list of paths that the steps before the repair do not read; it was tried with stub
+  commands, not yet on a real chain. The IR figures rest on the
   project's own script at typical-corner power. The keep-out's supply pins sit at strap ends that must be bridged at
   assembly. The fill pieces sit 0.42 µm from signal wires and add coupling that sign-off's extraction does not see; the
   own IR script's thin links between overlapping cell pin shapes give a local spot in the partition; the flow still
