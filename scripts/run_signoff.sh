@@ -76,17 +76,16 @@ run() {
   local start=$SECONDS
   local then=
   [ -f "$logs/signoff_$name.pass" ] && then=$(cat "$logs/signoff_$name.pass")
-  if [ "$resume" = 1 ] && [ "$ran" = 0 ] && [ -n "$then" ] && [ "$then" = "$commit" ]; then
+  if [ "$resume" = 1 ] && [ "$ran" = 0 ] && [ -n "$then" ] \
+     && { [ "$then" = "$commit" ] || unread_since "$name" "$then"; }; then
     kept=$((kept + 1))
     passed=$((passed + 1))
-    echo "PASS $name (kept from an earlier part of this run, commit $commit)"
-    return
-  fi
-  if [ "$resume" = 1 ] && [ "$ran" = 0 ] && [ -n "$then" ] && unread_since "$name" "$then"; then
-    kept=$((kept + 1))
-    passed=$((passed + 1))
-    echo "keep $name $then" >> "$steps"
-    echo "PASS $name (kept from commit $then: nothing it reads changed since)"
+    if [ "$then" = "$commit" ]; then
+      echo "PASS $name (kept from an earlier part of this run, commit $commit)"
+    else
+      echo "keep $name $then" >> "$steps"
+      echo "PASS $name (kept from commit $then: nothing it reads changed since)"
+    fi
     return
   fi
   ran=1

@@ -4,8 +4,8 @@
 #
 # openroad -exit flow/eco/macro_buffer_test.tcl, with MACRO_BUFFER_ODB a
 # chip database (a final stage's, before the repair) and MACRO_BUFFER_PINS
-# "INSTANCE_PATTERN PIN ..." pairs. For each pair a buffer goes at the
-# macro's pin as the repair puts it (signoff_eco::repair_limits), then the
+# "INSTANCE_PATTERN PIN ..." pairs. For each pair a buffer starts where the
+# repair starts it (signoff_eco::buffer_start), then the
 # buffers are legalised with their macros as the repair does
 # (signoff_eco::legalise), and each must land within MACRO_BUFFER_REACH_UM
 # of its pin. MACRO_BUFFER_START=pin starts each buffer on the pin itself
@@ -56,10 +56,7 @@ foreach {pattern pin} $::env(MACRO_BUFFER_PINS) {
   set box [$driver getBBox]
   set px [$box xCenter]
   set py [$box yCenter]
-  lassign [list $px $py] x y
-  if {!$from_pin} {
-    lassign [signoff_eco::clear_of_block $inst $x $y] x y
-  }
+  lassign [expr {$from_pin ? [list $px $py] : [signoff_eco::buffer_start $driver]}] x y
   insert_buffer -buffer_cell sg13g2_buf_8 -net [[$driver getNet] getName] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name macro_buffer_test_$count -net_name macro_buffer_test_net_$count

@@ -169,12 +169,7 @@ proc signoff_eco::repair_limits {round} {
       say "round $round: [$inst getName] $master -> $bigger, driving $net_name"
     } else {
       # A macro, pad or cell of the strongest drive: a buffer at its pin.
-      set box [$driver getBBox]
-      set x [$box xCenter]
-      set y [$box yCenter]
-      if {[[$inst getMaster] isBlock]} {
-        lassign [clear_of_block $inst $x $y] x y
-      }
+      lassign [buffer_start $driver] x y
       insert_buffer -buffer_cell $route_eco::buffer_cell -net $net_name \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name signoff_eco_buffer_${round}_$count -net_name signoff_eco_net_${round}_$count
@@ -185,13 +180,27 @@ proc signoff_eco::repair_limits {round} {
   return $count
 }
 
+# Where a buffer at a driver's pin starts: the pin, or for a macro the
+# first row clear of it (clear_of_block).
+proc signoff_eco::buffer_start {driver} {
+  set box [$driver getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return [clear_of_block $inst $x $y]
+  }
+  return [list $x $y]
+}
+
 # A macro's pin lies on its edge, inside the macro's halo blockage. The
 # macro is a changed cell, so the fill along its whole outline comes out,
 # while the rows just beyond the halo keep theirs: a buffer started on the
 # pin lands at the nearest free site, which can be beside the macro's far
 # edge. The start moves out from the pin's nearest edge past the macro and
 # every hard placement blockage in the way, into the middle of the first
-# row wholly beyond them, where the fill comes out around it.
+# row wholly beyond them (beyond an east or west edge, two row heights
+# out), where the fill comes out around it.
 proc signoff_eco::clear_of_block {inst x y} {
   variable block
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
