@@ -273,7 +273,7 @@ The ring works during every reset but ``rst_n``: a read of a core counter
 returns 0 while the core is in reset. Beats are taken from the sixth
 ``if_clk`` edge after the release of ``rst_n``, after the ``ring_clk`` edge
 that executes a write clearing ``CORE_RESET`` or ``IF_RESET``, and after the
-fall of ``mbist_en``. Earlier beats are dropped uncounted. An apply drops no
+fall of ``mbist_en``. Earlier beats can be dropped, uncounted. An apply drops no
 beat. The first beat taken follows the normal rules, so a frame-start beat
 there starts transmission frame 0.
 
