@@ -196,9 +196,12 @@ module cdec_frame_sequencer (
     logic [3:0]  take_wrap;
     logic [2:0]  take_region;
     logic        take_decode;
+    logic        take_spoiled;
 
     // Frame n ends: multiplex frame n - D + 1 is decoded when frames n - D + 1
-    // to n all arrived complete since the restart.
+    // to n all arrived complete since the restart and none of its cells was
+    // dropped. The writer reports a drop of the frame's last cell in the cycle
+    // of frame_end, before it reaches spoiled, so the take also reads spoil.
     always_comb begin
         if (cfg_long_interleave) begin
             window_complete = frame_end_complete && history == 4'b1111;
@@ -212,8 +215,9 @@ module cdec_frame_sequencer (
         if (take_wrap >= 4'd6) begin
             take_wrap = take_wrap - 4'd6;
         end
-        take_region = take_wrap[2:0];
-        take_decode = window_complete && window_started && !spoiled[take_region];
+        take_region  = take_wrap[2:0];
+        take_spoiled = spoiled[take_region] || (spoil && spoil_region == take_region);
+        take_decode  = window_complete && window_started && !take_spoiled;
     end
 
     always_ff @(posedge core_clk or negedge rst_n) begin
@@ -230,11 +234,13 @@ module cdec_frame_sequencer (
                 history      <= {history[2:0], frame_end_complete};
                 frames_ended <= frames_ended == 3'd7 ? 3'd7 : frames_ended + 3'd1;
             end
+            // A take ends its multiplex frame: the region starts clean for
+            // the next one, also when the frame's last cell was dropped.
             for (int r = 0; r < 6; r++) begin
-                if (spoil && spoil_region == 3'(r)) begin
-                    spoiled[r] <= 1'b1;
-                end else if (frame_end && take_region == 3'(r)) begin
+                if (frame_end && take_region == 3'(r)) begin
                     spoiled[r] <= 1'b0;
+                end else if (spoil && spoil_region == 3'(r)) begin
+                    spoiled[r] <= 1'b1;
                 end
             end
         end
