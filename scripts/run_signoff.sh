@@ -45,13 +45,26 @@ fi
 # A step that passed at an earlier commit is kept too, if it comes before
 # the repair and nothing it reads changed since: the commits between touch
 # only the documents (README.md, doc/, runs/), the repair's scripts
-# (flow/eco/, which the stages before it do not read), pending rows of the
-# chip (signoff/pending lines that do not name cdec_viterbi) and this
-# script outside the commands of those steps.
+# (flow/eco/, which the stages before it do not read), the chip's bench
+# (its testbench, case files and their generator, and the bench entry of
+# design.json, of which the chip's flow reads only the file list), pending
+# rows of the chip (signoff/pending lines that do not name cdec_viterbi)
+# and this script outside the commands of those steps.
 step_commands() {
   git show "$1:scripts/run_signoff.sh" | sed -n '/^chip_final()/,/^}/p; /^run cdec_viterbi_/p; /^run gemshorn_cdec_final /p'
 }
 before_repair="cdec_viterbi_views cdec_viterbi_signoff cdec_viterbi_scripts cdec_viterbi_scan gemshorn_cdec_final"
+same_but_bench() {
+  python3 - "$1" "$commit" <<'END'
+import json, subprocess, sys
+def design(revision):
+    text = subprocess.run(["git", "show", f"{revision}:design.json"], capture_output=True, check=True).stdout
+    fields = json.loads(text)
+    fields.pop("bench")
+    return fields
+sys.exit(0 if design(sys.argv[1]) == design(sys.argv[2]) else 1)
+END
+}
 unread_since() {
   local name=$1 then=$2 file
   case " $before_repair " in *" $name "*) ;; *) return 1 ;; esac
@@ -59,6 +72,8 @@ unread_since() {
   for file in $(git diff --name-only "$then" "$commit") ; do
     case $file in
       README.md|doc/*|runs/*|flow/eco/*) ;;
+      tb/gemshorn_cdec_tb.sv|tests/gen_cases.py|tests/cases/*.hex) ;;
+      design.json) same_but_bench "$then" || return 1 ;;
       signoff/pending)
         git diff "$then" "$commit" -- signoff/pending | grep -E '^[-+]' | grep -vE '^(---|[+]{3}) ' \
           | grep -q cdec_viterbi && return 1 ;;
