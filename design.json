@@ -79,7 +79,8 @@
       "tests/cases/test_mode.hex",
       "tests/cases/reset_decode.hex",
       "tests/cases/empty_level.hex",
-      "tests/cases/frame_queue.hex"
+      "tests/cases/frame_queue.hex",
+      "tests/cases/busy_region.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -88,7 +89,7 @@
       "+test=uep",
       "+test=reset_chip",
       "+test=reset_core",
-      "+test=reset_if",
+      "+test=reset_if,busy_region",
       "+test=apply",
       "+test=mbist",
       "+test=ring",

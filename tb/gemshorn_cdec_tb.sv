@@ -157,6 +157,7 @@ module gemshorn_cdec_tb;
             "reset_decode": begin if_period = 19.993; ring_period = 40.047; if_phase = 13.3; ring_phase = 3.7;  watchdog_us = 1600.0; end
             "empty_level":  begin if_period = 20.011; ring_period = 39.993; if_phase = 7.9;  ring_phase = 31.7; watchdog_us = 700.0;  end
             "frame_queue":  begin if_period = 19.983; ring_period = 40.017; if_phase = 12.6; ring_phase = 5.1;  watchdog_us = 900.0;  end
+            "busy_region":  begin if_period = 20.027; ring_period = 39.963; if_phase = 10.4; ring_phase = 19.2; watchdog_us = 900.0;  end
             default:        fail($sformatf("unknown test '%s'", test_name));
         endcase
         core_phase = 0.37 * core_period;
@@ -2341,6 +2342,78 @@ module gemshorn_cdec_tb;
             fail("the SDC block was not complete while the frames before it waited");
     endtask
 
+    // Cells for a region that is being decoded or waits to be decoded, in
+    // three parts: 20 cells, 5 cells with the long interleaver, and 1 cell.
+    // Each part's burst arrives while its first decode runs. Frames that lose
+    // a cell are skipped, and their regions then take later frames whole.
+    // The second and third parts start from a core reset, which clears the
+    // counters, and an apply of the two registers that change.
+    task automatic run_busy_region();
+        start_chip();
+        load_config(0);
+        apply_config(1);
+
+        // Frame 6 lost whole, then frames 7 to 12 one at a time
+        push_frame(0);
+        for (int d = 0; d < 6; d++)
+            expect_decode(d);
+        wait_decodes_out(20000);
+        wait_input_drained();
+        check_counters(6, 1, 20, 20, 0, 0);
+        if (!decode_done[0] || frame_last_time[0] >= decode_done_time[0])
+            fail("frame 6 was not in before the first decode had left, so no cell met a busy region");
+        for (int f = 1; f < 7; f++) begin
+            push_frame(f);
+            expect_decode(f + 5);
+            wait_decode(f + 5, 4000);
+        end
+        wait_input_drained();
+        check_counters(12, 1, 20, 20, 0, 0);
+
+        // Long interleaver: a burst of 12 frames, of which frames 6 to 11
+        // drop 1, 2, 3, 4, 5 and 5 cells, then 6 more after the queue has
+        // drained. The ends of frames 0 to 3 and the takes of multiplex
+        // frames 6 to 11 are skips.
+        for (int d = 0; d < 12; d++)
+            abandon_decode(d);
+        ring_write(REG_MODE, 16'(config_value(1, REG_MODE)));
+        ring_write(REG_MSC_CELLS, 16'(config_value(1, REG_MSC_CELLS)));
+        ring_write(REG_CONTROL, CONTROL_CORE);
+        expect_register(REG_STATUS, 16'h0002, 16'h0002);
+        apply_config(1);
+        push_frame(7);
+        for (int d = 12; d < 18; d++)
+            expect_decode(d);
+        wait_decodes_out(20000);
+        wait_input_drained();
+        check_counters(6, 6, 20, 20, 0, 0);
+        if (!decode_done[12] || frame_last_time[7] >= decode_done_time[12])
+            fail("the burst was not in before the first decode had left, so no cell met a busy region");
+        push_frame(8);
+        expect_decode(18);
+        expect_decode(19);
+        wait_decodes_out(6000);
+        wait_input_drained();
+        check_counters(8, 10, 20, 20, 0, 0);
+
+        // One cell a frame: frames 6 and 7 lose their only cells
+        for (int d = 12; d < 20; d++)
+            abandon_decode(d);
+        ring_write(REG_MODE, 16'(config_value(2, REG_MODE)));
+        ring_write(REG_MSC_CELLS, 16'(config_value(2, REG_MSC_CELLS)));
+        ring_write(REG_CONTROL, CONTROL_CORE);
+        expect_register(REG_STATUS, 16'h0002, 16'h0002);
+        apply_config(1);
+        push_frame(9);
+        for (int d = 20; d < 26; d++)
+            expect_decode(d);
+        wait_decodes_out(20000);
+        wait_input_drained();
+        check_counters(6, 2, 2, 2, 0, 0);
+        if (!decode_done[20] || frame_last_time[9] >= decode_done_time[20])
+            fail("frame 7 was not in before the first decode had left, so no cell met a busy region");
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -2400,6 +2473,7 @@ module gemshorn_cdec_tb;
             "reset_decode": run_reset_decode();
             "empty_level":  run_empty_level();
             "frame_queue":  run_frame_queue();
+            "busy_region":  run_busy_region();
             default:        fail("no such run");
         endcase
     endtask

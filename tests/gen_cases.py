@@ -853,6 +853,126 @@ def case_frame_queue():
     return case
 
 
+def case_busy_region():
+    """Configurations 0 (short interleaver, 20 cells), 1 (long interleaver,
+    5 cells) and 2 (short interleaver, 1 cell), all with the levels of
+    frame_queue; frames:
+
+    0        transmission frames 0 to 6 of configuration 0, back to back
+    1 to 6   transmission frames 7 to 12
+    7        transmission frames 0 to 11 of configuration 1, back to back
+    8        transmission frames 12 to 17, back to back
+    9        transmission frames 0 to 7 of configuration 2, back to back
+    Decodes: multiplex frames 0 to 5 and 7 to 12 of configuration 0, 0 to 5
+    and 12 and 13 of configuration 1, 0 to 5 of configuration 2.
+
+    Each decode takes at least 612 core cycles, two for each of 306 trellis
+    steps, against 80 for a frame of 20 cells, 20 for one of 5 and 4 for one
+    of 1, so in each burst multiplex frame 0 is decoded and 1 to 5 wait
+    while the later cells arrive. The counters follow from the
+    specification, sections 6.1 and 6.2:
+
+    - Configuration 0: every cell of frame 6 belongs to region 0, which is
+      being decoded, and is dropped. Frame 12, in region 0 again, arrives
+      with nothing decoded or waiting. FRAMES_DECODED 12, FRAMES_SKIPPED 1,
+      CELLS_DROPPED 20.
+    - Configuration 1: cell i of transmission frame n belongs to multiplex
+      frame n - i, and in the burst the region of every multiplex frame from
+      6 on is busy. Frames 6 to 9 drop 1 to 4 cells, and frames 10 and 11
+      all 5, including their last cells, which belong to multiplex frames 6
+      and 7, the frames taken at their ends. The ends of transmission frames
+      0 to 3 and the takes of multiplex frames 6 to 11 count as skips.
+      Multiplex frames 12 and 13, in regions 0 and 1 again, are written
+      whole after the queue has drained. FRAMES_DECODED 8, FRAMES_SKIPPED
+      10, CELLS_DROPPED 20.
+    - Configuration 2: the only cells of frames 6 and 7 belong to region 0,
+      being decoded, and region 1, waiting. FRAMES_DECODED 6, FRAMES_SKIPPED
+      2, CELLS_DROPPED 2.
+
+    The model's receiver does not drop cells for a busy region, so it also
+    decodes the multiplex frames that lose cells. The checks below hold its
+    output to the decode records with those frames left out.
+    """
+    case = Case("busy_region", "cells for a region being decoded or waiting: 64-QAM, 300 steps a level, "
+                               "20, 5 and 1 cells")
+
+    levels = [model.LevelConfig(steps_a=0, steps_b=300, period_a=1, period_b=1, mask_a=0, mask_b=0x3, tail=0x333)
+              for _ in range(3)]
+    short = model.Config(msc_qam64=True, sdc_qam16=False, long_interleave=False, n_mux=20, n1=0, n_sdc=0,
+                         msc_levels=levels, sdc_levels=[model.LevelConfig(), model.LevelConfig()])
+    short.check()
+    long = dataclasses.replace(short, long_interleave=True, n_mux=5)
+    single = dataclasses.replace(short, n_mux=1)
+
+    random = np.random.default_rng(1015)
+    channel = model.Channel(snr_db=14.0, seed=26, weight="random")
+    short_cells, short_decodes = msc_frames(short, 13, random, channel)
+    long_cells, long_decodes = msc_frames(long, 18, random, channel)
+
+    # A frame of one cell carries two channel bits a level, and over random
+    # cells its decode takes only eight forms, so one cell of each is taken
+    single_cells = []
+    single_decodes = []
+    for cell in junk_cells(random, 64):
+        pairs = model.decode_msc(single, [cell])
+        if pairs not in single_decodes and len(single_cells) < 8:
+            single_cells.append([cell])
+            single_decodes.append(pairs)
+    expect(len(single_cells) == 8, "busy_region: fewer than eight forms of a one-cell decode")
+
+    short_frames = model.transmission_frames(short, short_cells)
+    long_frames = model.transmission_frames(long, long_cells)[:18]
+    single_frames = model.transmission_frames(single, single_cells)
+
+    # A decode from another frame's cells must show in the bytes
+    for name, decodes in (("configuration 0", short_decodes), ("configuration 1", long_decodes[:14])):
+        expect(len({tuple(pairs) for pairs in decodes}) == len(decodes),
+               f"busy_region: two multiplex frames of {name} decode alike")
+
+    case.config(short, "64-QAM, 20 cells, 300 steps at 1/2 in part B of each level, short interleaver")
+    case.config(long, "the same with 5 cells and the long interleaver")
+    case.config(single, "the same with 1 cell and the short interleaver")
+    case.frame([op for frame in short_frames[:7] for op in msc_ops(frame)],
+               "transmission frames 0 to 6, back to back")
+    for index in range(7, 13):
+        case.frame(msc_ops(short_frames[index]), f"transmission frame {index}")
+    case.frame([op for frame in long_frames[:12] for op in msc_ops(frame)],
+               "transmission frames 0 to 11 of configuration 1, back to back")
+    case.frame([op for frame in long_frames[12:] for op in msc_ops(frame)],
+               "transmission frames 12 to 17 of configuration 1, back to back")
+    case.frame([op for frame in single_frames for op in msc_ops(frame)],
+               "transmission frames 0 to 7 of configuration 2, back to back")
+    for index in list(range(6)) + list(range(7, 13)):
+        case.decode(DECODE_MSC, index, short_decodes[index], f"multiplex frame {index}")
+    for index in list(range(6)) + [12, 13]:
+        case.decode(DECODE_MSC, index, long_decodes[index], f"multiplex frame {index} of configuration 1")
+    for index in range(6):
+        case.decode(DECODE_MSC, index, single_decodes[index], f"multiplex frame {index} of configuration 2")
+
+    receiver = model.Receiver(short)
+    for ops in case.frames[:7]:
+        replay(receiver, ops)
+    expect(receiver.decoded_frames == list(range(13)), "busy_region: model takes of configuration 0 differ")
+    wanted = [pair for pairs in case.decodes[:6] for pair in pairs] + short_decodes[6] \
+        + [pair for pairs in case.decodes[6:12] for pair in pairs]
+    expect(receiver.output == wanted, "busy_region: model output of configuration 0 differs")
+
+    receiver = model.Receiver(long)
+    for ops in case.frames[7:9]:
+        replay(receiver, ops)
+    expect(receiver.decoded_frames == list(range(14)) and receiver.frames_skipped == 4,
+           "busy_region: model takes of configuration 1 differ")
+    expect(receiver.output == [pair for index in range(14) for pair in long_decodes[index]],
+           "busy_region: model output of configuration 1 differs")
+
+    receiver = model.Receiver(single)
+    replay(receiver, case.frames[9])
+    expect(receiver.decoded_frames == list(range(8)), "busy_region: model takes of configuration 2 differ")
+    expect(receiver.output == [pair for pairs in case.decodes[20:26] for pair in pairs]
+           + single_decodes[6] + single_decodes[7], "busy_region: model output of configuration 2 differs")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "lowrate": case_lowrate,
@@ -868,6 +988,7 @@ CASES = {
     "reset_decode": case_reset_decode,
     "empty_level": case_empty_level,
     "frame_queue": case_frame_queue,
+    "busy_region": case_busy_region,
 }
 
 
