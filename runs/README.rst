@@ -79,6 +79,11 @@ areas of the level in µm².
 
 The records are:
 
+- ``r24_clean.rst``: the region-flag mend of the frame sequencer (a
+  frame whose last cell is dropped for its busy region), with its bench
+  run, and ``make signoff`` from a fresh clone of 14830ff, the layout of
+  the present RTL with every decode-control mend, the IR feed points of
+  the present die and the repair's bank-output mend.
 - ``r23_clean.rst``: the decode-control mends (a level 0 without steps,
   frames due while decodes wait) and the IR feed points of the present
   die, with ``make signoff`` from a fresh clone of b9cc109, the first
@@ -93,7 +98,8 @@ The records are:
   left one bank output over its capacitance limit (sign-off electrical
   25 of 28), through a buffer legalised beside the bank's far edge; the
   second pass made it worse (89.26 fF, 19 of 28). The repair is mended
-  after b9cc109 (section 10).
+  after b9cc109 (section 10). R23 stops there: its RTL lacks the
+  region-flag mend (section 12), which R24 lays out.
 - ``r22_clean.rst``: ``make signoff`` from a fresh clone of e6f521e,
   whose chain runs the own checks of the final database in a lane beside
   the GDS, sign-off and hand-off; started after R21 was lost. Its rows

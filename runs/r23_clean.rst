@@ -436,3 +436,17 @@ steps and the chip's final stage are kept from b9cc109, and the two
 repair passes, with the mend, run again on the final stage's database,
 followed by the GDS, sign-off, the own checks and the hand-off.
 
+
+12. Where R23 stops
+===================
+
+The next part was not run. Before it, one more fault was found in the
+frame sequencer's decode control (a frame's last cell, dropped for its
+busy region, left the region's flag set, and its own frame could be taken
+as due), and its mend (14830ff) changes the RTL. R23's layout of b9cc109
+lacks it, so the repair passes with the mended repair script run in R24,
+a new layout of 14830ff (r24_clean.rst), and R23 ends with its second
+repair pass: its final database cannot sign off (section 11), and its
+figures stand as measured on b9cc109. The clone and build folder of R23
+stay on the machine as long as it keeps them; the repair's macro-buffer
+test (section 10) reads R23's final stage database from there.

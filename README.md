@@ -7,24 +7,19 @@ specification defines it (coded bit j at channel bit Π⁻¹(j), computed by two
 punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros
 (six 1024x64 interleaver banks and three 512x32 traceback memories) and a 64-pad ring sit in a square die of
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, runs
-R17, R19, R22 and R23). The present RTL's chip layout, R23, has reached its repair passes and has no sign-off yet.
-The decode control changed in 4b54975: a decode whose level 0 has no information bit no longer stalls the chip, and
-frames that fall due while decodes run or wait are queued instead of skipped. The IR-drop feed points were found to
-be those of an earlier, smaller die and now follow the floorplan, which the chip's floorplan check holds them to
-(a0e1d72). R23 (runs/r23_clean.rst) rebuilds every level from a clean checkout of b9cc109 with `make signoff`, which
-takes about fourteen hours and runs in parts over working sessions. Its first part signed the partition off again
-with R22's figures and brought the chip through global routing (9,916,444 µm, no overflow, +0.06 ns) and detailed
-routing (0 violations, 7,739,575 µm). Its second part ran the post-route hook (routing ECO, two antenna rounds, no
-net left over the ratio), the final stage (setup -0.10 ns on one memory BIST path, hold met) and the first repair
-pass (setup +0.088 ns and hold +0.054 ns on sign-off's extraction, TNS 0). The IR drop from the final netlist's
-gate-level activity on the final stage's database, ahead of the repair, is chip VDD 1.403% and VSS 1.389% of the
-1.5% share (runs/r23_clean.rst sections 6 to 8). Sign-off's electrical check on the first repair pass fails on one
-bank output (A_DOUT[53] of bank 0, 69.89 fF against 64 fF, in three modes): the repair legalised its buffer beside
-the bank's far edge, and the second pass, which buffered it again the same way, left it at 89.26 fF, over at every
-corner. The repair script is mended after b9cc109 (6cc9ece, section 10), so R23's passes, made from a clone of
-b9cc109, ran without the mend; the next part runs both passes again with it from the chip's final stage
-(`make signoff SIGNOFF_RESUME=1` at the latest commit keeps the steps before the repair), then the GDS, sign-off and
-the own checks. The last chip layout with a whole sign-off run, R19, is of the RTL before 4b54975.
+R17, R19, R22 and R23). The present RTL (14830ff) has no finished chip layout: R24 (runs/r24_clean.rst) rebuilds
+every level from a clean checkout of it with `make signoff`, which takes about fourteen hours and runs in parts over
+working sessions. Against the RTL of R19, the decode control has three mends: a decode whose level 0 has no
+information bit no longer stalls the chip, frames that fall due while decodes run or wait are queued instead of
+skipped (4b54975), and a frame whose last cell is dropped for its busy region is skipped without marking its
+region's next frame (14830ff); each is shown by a bench run that fails on the RTL before it (empty_level,
+frame_queue, busy_region). The IR-drop feed points follow the floorplan, which the chip's floorplan check holds them
+to (a0e1d72), and the repair starts a bank output's buffer clear of the bank (6cc9ece). R23 (runs/r23_clean.rst),
+the layout of b9cc109 with the first two of these mends, reached its final database: the final stage's IR drop from
+gate-level activity was chip VDD 1.403% and VSS 1.389% of the 1.5% share, and its repair passes, made without the
+repair's mend, met setup and hold on sign-off's extraction but left bank 0's A_DOUT[53] over its capacitance limit
+(89.26 fF against 64 fF), so that database cannot sign off; it lacks the mend of 14830ff and was not carried on.
+The last chip layout with a whole sign-off run, R19, is of the RTL before 4b54975.
 Its whole `signoff run --record` (three cores, 212 min, runs/r19_chip.rst section 17) ended **SIGNOFF OPEN**: 25
 checks passed, among them slack in every mode at every corner (setup +0.093 ns, hold +0.050 ns, TNS 0), electrical,
 DRC (the kit's main rules and density; the extra rule set left out as at a release, see open items), LVS 26 of 26,
@@ -34,20 +29,20 @@ checks passed on that database, except that its IR figures (chip VDD 1.400% of t
 wrong points and are withdrawn. R20, R21 and R22, earlier clean runs of R19's RTL, were each lost with their machine
 before the end (runs/r20_clean.rst to r22_clean.rst).
 
-![Chip of the present RTL after its final stage (run R23, the final stage's database ahead of the repair passes, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R19's final database of the earlier RTL is runs/r19_chip_final.png](runs/r23_chip_final_stage.png)
+![Chip of b9cc109's RTL after its final stage (run R23, the final stage's database ahead of the repair passes, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R19's final database of the earlier RTL is runs/r19_chip_final.png](runs/r23_chip_final_stage.png)
 
 ## Targets and results
 
 The table gives every target of the specification against its latest measured figure, with the run and commit
 that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures are the flow's own (slow corner,
 1.08 V, 125 C, 5% OCV, 3% setup uncertainty), not sign-off's. The chip's figures of R19 and earlier runs are of
-the RTL before 4b54975 and stand until R23 measures the present RTL; the bench figures are of the present RTL.
+the RTL before 4b54975 and stand until R24 measures the present RTL; the bench figures are of the present RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Decoder step rate, workload | at most 2,222 millicycles a step | 2,005 | sign-off bench, 4b54975 (also deb9640) |
-| Decoder step rate, low-rate frames (DRM30 rates) | at most 2,222 | 2,062 (QPSK SDC at 1/4, not a DRM30 rate: 4,040, reported only) | sign-off bench, 4b54975 (also deb9640) |
-| Frame latency, workload | at most 16,000 core cycles | 14,444; 14,444 for the MSC frame after an SDC block that arrives during a decode | sign-off bench, 4b54975 (also deb9640) |
+| Decoder step rate, workload | at most 2,222 millicycles a step | 2,005 | sign-off bench, 14830ff (also 4b54975, deb9640) |
+| Decoder step rate, low-rate frames (DRM30 rates) | at most 2,222 | 2,062 (QPSK SDC at 1/4, not a DRM30 rate: 4,040, reported only) | sign-off bench, 14830ff (also 4b54975, deb9640) |
+| Frame latency, workload | at most 16,000 core cycles | 14,444; 14,444 for the MSC frame after an SDC block that arrives during a decode | sign-off bench, 14830ff (also 4b54975, deb9640) |
 | Bank conflicts | at most 10% of the decoder rate | 0.4% worst at DRM30 rates (16-QAM SDC) | reader unit bench, 4860691 |
 | core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +1.33 ns setup, +0.06 ns hold (sign-off) | R17, 4860691; again R19, a3646c7 |
 | core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -1.65 ns (R17c, ideal clocks, nominal wires); R17b -2.90 ns; the first placement of the grown chip read -8.2 ns in the inverse blocks before they were pipelined | R17c 5807e47 |
@@ -60,7 +55,7 @@ the RTL before 4b54975 and stand until R23 measures the present RTL; the bench f
 | Partition utilisation (own target) | at most 78% routed | 76.0% | R17, 4860691 |
 | DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass | R17, 4860691 |
 | Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
-| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | not yet measured on the present layout's final database. On R23's final stage database, ahead of the repair passes, fed from the present pads (make gate-power, 231.6 mW): chip VDD 1.403%, VSS 1.389% of the 1.5% share; with the partition's 0.067% and 0.062%, 1.469% and 1.450% of 2%. R19's figures (chip VDD 1.400%, VSS 1.244%) and R16's were fed from points of the earlier die, up to 262 µm inside the core, and are withdrawn | R23 b9cc109 (runs/r23_clean.rst section 7); a0e1d72 |
+| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | not yet measured on the present RTL's final database (R24's lane B measures it). On R23's final stage database (b9cc109's RTL), ahead of the repair passes, fed from the present pads (make gate-power, 231.6 mW): chip VDD 1.403%, VSS 1.389% of the 1.5% share; with the partition's 0.067% and 0.062%, 1.469% and 1.450% of 2%. R19's figures (chip VDD 1.400%, VSS 1.244%) and R16's were fed from points of the earlier die, up to 262 µm inside the core, and are withdrawn | R23 b9cc109 (runs/r23_clean.rst section 7); a0e1d72 |
 | Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.17% (2,310 of 106,335), 171.9 µm (R19 repair pass 2) | R17; R19 bf21f44, own floorplan check |
 | Mutants caught | 85% of the draw, and of its control mutants | chip 27 of 30, 16 of 20 in control; partition 29 of 30, 19 of 20 | 4b54975; R17 |
 | Coverage | 90% of lines and branches | chip 99.4% and 98.4%; partition 98.2% and 97.2% | 4b54975; R17 |
@@ -96,10 +91,10 @@ the open items where `signoff` cannot serve the chip.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model tests, case-file checks, the chip's and the partition's benches, coverage and mutants through `signoff`, the inverse-block unit bench, the partition through placement with its floorplan checks and their planted faults, and `signoff --early` on both levels |
 | `make cdec_viterbi-place`, `make gemshorn_cdec-place` | one level through placement (other stages: `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, in the same build folder on an unchanged tree: it keeps the steps passed at this commit, and the steps before the repair passed at an earlier commit whose changes up to this one they do not read (documents, flow/eco/, the chip's pending rows, the chain script outside their commands) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, in the same build folder on an unchanged tree: it keeps the steps passed at this commit, and the steps before the repair passed at an earlier commit whose changes up to this one they do not read (documents, flow/eco/, the chip's bench, the chip's pending rows, the chain script outside their commands) |
 | `make gemshorn_cdec-post-route` | the post-route hook (routing ECO and antenna rounds) again from the database that detailed routing left (`5_2_route_drt.odb`), then the final stage |
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
-| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB): each within 30 µm of its pin; started on the pin itself (the planted fault) bank 0's land beside the bank's far edge and the test fails. Its pins are those R23's first pass buffered, so its fault case belongs to that layout; not part of `make signoff` |
+| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB): each within 30 µm of its pin; started on the pin itself (the planted fault) bank 0's land beside the bank's far edge and the test fails. Its pins are those R23's first pass buffered, so its fault case belongs to that layout: it runs at dce97d0 and later with ECO_TEST_ODB set to R23's final stage database (b9cc109); not part of `make signoff` or CI |
 | `make cdec_viterbi-scripts`, `make gemshorn_cdec-scripts` | floorplan, pad, keep-out, spare and chain targets of a level's final database, and the spare-cell list |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of the level's final netlist (Icarus) |
 | `make analysis` | the four-state reset check, flat timing of the chip and `make gate-power`; `make ir-drop` gives the IR estimate from RTL activity, before a netlist exists (on R19 pass 1 that estimate, 1.750% VDD, is over the chip's share, so the target fails) |
@@ -139,10 +134,10 @@ The design is not signed off, and the items below are open. Misses of a level th
   chip's final step, with the build folder; R21 (7c898a6, the same code; runs/r21_clean.rst) reached the chip's
   first repair pass before the same happened. Since e6f521e the own checks of the final database run in a lane
   beside the GDS, sign-off and hand-off, which shortens the chain by about three and a half hours. R22 (e6f521e) was
-  lost with its machine after detailed routing (runs/r22_clean.rst). R23 runs it from a fresh clone of b9cc109, the
-  first chain of the present RTL (runs/r23_clean.rst), through both repair passes; made without the mend of the
-  repair's bank-output buffers (6cc9ece), its final database fails sign-off's electrical check on one pin. No run of
-  `make signoff` has ended. Release 1.0 waits for a PASS.
+  lost with its machine after detailed routing (runs/r22_clean.rst). R23 ran it from a fresh clone of b9cc109
+  (runs/r23_clean.rst) through both repair passes; made without the mend of the repair's bank-output buffers
+  (6cc9ece), its final database fails sign-off's electrical check on one pin, and its RTL lacks the mend of 14830ff.
+  R24 runs it from a fresh clone of 14830ff (runs/r24_clean.rst). No run of `make signoff` has ended. Release 1.0 waits for a PASS.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
   wire assigned to itself (still so in signoff 1.6d), so the flattened final netlist does not build in Verilator:
@@ -172,7 +167,9 @@ The design is not signed off, and the items below are open. Misses of a level th
   delay and no glitch power, so glitches the runs leave out would eat into that margin. The repair's macro-buffer test (`make eco-macro-buffer-test`) names the three bank outputs that R23's first pass
   buffered, so its planted fault belongs to that layout, and no whole repair pass has yet run with the mend it tests. The
   resume across commits rests on a list of paths that the steps before the repair do not read; it was tried with stub
-  commands, not yet on a real chain. The IR figures rest on the
+  commands, not yet on a real chain. The chip bench's twelve runs took about 31 s together on a quiet machine before
+  busy_region, which adds about 2 s; beside a layout run sign-off reported 42 s, over the 40 s after which it warns
+  that gatesim and mutants slow down. The IR figures rest on the
   project's own script at typical-corner power. The keep-out's supply pins sit at strap ends that must be bridged at
   assembly. The fill pieces sit 0.42 µm from signal wires and add coupling that sign-off's extraction does not see; the
   own IR script's thin links between overlapping cell pin shapes give a local spot in the partition; the flow still
@@ -188,7 +185,8 @@ The RTL was frozen at a538d46 and reopened for the standard's bit deinterleaving
 to DR-19), the scan gate in front of each decoder's scan_in, and the bank read latency of the readers (4860691).
 The blocks were pipelined for the placement report of R17 (deb9640), and the decoders' reset and the sequencer's
 decode start were registered for the clock-tree report of R17b. It was reopened at 4b54975 for two faults of the
-decode control, each shown by a bench run that fails on the RTL before it (empty_level, frame_queue). A later RTL
+decode control, each shown by a bench run that fails on the RTL before it (empty_level, frame_queue), and at 14830ff
+for a third (busy_region). A later RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Sizing
