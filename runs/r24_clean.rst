@@ -77,4 +77,20 @@ are kept (scripts/run_signoff.sh, ``unread_since``).
 .. code-block:: text
 
    step                   part  result  time
-   cdec_viterbi_views     1     running
+   cdec_viterbi_views     1     PASS    1,583 s
+   cdec_viterbi_signoff   1     PASS      748 s   SIGNOFF PASS, 28 passed
+   cdec_viterbi_scripts   1     PASS        9 s
+   cdec_viterbi_scan      1     PASS       62 s
+   gemshorn_cdec_final    1     running from 09:59:25 UTC
+
+The partition's sign-off repeats R23's figures (it has no changed file):
+setup +1.3327 ns, hold +0.0600 ns, 13,623 cells, slack 57 of 57 items,
+DRC 3 of 3.
+
+Beside it, a CI dry run of 5694482 (``bash .ci/run`` in another fresh
+clone, an empty HOME, CI=true and only the tool paths in its environment,
+at the lowest priority, 09:44:05 to 10:01:00 UTC): 16 passed, 0 failed,
+16 min 54 s. Its sign-off parts on the chip: bench 17 of 17, coverage
+lines 99.465% and branches 98.719%, mutants 27 of 30 (90%, one more
+proved equivalent) and 16 of 20 in control (80%), the same seven
+survivors as on 4b54975.

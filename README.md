@@ -57,8 +57,8 @@ the RTL before 4b54975 and stand until R24 measures the present RTL; the bench f
 | Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
 | Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | not yet measured on the present RTL's final database (R24's lane B measures it). On R23's final stage database (b9cc109's RTL), ahead of the repair passes, fed from the present pads (make gate-power, 231.6 mW): chip VDD 1.403%, VSS 1.389% of the 1.5% share; with the partition's 0.067% and 0.062%, 1.469% and 1.450% of 2%. R19's figures (chip VDD 1.400%, VSS 1.244%) and R16's were fed from points of the earlier die, up to 262 µm inside the core, and are withdrawn | R23 b9cc109 (runs/r23_clean.rst section 7); a0e1d72 |
 | Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.17% (2,310 of 106,335), 171.9 µm (R19 repair pass 2) | R17; R19 bf21f44, own floorplan check |
-| Mutants caught | 85% of the draw, and of its control mutants | chip 27 of 30, 16 of 20 in control; partition 29 of 30, 19 of 20 | 4b54975; R17 |
-| Coverage | 90% of lines and branches | chip 99.4% and 98.4%; partition 98.2% and 97.2% | 4b54975; R17 |
+| Mutants caught | sign-off's thresholds: 85% of the draw, 70% of its control mutants | chip 27 of 30 (90%; one more proved equivalent), 16 of 20 in control (80%); partition 29 of 30, 19 of 20 | CI dry run of 5694482; R17 |
+| Coverage | 90% of lines and branches | chip 99.5% and 98.7%; partition 98.2% and 97.2% | CI dry run of 5694482; R17 |
 | Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 3,935, 3,936 and 3,936 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip's final netlist with the partition's final netlist in each copy (1,223 s); a cut link fails it | R19 repair pass 2, bf21f44 |
 | Flat timing across the hierarchy (own script) | met in every mode and corner | met on R19 repair pass 2 with the partition's netlist and SPEF in each copy, every loaded net annotated: setup +0.093 ns slow (func, mbist), +0.523 ns (shift), hold +0.263 ns slow, +0.050 ns fast, TNS 0 everywhere; the if_data scan-in paths that failed on R16 are cut by the scan gate; partition met | R19, 64cb4b5 |
 | Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release (137 s); the fault case fails | RTL at bf21f44 |
@@ -157,7 +157,7 @@ The design is not signed off, and the items below are open. Misses of a level th
   in one cycle (-2.74 ns after the tree in R17c, repaired after global routing). The setup margin at sign-off is
   thin: the worst path (+0.093 ns, func, slow) runs inside reader 0 from its ready flag to its pool-ready flags, and
   the output packer's last-word flags follow at +0.20 ns. QPSK SDC at code rate 1/4, which is not a DRM30 rate, takes 4,040
-  millicycles a step on the one-lane block (reported, not required). The chip's mutant draw on 4b54975 leaves seven survivors and the partition's one, each
+  millicycles a step on the one-lane block (reported, not required). The chip's mutant draw on 5694482 leaves seven survivors and the partition's one, each
   argued, not proved, to change nothing at the pins: the decoders' cycle-counter saturation, the traceback write
   enable, a cell-writer start term, reader 2's level field, an unused builder gap bit, a window load flop's reset,
   and the write condition of the sequencer's queue tail, whose slot already holds the due frame's region from the
