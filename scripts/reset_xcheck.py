@@ -102,7 +102,9 @@ def run(level, out, sources, top, bench, timeout):
 
 
 def rtl_netlist(level, out, sources):
-    """The chip's RTL as Yosys reads it (read_slang, proc), in one module.
+    """The chip's RTL as the flow's synthesis reads it (read_slang with
+    SYNTHESIS defined and assertions left out, as ORFS's synthesis preamble
+    does; then proc), in one module.
 
     Icarus cannot elaborate some of the RTL (members of arrays of packed
     structures), so it simulates this four-state equivalent instead, whose
@@ -119,7 +121,7 @@ def rtl_netlist(level, out, sources):
         f"read_liberty -lib {lib}/sg13g2_io_typ_1p2V_3p3V_25C.lib",
         f"read_liberty -lib {lib}/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib",
         f"read_liberty -lib {KIT}/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib",
-        "read_slang --top gemshorn_cdec " + " ".join(map(str, sources)),
+        "read_slang -D SYNTHESIS --ignore-assertions --top gemshorn_cdec " + " ".join(map(str, sources)),
         "hierarchy -top gemshorn_cdec",
         "proc",
         "bwmuxmap",

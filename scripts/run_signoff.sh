@@ -47,9 +47,11 @@ fi
 # only the documents (README.md, doc/, runs/), the repair's scripts
 # (flow/eco/, which the stages before it do not read), the chip's bench
 # (its testbench, case files and their generator, and the bench entry of
-# design.json, of which the chip's flow reads only the file list), pending
-# rows of the chip (signoff/pending lines that do not name cdec_viterbi)
-# and this script outside the commands of those steps.
+# design.json, of which the chip's flow reads only the file list), the
+# four-state reset check (scripts/reset_xcheck.py, read only by the own
+# checks' lane), pending rows of the chip (signoff/pending lines that do
+# not name cdec_viterbi) and this script outside the commands of those
+# steps.
 step_commands() {
   git show "$1:scripts/run_signoff.sh" | sed -n '/^chip_final()/,/^}/p; /^run cdec_viterbi_/p; /^run gemshorn_cdec_final /p'
 }
@@ -72,7 +74,7 @@ unread_since() {
   for file in $(git diff --name-only "$then" "$commit") ; do
     case $file in
       README.md|doc/*|runs/*|flow/eco/*) ;;
-      tb/gemshorn_cdec_tb.sv|tests/gen_cases.py|tests/cases/*.hex) ;;
+      tb/gemshorn_cdec_tb.sv|tests/gen_cases.py|tests/cases/*.hex|scripts/reset_xcheck.py) ;;
       design.json) same_but_bench "$then" || return 1 ;;
       signoff/pending)
         git diff "$then" "$commit" -- signoff/pending | grep -E '^[-+]' | grep -vE '^(---|[+]{3}) ' \
