@@ -94,3 +94,43 @@ at the lowest priority, 09:44:05 to 10:01:00 UTC): 16 passed, 0 failed,
 lines 99.465% and branches 98.719%, mutants 27 of 30 (90%, one more
 proved equivalent) and 16 of 20 in control (80%), the same seven
 survivors as on 4b54975.
+
+3. Chip to global routing
+=========================
+
+The chip's final step ran synthesis, floorplan, placement and the clock
+tree from 09:59 to about 10:31 and global routing to about 11:00
+(logs/5_1_grt.log). The figures beside R23's (the same way read: the
+log's last worst slack, after the global-route repair):
+
+.. code-block:: text
+
+   figure                    R23 (b9cc109)    R24 (14830ff)
+   wire length               9,916,444 um     10,005,235 um
+   overflow                  0                0
+   worst setup slack         +0.06 ns         -0.00 ns
+   worst hold slack          +0.08 ns         +0.08 ns
+   hold buffers              31 and 1         38 and 0
+   diodes                    380, then 20     333, then 25 and 4
+
+The flow's global-route report (reports/5_global_route.rpt, written before
+the last repair) reads -0.26 ns where R23's read -1.05 ns. Detailed routing
+started at about 11:00 on twelve threads.
+
+4. The rtl stand-in's first part
+================================
+
+Beside the global route (10:46:11 to 10:59:23 UTC, three cores), the
+first part of the rtl check's stand-in on R24's clock-tree database, as
+``make rtl-stand-in`` runs it::
+
+   signoff run -j 3 signoff/gemshorn_cdec.toml --only rtl,equiv -D run=build/gemshorn_cdec -D stage=4_cts
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 68 s
+   PASS  rtl          6 of 6 items passed, 781 s
+   scripts/check_passed.py: PASS rtl, PASS equiv
+
+Its second part (equiv on the final database) waits for the final
+database.
