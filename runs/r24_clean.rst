@@ -99,7 +99,8 @@ survivors as on 4b54975.
 =========================
 
 The chip's final step ran synthesis, floorplan, placement and the clock
-tree from 09:59 to about 10:31 and global routing to about 11:00
+tree from 09:59 to 10:30 (4_cts.odb at 10:30:27) and global routing in 28
+minutes (5_1_grt.odb at 10:58:40)
 (logs/5_1_grt.log). The figures beside R23's (the same way read: the
 log's last worst slack, after the global-route repair):
 
@@ -115,7 +116,7 @@ log's last worst slack, after the global-route repair):
 
 The flow's global-route report (reports/5_global_route.rpt, written before
 the last repair) reads -0.26 ns where R23's read -1.05 ns. Detailed routing
-started at about 11:00 on twelve threads.
+started at 10:58 on twelve threads.
 
 4. The rtl stand-in's first part
 ================================
