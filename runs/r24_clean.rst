@@ -100,8 +100,7 @@ survivors as on 4b54975.
 
 The chip's final step ran synthesis, floorplan, placement and the clock
 tree from 09:59 to 10:30 (4_cts.odb at 10:30:27) and global routing in 28
-minutes (5_1_grt.odb at 10:58:40)
-(logs/5_1_grt.log). The figures beside R23's (the same way read: the
+minutes (5_1_grt.odb at 10:58:40; logs/5_1_grt.log). The figures beside R23's (the same way read: the
 log's last worst slack, after the global-route repair):
 
 .. code-block:: text
