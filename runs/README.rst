@@ -75,15 +75,21 @@ areas of the level in µm².
    R23    b9cc109  chip          final         -0.10    -0.10     +0.05    --        --     --
    R23    b9cc109  chip          repair, 1     +0.088   0.00      +0.054   --        --     --
    R23    b9cc109  chip          repair, 2     +0.166   0.00      +0.054   --        --     --
+   R24    14830ff  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
+   R24    14830ff  chip          global route  -0.00    --        +0.08    0         --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
 
+- ``r25_clean.rst``: ``make signoff`` from a fresh clone of 093d8eb, the
+  present RTL (14830ff) laid out again after R24 was lost.
 - ``r24_clean.rst``: the region-flag mend of the frame sequencer (a
   frame whose last cell is dropped for its busy region), with its bench
   run, and ``make signoff`` from a fresh clone of 14830ff, the layout of
   the present RTL with every decode-control mend, the IR feed points of
-  the present die and the repair's bank-output mend.
+  the present die and the repair's bank-output mend. Its rows are the
+  partition's sign-off (SIGNOFF PASS, R23's figures) and the chip's
+  global route; it was lost with its machine in detailed routing.
 - ``r23_clean.rst``: the decode-control mends (a level 0 without steps,
   frames due while decodes wait) and the IR feed points of the present
   die, with ``make signoff`` from a fresh clone of b9cc109, the first
@@ -99,7 +105,9 @@ The records are:
   25 of 28), through a buffer legalised beside the bank's far edge; the
   second pass made it worse (89.26 fF, 19 of 28). The repair is mended
   after b9cc109 (section 10). R23 stops there: its RTL lacks the
-  region-flag mend (section 12), which R24 lays out.
+  region-flag mend (section 12), which R24 lays out. A first repair pass
+  with the mended script on its final stage was cut with the machine in
+  its routing (section 13).
 - ``r22_clean.rst``: ``make signoff`` from a fresh clone of e6f521e,
   whose chain runs the own checks of the final database in a lane beside
   the GDS, sign-off and hand-off; started after R21 was lost. Its rows

@@ -450,3 +450,20 @@ repair pass: its final database cannot sign off (section 11), and its
 figures stand as measured on b9cc109. The clone and build folder of R23
 stay on the machine as long as it keeps them; the repair's macro-buffer
 test (section 10) reads R23's final stage database from there.
+
+13. The mended repair on R23's final stage, cut
+===============================================
+
+Beside R24, the first repair pass with the mended repair script (at
+35bb3fb) was started on R23's final stage database in R23's clone
+(``make gemshorn_cdec-eco-pass1 NUM_CORES=3``, 10:05:26 UTC on 25
+December). It read setup -0.100 ns before and +0.088 ns after sizing,
+hold +0.054 ns, and placed the buffer of bank 0's A_DOUT[53] at
+(1129.44, 1946.70) um, the place the macro-buffer test gives (section
+10), where R23's first pass had put it 137 um away. Its detailed routing
+on three threads was still running when the machine was replaced (its
+second iteration at 12:23 UTC), so the pass did not end and the
+electrical check of its database did not run. R23's clone, build folder
+and databases were lost with the machine; the macro-buffer test, which
+reads R23's final stage database, cannot run again until that database
+is rebuilt from b9cc109.

@@ -81,7 +81,7 @@ are kept (scripts/run_signoff.sh, ``unread_since``).
    cdec_viterbi_signoff   1     PASS      748 s   SIGNOFF PASS, 28 passed
    cdec_viterbi_scripts   1     PASS        9 s
    cdec_viterbi_scan      1     PASS       62 s
-   gemshorn_cdec_final    1     running from 09:59:25 UTC
+   gemshorn_cdec_final    1     lost in detailed routing (section 5)
 
 The partition's sign-off repeats R23's figures (it has no changed file):
 setup +1.3327 ns, hold +0.0600 ns, 13,623 cells, slack 57 of 57 items,
@@ -134,3 +134,13 @@ first part of the rtl check's stand-in on R24's clock-tree database, as
 
 Its second part (equiv on the final database) waits for the final
 database.
+
+5. Where R24 stops
+==================
+
+The machine was replaced while R24's detailed routing ran: its second
+iteration (30,097 violations after the first, where R23's had 29,685)
+was running at 12:23 UTC on 25 December, and the next session found a
+new machine with no clone, build folder or log of R24. Nothing after
+section 4 was measured. R25 (r25_clean.rst) runs the same chain again
+from a fresh clone.

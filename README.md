@@ -7,7 +7,7 @@ specification defines it (coded bit j at channel bit Π⁻¹(j), computed by two
 punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros
 (six 1024x64 interleaver banks and three 512x32 traceback memories) and a 64-pad ring sit in a square die of
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, runs
-R17, R19, R22 and R23). The present RTL (14830ff) has no finished chip layout: R24 (runs/r24_clean.rst) rebuilds
+R17, R19, R22 and R23). The present RTL (14830ff) has no finished chip layout: R25 (runs/r25_clean.rst) rebuilds
 every level from a clean checkout of it with `make signoff`, which takes about fourteen hours and runs in parts over
 working sessions. Against the RTL of R19, the decode control has three mends: a decode whose level 0 has no
 information bit no longer stalls the chip, frames that fall due while decodes run or wait are queued instead of
@@ -36,7 +36,7 @@ before the end (runs/r20_clean.rst to r22_clean.rst).
 The table gives every target of the specification against its latest measured figure, with the run and commit
 that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures are the flow's own (slow corner,
 1.08 V, 125 C, 5% OCV, 3% setup uncertainty), not sign-off's. The chip's figures of R19 and earlier runs are of
-the RTL before 4b54975 and stand until R24 measures the present RTL; the bench figures are of the present RTL.
+the RTL before 4b54975 and stand until R25 measures the present RTL; the bench figures are of the present RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -55,7 +55,7 @@ the RTL before 4b54975 and stand until R24 measures the present RTL; the bench f
 | Partition utilisation (own target) | at most 78% routed | 76.0% | R17, 4860691 |
 | DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass | R17, 4860691 |
 | Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
-| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | not yet measured on the present RTL's final database (R24's lane B measures it). On R23's final stage database (b9cc109's RTL), ahead of the repair passes, fed from the present pads (make gate-power, 231.6 mW): chip VDD 1.403%, VSS 1.389% of the 1.5% share; with the partition's 0.067% and 0.062%, 1.469% and 1.450% of 2%. R19's figures (chip VDD 1.400%, VSS 1.244%) and R16's were fed from points of the earlier die, up to 262 µm inside the core, and are withdrawn | R23 b9cc109 (runs/r23_clean.rst section 7); a0e1d72 |
+| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | not yet measured on the present RTL's final database (R25's lane B measures it). On R23's final stage database (b9cc109's RTL), ahead of the repair passes, fed from the present pads (make gate-power, 231.6 mW): chip VDD 1.403%, VSS 1.389% of the 1.5% share; with the partition's 0.067% and 0.062%, 1.469% and 1.450% of 2%. R19's figures (chip VDD 1.400%, VSS 1.244%) and R16's were fed from points of the earlier die, up to 262 µm inside the core, and are withdrawn | R23 b9cc109 (runs/r23_clean.rst section 7); a0e1d72 |
 | Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.17% (2,310 of 106,335), 171.9 µm (R19 repair pass 2) | R17; R19 bf21f44, own floorplan check |
 | Mutants caught | sign-off's thresholds: 85% of the draw, 70% of its control mutants | chip 27 of 30 (90%; one more proved equivalent), 16 of 20 in control (80%); partition 29 of 30, 19 of 20 | CI dry run of 5694482; R17 |
 | Coverage | 90% of lines and branches | chip 99.5% and 98.7%; partition 98.2% and 97.2% | CI dry run of 5694482; R17 |
@@ -94,7 +94,7 @@ the open items where `signoff` cannot serve the chip.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, in the same build folder on an unchanged tree: it keeps the steps passed at this commit, and the steps before the repair passed at an earlier commit whose changes up to this one they do not read (documents, flow/eco/, the chip's bench, the four-state reset check's script, the chip's pending rows, the chain script outside their commands) |
 | `make gemshorn_cdec-post-route` | the post-route hook (routing ECO and antenna rounds) again from the database that detailed routing left (`5_2_route_drt.odb`), then the final stage |
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
-| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB): each within 30 µm of its pin; started on the pin itself (the planted fault) bank 0's land beside the bank's far edge and the test fails. Its pins are those R23's first pass buffered, so its fault case belongs to that layout: it runs at dce97d0 and later with ECO_TEST_ODB set to R23's final stage database (b9cc109); not part of `make signoff` or CI |
+| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB): each within 30 µm of its pin; started on the pin itself (the planted fault) bank 0's land beside the bank's far edge and the test fails. Its pins are those R23's first pass buffered, so its fault case belongs to that layout: it runs at dce97d0 and later with ECO_TEST_ODB set to R23's final stage database (b9cc109), which was lost with its machine, so it runs again only once that database is rebuilt from b9cc109; not part of `make signoff` or CI |
 | `make cdec_viterbi-scripts`, `make gemshorn_cdec-scripts` | floorplan, pad, keep-out, spare and chain targets of a level's final database, and the spare-cell list |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of the level's final netlist (Icarus) |
 | `make analysis` | the four-state reset check, flat timing of the chip and `make gate-power`; `make ir-drop` gives the IR estimate from RTL activity, before a netlist exists (on R19 pass 1 that estimate, 1.750% VDD, is over the chip's share, so the target fails) |
@@ -137,7 +137,8 @@ The design is not signed off, and the items below are open. Misses of a level th
   lost with its machine after detailed routing (runs/r22_clean.rst). R23 ran it from a fresh clone of b9cc109
   (runs/r23_clean.rst) through both repair passes; made without the mend of the repair's bank-output buffers
   (6cc9ece), its final database fails sign-off's electrical check on one pin, and its RTL lacks the mend of 14830ff.
-  R24 runs it from a fresh clone of 14830ff (runs/r24_clean.rst). No run of `make signoff` has ended. Release 1.0 waits for a PASS.
+  R24, from a fresh clone of 14830ff, was lost with its machine in detailed routing (runs/r24_clean.rst); R25
+  runs it again from a fresh clone of 093d8eb (runs/r25_clean.rst). No run of `make signoff` has ended. Release 1.0 waits for a PASS.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
   wire assigned to itself (still so in signoff 1.6d), so the flattened final netlist does not build in Verilator:
@@ -165,7 +166,7 @@ The design is not signed off, and the items below are open. Misses of a level th
   the synchronisers' depth. The chip's IR drop from the netlist's activity on R23's final stage (1.403% VDD) leaves
   0.1% of the 1.5% share; from RTL activity it reads 1.804%, over the share, and the gate-level power runs have zero
   delay and no glitch power, so glitches the runs leave out would eat into that margin. The repair's macro-buffer test (`make eco-macro-buffer-test`) names the three bank outputs that R23's first pass
-  buffered, so its planted fault belongs to that layout, and no whole repair pass has yet run with the mend it tests. The
+  buffered, so its planted fault belongs to that layout, whose database was lost with its machine, and no whole repair pass has yet run with the mend it tests (one on R23's final stage was cut in its routing, runs/r23_clean.rst section 13). The
   resume across commits rests on a list of paths that the steps before the repair do not read; it was tried with stub
   commands, not yet on a real chain. The chip bench's twelve runs took about 31 s together on a quiet machine before
   busy_region, which adds about 2 s; beside a layout run sign-off reported 42 s, over the 40 s after which it warns
