@@ -29,4 +29,19 @@ clone after ``git pull``.
 .. code-block:: text
 
    step                   part  result  time
-   cdec_viterbi_views     1     running from 12:50:24 UTC
+   cdec_viterbi_views     1     PASS      835 s
+   cdec_viterbi_signoff   1     PASS      259 s   SIGNOFF PASS, 28 passed
+   cdec_viterbi_scripts   1     PASS        4 s
+   cdec_viterbi_scan      1     PASS       31 s
+   gemshorn_cdec_final    1     running from 13:09:13 UTC
+
+The partition's sign-off repeats R23's and R24's figures: setup +1.3327
+ns, hold +0.0600 ns, 13,623 cells, 20,536 timed endpoints. This machine
+runs the partition's steps in about half of R24's times (views 835 s
+against 1,583 s, sign-off 259 s against 748 s).
+
+Beside it, a CI dry run of 093d8eb (``bash .ci/run`` in another fresh
+clone, an empty HOME, CI=true and only the tool paths in its
+environment, at the lowest priority, 12:51:32 to 13:03:23 UTC): 16
+passed, 0 failed, 11 min 51 s; mutants 27 of 30 (90%, one more proved
+equivalent) and 16 of 20 in control (80%), the same seven survivors.
