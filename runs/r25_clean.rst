@@ -45,3 +45,34 @@ clone, an empty HOME, CI=true and only the tool paths in its
 environment, at the lowest priority, 12:51:32 to 13:03:23 UTC): 16
 passed, 0 failed, 11 min 51 s; mutants 27 of 30 (90%, one more proved
 equivalent) and 16 of 20 in control (80%), the same seven survivors.
+
+3. Chip to global routing
+=========================
+
+The chip's final step ran synthesis, floorplan, placement and the clock
+tree from 13:09 to 13:26 (4_cts.odb at 13:26:36) and global routing in 17
+minutes (5_1_grt.odb at 13:43:41; logs/5_1_grt.log). Its figures are
+R24's to the last digit (the same inputs, the same twelve threads):
+10,005,235 um of wire, no overflow, the log's last worst slack -0.00 ns
+setup and +0.08 ns hold after the global-route repair, 38 hold buffers,
+diodes 333, then 25 and 4; the flow's report written before the last
+repair (reports/5_global_route.rpt) reads -0.26 ns. Detailed routing
+started at 13:43 on twelve threads.
+
+4. The rtl stand-in's first part
+================================
+
+Beside the global route (13:37:58 to 13:47:00 UTC, three cores), the
+first part of the rtl check's stand-in on R25's clock-tree database, as
+``make rtl-stand-in`` runs it::
+
+   signoff run -j 3 signoff/gemshorn_cdec.toml --only rtl,equiv -D run=build/gemshorn_cdec -D stage=4_cts
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 48 s
+   PASS  rtl          6 of 6 items passed, 531 s
+   scripts/check_passed.py: PASS rtl, PASS equiv
+
+Both compared with scan_en = 0, as sign-off notes. Its second part
+(equiv on the final database) waits for the final database.
