@@ -77,6 +77,8 @@ areas of the level in µm².
    R23    b9cc109  chip          repair, 2     +0.166   0.00      +0.054   --        --     --
    R24    14830ff  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
    R24    14830ff  chip          global route  -0.00    --        +0.08    0         --     --
+   R25    093d8eb  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
+   R25    093d8eb  chip          global route  -0.00    --        +0.08    0         --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
