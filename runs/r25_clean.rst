@@ -76,3 +76,26 @@ first part of the rtl check's stand-in on R25's clock-tree database, as
 
 Both compared with scan_en = 0, as sign-off notes. Its second part
 (equiv on the final database) waits for the final database.
+
+5. Detailed routing
+===================
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 60035.     (iteration 0; R24's figure)
+   [INFO DRT-0199]   Number of violations = 30097.     (iteration 1; R24's figure)
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 7798422 um.
+   Took 5105 seconds: detailed_route ...
+   route_eco: before setup WNS 0.155 ns, TNS 0.000 ns; hold WNS 0.024 ns
+   route_eco: 38 pins over the slew or capacitance limit
+   route_eco: 98 nets over the antenna ratio
+   route_eco: sized  setup WNS 0.155 ns, TNS 0.000 ns; hold WNS 0.024 ns
+   route_eco: 221 cells new, moved or resized; 65 of 167 nets unrouted for the repair
+
+Detailed routing ended with 0 violations and 7,798,422 um of wire in
+5,105 s (R23 8,312 s, 7,739,575 um, on the earlier RTL); 5_2_route_drt.odb
+was written at 15:09:01. R24's first two iterations gave the same
+counts. The post-route hook's routing ECO starts from setup +0.155 ns
+and hold +0.024 ns (R23: -0.364 ns and +0.060 ns), with 38 pins over
+the slew or capacitance limit and 98 nets over the antenna ratio.
