@@ -99,3 +99,77 @@ was written at 15:09:01. R24's first two iterations gave the same
 counts. The post-route hook's routing ECO starts from setup +0.155 ns
 and hold +0.024 ns (R23: -0.364 ns and +0.060 ns), with 38 pins over
 the slew or capacitance limit and 98 nets over the antenna ratio.
+
+6. Post-route hook and final stage
+==================================
+
+.. code-block:: text
+
+   route_eco: 221 cells new, moved or resized; 65 of 167 nets unrouted for the repair
+   [INFO GRT-0015] Inserted 188 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   route_eco: after  setup WNS 0.156 ns, TNS 0.000 ns; hold WNS 0.023 ns
+   post_detail_route: antenna round 1    12 nets over the ratio, 23 diodes
+   post_detail_route: antenna round 2     2 nets, 10 diodes
+   [INFO ANT-0002] Found 0 net violations.
+   Took 7710 seconds: source .../flow/common/post_detail_route.tcl
+
+The routing ECO (15:09 to 16:10, 5_2_route_eco.odb) kept setup and
+hold met through its rerouting (+0.156 ns, +0.023 ns); two antenna
+rounds, each a detailed-routing pass ending with 0 violations, left no
+net over the ratio, and the hook took 7,710 s (R23's 9,844 s included
+its final stage). The final stage wrote 6_final.odb at 17:18:24; the
+chip's step passed at 17:47:44 (16,711 s with synthesis). Its report
+(reports/6_finish.rpt, the flow's extraction):
+
+.. code-block:: text
+
+   tns max 0.00
+   worst slack max 0.15
+   core_clk period_min = 9.85 fmax = 101.50
+   if_clk period_min = 17.95 fmax = 55.71
+   ring_clk period_min = 29.83 fmax = 33.53
+   max slew violation count 31
+   max fanout violation count 19
+   max cap violation count 19
+   setup violation count 0
+   hold violation count 0
+   Design area 5190998 um^2 56% utilization.
+
+Setup and hold are met at the final stage (worst hold path +0.02 ns),
+where R23's final stage missed setup by 0.10 ns. Of the 31 slew pins,
+14 are the output pads' board load (sign-off's macro-pin limits) and 16
+are bank data and BIST inputs, up to 0.16 ns over the macros' 0.60 ns;
+the 19 capacitance pins are the 14 pads and five bank outputs (A_DOUT
+of banks 2, 3 and 5, up to 0.01 pF over 0.06 pF). These and the fanout
+of diode-loaded nets are the repair passes' work (make
+gemshorn_cdec-eco-pass1, -pass2), which began at 17:47:44.
+
+The layout picture of the final stage's database, written by ``make
+gemshorn_cdec-picture`` on a copy of it
+(``CHIP_PICTURE_RUN=/var/cache/gemshorn-r25/picture
+CHIP_PICTURE_STAGE=6_final``), is ``r25_chip_final_stage.png``.
+
+7. The repair's bank-output buffers on R25's final stage
+========================================================
+
+The repair's macro-buffer test, given the five bank outputs that R25's
+final stage leaves over their capacitance limit, on a copy of that
+database (17:43 to 17:47 UTC)::
+
+   make eco-macro-buffer-test ECO_TEST_ODB=.../6_final.odb ECO_TEST_PINS='*banks*2*.u_bank.u_macro A_DOUT[2] *banks*3*.u_bank.u_macro A_DOUT[53] *banks*3*.u_bank.u_macro A_DOUT[51] *banks*3*.u_bank.u_macro A_DOUT[56] *banks*5*.u_bank.u_macro A_DOUT[54]'
+
+.. code-block:: text
+
+   pin                       buffer start clear of the bank   started on the pin (fault case)
+   banks[2] A_DOUT[2]        15.3 um from the pin, PASS       47.1 um, FAIL
+   banks[3] A_DOUT[53]       18.9 um, PASS                    127.3 um, FAIL
+   banks[3] A_DOUT[51]       15.2 um, PASS                    148.0 um, FAIL
+   banks[3] A_DOUT[56]       20.9 um, PASS                    97.4 um, FAIL
+   banks[5] A_DOUT[54]       15.3 um, PASS                    114.3 um, FAIL
+
+So on R25's own layout the mended start point keeps each buffer within
+30 um of its pin, and the start on the pin (``make
+eco-macro-buffer-test-fault``, which must fail and did) lands them 47 to
+148 um away, as R23's first pass did. The pins were given on the command
+line; the make file's default pins are still R23's.
