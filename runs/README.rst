@@ -79,12 +79,19 @@ areas of the level in µm².
    R24    14830ff  chip          global route  -0.00    --        +0.08    0         --     --
    R25    093d8eb  cdec_viterbi  sign-off      +1.33    0.00      +0.06    0         0      299,098
    R25    093d8eb  chip          global route  -0.00    --        +0.08    0         --     --
+   R25    093d8eb  chip          detail route  +0.155   0.00      +0.024   0         0      --
+   R25    093d8eb  chip          route ECO     +0.156   0.00      +0.023   0         --     --
+   R25    093d8eb  chip          final         +0.15    0.00      +0.02    --        --     --
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
 
 - ``r25_clean.rst``: ``make signoff`` from a fresh clone of 093d8eb, the
-  present RTL (14830ff) laid out again after R24 was lost.
+  present RTL (14830ff) laid out again after R24 was lost. Its chip
+  rows run through the final stage, which meets setup and hold with
+  TNS 0; the layout picture of that database is
+  ``r25_chip_final_stage.png``; the repair's macro-buffer test passes
+  on its over-limit bank outputs and its fault case fails.
 - ``r24_clean.rst``: the region-flag mend of the frame sequencer (a
   frame whose last cell is dropped for its busy region), with its bench
   run, and ``make signoff`` from a fresh clone of 14830ff, the layout of

@@ -9,7 +9,8 @@ punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tag
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, runs
 R17, R19, R22 and R23). The present RTL (14830ff) has no finished chip layout: R25 (runs/r25_clean.rst) rebuilds
 every level from a clean checkout of it with `make signoff`, which takes about fourteen hours and runs in parts over
-working sessions. Against the RTL of R19, the decode control has three mends: a decode whose level 0 has no
+working sessions; it has reached its final stage, which meets setup (+0.15 ns) and hold (+0.02 ns) with TNS 0 in the
+flow's report, and its repair passes. Against the RTL of R19, the decode control has three mends: a decode whose level 0 has no
 information bit no longer stalls the chip, frames that fall due while decodes run or wait are queued instead of
 skipped (4b54975), and a frame whose last cell is dropped for its busy region is skipped without marking its
 region's next frame (14830ff); each is shown by a bench run that fails on the RTL before it (empty_level,
@@ -29,7 +30,7 @@ checks passed on that database, except that its IR figures (chip VDD 1.400% of t
 wrong points and are withdrawn. R20, R21 and R22, earlier clean runs of R19's RTL, were each lost with their machine
 before the end (runs/r20_clean.rst to r22_clean.rst).
 
-![Chip of b9cc109's RTL after its final stage (run R23, the final stage's database ahead of the repair passes, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R19's final database of the earlier RTL is runs/r19_chip_final.png](runs/r23_chip_final_stage.png)
+![Chip of the present RTL after its final stage (run R25, the final stage's database ahead of the repair passes, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R19's final database of the earlier RTL is runs/r19_chip_final.png](runs/r25_chip_final_stage.png)
 
 ## Targets and results
 
@@ -94,7 +95,7 @@ the open items where `signoff` cannot serve the chip.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, in the same build folder on an unchanged tree: it keeps the steps passed at this commit, and the steps before the repair passed at an earlier commit whose changes up to this one they do not read (documents, flow/eco/, the chip's bench, the four-state reset check's script, the chip's pending rows, the chain script outside their commands) |
 | `make gemshorn_cdec-post-route` | the post-route hook (routing ECO and antenna rounds) again from the database that detailed routing left (`5_2_route_drt.odb`), then the final stage |
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
-| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB): each within 30 µm of its pin; started on the pin itself (the planted fault) bank 0's land beside the bank's far edge and the test fails. Its pins are those R23's first pass buffered, so its fault case belongs to that layout: it runs at dce97d0 and later with ECO_TEST_ODB set to R23's final stage database (b9cc109), which was lost with its machine, so it runs again only once that database is rebuilt from b9cc109; not part of `make signoff` or CI |
+| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB): each within 30 µm of its pin; started on the pin itself (the planted fault) bank 0's land beside the bank's far edge and the test fails. Its pins are those R23's first pass buffered, so its fault case belongs to that layout: it runs at dce97d0 and later with ECO_TEST_ODB set to R23's final stage database (b9cc109), which was lost with its machine. On R25's final stage, with its five over-limit bank outputs given as ECO_TEST_PINS, the buffers land 15 to 21 µm from their pins and the fault case fails with 47 to 148 µm (R25 093d8eb, runs/r25_clean.rst section 7); not part of `make signoff` or CI |
 | `make cdec_viterbi-scripts`, `make gemshorn_cdec-scripts` | floorplan, pad, keep-out, spare and chain targets of a level's final database, and the spare-cell list |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of the level's final netlist (Icarus) |
 | `make analysis` | the four-state reset check, flat timing of the chip and `make gate-power`; `make ir-drop` gives the IR estimate from RTL activity, before a netlist exists (on R19 pass 1 that estimate, 1.750% VDD, is over the chip's share, so the target fails) |
@@ -166,7 +167,7 @@ The design is not signed off, and the items below are open. Misses of a level th
   the synchronisers' depth. The chip's IR drop from the netlist's activity on R23's final stage (1.403% VDD) leaves
   0.1% of the 1.5% share; from RTL activity it reads 1.804%, over the share, and the gate-level power runs have zero
   delay and no glitch power, so glitches the runs leave out would eat into that margin. The repair's macro-buffer test (`make eco-macro-buffer-test`) names the three bank outputs that R23's first pass
-  buffered, so its planted fault belongs to that layout, whose database was lost with its machine, and no whole repair pass has yet run with the mend it tests (one on R23's final stage was cut in its routing, runs/r23_clean.rst section 13). The
+  buffered by default, so its planted fault belongs to that layout, whose database was lost with its machine; R25's pins were given on the command line. No whole repair pass with the mend it tests has ended yet (one on R23's final stage was cut in its routing, runs/r23_clean.rst section 13; R25's runs). The
   resume across commits rests on a list of paths that the steps before the repair do not read; it was tried with stub
   commands, not yet on a real chain. The chip bench's twelve runs took about 31 s together on a quiet machine before
   busy_region, which adds about 2 s; beside a layout run sign-off reported 42 s, over the 40 s after which it warns
