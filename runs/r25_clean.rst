@@ -173,3 +173,42 @@ So on R25's own layout the mended start point keeps each buffer within
 eco-macro-buffer-test-fault``, which must fail and did) lands them 47 to
 148 um away, as R23's first pass did. The pins were given on the command
 line; the make file's default pins are still R23's.
+
+8. First repair pass, and where this part ends
+==============================================
+
+``make gemshorn_cdec-eco-pass1`` (the chain's step gemshorn_cdec_eco1)
+began at 17:47:44. On sign-off's extraction of the final stage, read per
+corner (logs/6_eco.log of build/gemshorn_cdec_eco):
+
+.. code-block:: text
+
+   before   setup WNS 0.148 ns, TNS 0.000 ns; hold WNS 0.023 ns; 36 pins over the slew or capacitance limit
+   limits 1 setup WNS 0.148 ns, TNS 0.000 ns; hold WNS 0.023 ns; 20 pins over the slew or capacitance limit
+   sized    setup WNS 0.148 ns, TNS 0.000 ns; hold WNS 0.023 ns; 20 pins over the slew or capacitance limit
+   hold     setup WNS 0.148 ns, TNS 0.000 ns; hold WNS 0.051 ns; 20 pins over the slew or capacitance limit
+   signoff_eco: 19 of 36 nets unrouted for the repair
+   signoff_eco: 1 of 36 nets routed again with a detour
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its first round buffered, among others, the four bank outputs of banks 2
+and 3 that the final stage left over their capacitance limit
+(A_DOUT[2], [51], [53], [56]). The pass's rerouting had ended with 0
+violations at 18:32 UTC, and its antenna rounds, final report and GDS
+were running when this part ended for the session's landing; where the
+buffers landed and the pass's own report are read from its database in
+the next part.
+
+Beside it, the gate-level IR drop on the final stage's database, as a
+look ahead of the final database's (``make gate-power
+EXIT_CHIP_RUN=build/gemshorn_cdec
+EXIT_CHECKS=/var/cache/gemshorn-r25/preview EXIT_THREADS=3``, from
+17:47:16): both activity runs passed on the netlist (gate activity in
+2,056 s); its power and IR steps were cut with this part, so it gives no
+figure.
+
+A later session resumes with ``make signoff NUM_CORES=12
+SIGNOFF_RESUME=1`` in the same clone (/var/cache/gemshorn-r25/src) after
+``git pull``: the commits after 093d8eb change records, the README and
+the picture only, so the partition steps and the chip's final step are
+kept, and the chain starts again at the first repair pass.
