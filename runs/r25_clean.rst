@@ -82,8 +82,8 @@ Both compared with scan_en = 0, as sign-off notes. Its second part
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 60035.     (iteration 0; R24's figure)
-   [INFO DRT-0199]   Number of violations = 30097.     (iteration 1; R24's figure)
+   [INFO DRT-0199]   Number of violations = 60035.     (iteration 0, as in R24)
+   [INFO DRT-0199]   Number of violations = 30097.     (iteration 1, as in R24)
    [INFO DRT-0199]   Number of violations = 0.
    Total wire length = 7798422 um.
    Took 5105 seconds: detailed_route ...
@@ -138,8 +138,9 @@ chip's step passed at 17:47:44 (16,711 s with synthesis). Its report
 
 Setup and hold are met at the final stage (worst hold path +0.02 ns),
 where R23's final stage missed setup by 0.10 ns. Of the 31 slew pins,
-14 are the output pads' board load (sign-off's macro-pin limits) and 16
-are bank data and BIST inputs, up to 0.16 ns over the macros' 0.60 ns;
+14 are the output pads' board load (sign-off's macro-pin limits), 15
+are bank inputs (data and BIST data up to 0.16 ns over the macros' 0.60
+ns, and bank 0's A_BIST_EN) and 2 are standard-cell inputs (a gate and a diode);
 the 19 capacitance pins are the 14 pads and five bank outputs (A_DOUT
 of banks 2, 3 and 5, up to 0.01 pF over 0.06 pF). These and the fanout
 of diode-loaded nets are the repair passes' work (make

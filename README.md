@@ -7,10 +7,10 @@ specification defines it (coded bit j at channel bit Π⁻¹(j), computed by two
 punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros
 (six 1024x64 interleaver banks and three 512x32 traceback memories) and a 64-pad ring sit in a square die of
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, runs
-R17, R19, R22 and R23). The present RTL (14830ff) has no finished chip layout: R25 (runs/r25_clean.rst) rebuilds
+R17, R19, R22, R23, R24 and R25). The present RTL (14830ff) has no finished chip layout: R25 (runs/r25_clean.rst) rebuilds
 every level from a clean checkout of it with `make signoff`, which takes about fourteen hours and runs in parts over
-working sessions; it has reached its final stage, which meets setup (+0.15 ns) and hold (+0.02 ns) with TNS 0 in the
-flow's report, and its repair passes. Against the RTL of R19, the decode control has three mends: a decode whose level 0 has no
+working sessions. R25 (093d8eb) has passed its final stage, which meets setup (+0.15 ns) and hold (+0.02 ns) with TNS 0
+in the flow's report; its first repair pass was cut at a session's end. Against the RTL of R19, the decode control has three mends: a decode whose level 0 has no
 information bit no longer stalls the chip, frames that fall due while decodes run or wait are queued instead of
 skipped (4b54975), and a frame whose last cell is dropped for its busy region is skipped without marking its
 region's next frame (14830ff); each is shown by a bench run that fails on the RTL before it (empty_level,
