@@ -213,3 +213,25 @@ SIGNOFF_RESUME=1`` in the same clone (/var/cache/gemshorn-r25/src) after
 ``git pull``: the commits after 093d8eb change records, the README and
 the picture only, so the partition steps and the chip's final step are
 kept, and the chain starts again at the first repair pass.
+
+9. Second part: the resume
+==========================
+
+The machine and the clone survived the session change. At 18:49:05 UTC
+on 25 December, ``git pull`` took the clone from 093d8eb to d60ab32 (a
+clean tree; records, the README and the picture changed) and ``make
+signoff NUM_CORES=12 SIGNOFF_RESUME=1`` started the chain's second part
+(log /var/cache/gemshorn-r25/part2.log). It kept five steps from 093d8eb
+and started again at the first repair pass, from the final stage's
+database:
+
+.. code-block:: text
+
+   PASS cdec_viterbi_views (kept from commit 093d8ebe8984fc35e38dd8588fc31de086b0f84e: nothing it reads changed since)
+   PASS cdec_viterbi_signoff (kept from commit 093d8ebe8984fc35e38dd8588fc31de086b0f84e: nothing it reads changed since)
+   PASS cdec_viterbi_scripts (kept from commit 093d8ebe8984fc35e38dd8588fc31de086b0f84e: nothing it reads changed since)
+   PASS cdec_viterbi_scan (kept from commit 093d8ebe8984fc35e38dd8588fc31de086b0f84e: nothing it reads changed since)
+   PASS gemshorn_cdec_final (kept from commit 093d8ebe8984fc35e38dd8588fc31de086b0f84e: nothing it reads changed since)
+
+This is the first resume across commits on a real run (the rule had been
+tried with stub steps only).
