@@ -235,3 +235,41 @@ database:
 
 This is the first resume across commits on a real run (the rule had been
 tried with stub steps only).
+
+10. First repair pass
+=====================
+
+The step gemshorn_cdec_eco1 passed at 19:44 UTC (3,297 s). On sign-off's
+extraction of the final stage (logs/6_eco.log of
+build/gemshorn_cdec_eco) it read the figures of section 8 again: before
+setup WNS +0.148 ns, TNS 0, hold WNS +0.023 ns, 36 pins over the slew or
+capacitance limit; after limits, sizing and 4 hold buffers setup
++0.148 ns, hold +0.051 ns, 20 pins (the 14 output pads' board load and
+six more that sizing left). It buffered the five bank outputs that the
+final stage left over their capacitance limit (bank 2 A_DOUT[2], bank 3
+A_DOUT[51], [53], [56], bank 5 A_DOUT[54]), took out 5,998 fill cells
+around 33 cells, and routed 19 of 36 nets again (one with a detour,
+net11311: guides 2,851 um against a half perimeter of 1,155 um); detailed
+routing ended with 0 violations. Its antenna session found 0 net and 0
+pin violations.
+
+Where the five bank-output buffers landed, read from the pass's
+6_final.odb by a look script (centre of the buffer to the centre of the
+macro pin, Manhattan; a look, not a check):
+
+.. code-block:: text
+
+   banks[2] A_DOUT[2]   20.1 um
+   banks[3] A_DOUT[51]  20.2 um
+   banks[3] A_DOUT[53]  17.7 um
+   banks[3] A_DOUT[56]  25.9 um
+   banks[5] A_DOUT[54]  16.4 um
+
+R23's first pass had put such a buffer 137 um away; the mend of
+signoff_eco::clear_of_block holds in a whole repair pass.
+
+The flow's final report of the pass (reports/6_finish.rpt, the flow's own
+extraction): TNS 0, worst slack +0.15 ns; 14 slew and 14 capacitance
+pins, all the output pads' board load; 19 pins over the flow's fanout
+limit of 8 (9 to 16 loads; the flow's figure, not one of sign-off's
+limits); design area 5,191,392 um2, 56%.
