@@ -273,3 +273,30 @@ extraction): TNS 0, worst slack +0.15 ns; 14 slew and 14 capacitance
 pins, all the output pads' board load; 19 pins over the flow's fanout
 limit of 8 (9 to 16 loads; the flow's figure, not one of sign-off's
 limits); design area 5,191,392 um2, 56%.
+
+11. Second repair pass
+======================
+
+The step gemshorn_cdec_eco2 passed at 20:27:52 UTC (2,630 s). On
+sign-off's extraction of the first pass's database it found nothing to
+repair:
+
+.. code-block:: text
+
+   before   setup WNS 0.148 ns, TNS 0.000 ns; hold WNS 0.052 ns; 14 pins over the slew or capacitance limit
+   sized    setup WNS 0.148 ns, TNS 0.000 ns; hold WNS 0.052 ns; 14 pins over the slew or capacitance limit
+   hold     setup WNS 0.148 ns, TNS 0.000 ns; hold WNS 0.052 ns; 14 pins over the slew or capacitance limit
+   signoff_eco: 0 of 0 nets unrouted for the repair
+
+The 14 pins are the output pads' board load. The pass's incremental
+detailed routing still ran over the whole design: its first iteration
+read 62 violations in routes that this pass had not changed, and it ended
+with 0 (the first pass's router had also ended with 0; which shapes the
+62 were is not written by the router at that iteration and was not
+read). Antenna: 0 net and 0 pin violations.
+
+The flow's final report of this final database (reports/6_finish.rpt of
+build/gemshorn_cdec_eco2): setup violation count 0, TNS 0, worst slack
++0.15 ns; hold violation count 0; 14 slew and 14 capacitance pins, all
+output pads; 19 pins over the flow's fanout limit of 8; design area
+5,191,392 um2, 56%.
