@@ -90,7 +90,7 @@ The records are:
   present RTL (14830ff) laid out again after R24 was lost. Its chip
   rows run through the final stage, which meets setup and hold with
   TNS 0; the layout picture of that database is
-  ``r25_chip_final_stage.png``; the repair's macro-buffer test passes
+  ``r25_chip_final.png`` (the final database); the repair's macro-buffer test passes
   on its over-limit bank outputs and its fault case fails.
 - ``r24_clean.rst``: the region-flag mend of the frame sequencer (a
   frame whose last cell is dropped for its busy region), with its bench

@@ -149,7 +149,9 @@ gemshorn_cdec-eco-pass1, -pass2), which began at 17:47:44.
 The layout picture of the final stage's database, written by ``make
 gemshorn_cdec-picture`` on a copy of it
 (``CHIP_PICTURE_RUN=/var/cache/gemshorn-r25/picture
-CHIP_PICTURE_STAGE=6_final``), is ``r25_chip_final_stage.png``.
+CHIP_PICTURE_STAGE=6_final``), was committed as
+``r25_chip_final_stage.png``; the final database's picture replaced it
+(section 11).
 
 7. The repair's bank-output buffers on R25's final stage
 ========================================================
@@ -300,3 +302,9 @@ build/gemshorn_cdec_eco2): setup violation count 0, TNS 0, worst slack
 +0.15 ns; hold violation count 0; 14 slew and 14 capacitance pins, all
 output pads; 19 pins over the flow's fanout limit of 8; design area
 5,191,392 um2, 56%.
+
+The layout picture of the final database, written by ``make
+gemshorn_cdec-picture`` on a copy of it
+(``CHIP_PICTURE_RUN=/var/cache/gemshorn-r25/picture2
+CHIP_PICTURE_STAGE=6_final``), is ``r25_chip_final.png``; it shows no
+change from the final stage's at its scale.

@@ -30,7 +30,7 @@ checks passed on that database, except that its IR figures (chip VDD 1.400% of t
 wrong points and are withdrawn. R20, R21 and R22, earlier clean runs of R19's RTL, were each lost with their machine
 before the end (runs/r20_clean.rst to r22_clean.rst).
 
-![Chip of the present RTL after its final stage (run R25, the final stage's database ahead of the repair passes, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R19's final database of the earlier RTL is runs/r19_chip_final.png](runs/r25_chip_final_stage.png)
+![Chip of the present RTL, its final database (run R25 after both repair passes, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R19's final database of the earlier RTL is runs/r19_chip_final.png](runs/r25_chip_final.png)
 
 ## Targets and results
 
