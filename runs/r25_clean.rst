@@ -267,7 +267,10 @@ macro pin, Manhattan; a look, not a check):
    banks[3] A_DOUT[56]  25.9 um
    banks[5] A_DOUT[54]  16.4 um
 
-R23's first pass had put such a buffer 137 um away; the mend of
+The pass logged the five buffers at the places the macro-buffer test
+gave them in section 7 (for instance bank 2's at (503.04, 2717.82) um;
+the test measures 15.2 to 20.9 um to the pin by its own rule). R23's
+first pass had put such a buffer 137 um away; the mend of
 signoff_eco::clear_of_block holds in a whole repair pass.
 
 The flow's final report of the pass (reports/6_finish.rpt, the flow's own
@@ -308,3 +311,23 @@ gemshorn_cdec-picture`` on a copy of it
 (``CHIP_PICTURE_RUN=/var/cache/gemshorn-r25/picture2
 CHIP_PICTURE_STAGE=6_final``), is ``r25_chip_final.png``; it shows no
 change from the final stage's at its scale.
+
+12. The rtl stand-in's final part, and the macro-buffer test's pins
+===================================================================
+
+The rtl stand-in's part on the final database (the Makefile's second
+half of ``make rtl-stand-in``, run by hand in the clone:
+``signoff run -j 2 signoff/gemshorn_cdec.toml --only equiv -D
+run=build/gemshorn_cdec_eco2``, then ``scripts/check_passed.py`` on its
+report) passed at 20:32 UTC: equiv 6 of 6 items (48 s; sign-off notes
+that it compared with scan_en = 0 only), check_passed PASS. With the
+first part (section 4) the stand-in has both parts on R25.
+
+The macro-buffer test now names R25's five over-limit bank outputs by
+default (flow/eco/eco.mk, ECO_TEST_PINS; a commit after the R25 clone's
+d60ab32, so that the clone's chain does not take it). Run in the working
+tree on a copy of R25's final stage (``make eco-macro-buffer-test
+ECO_TEST_ODB=/var/cache/gemshorn-r25/picture/6_final.odb``): 5 of 5 pass,
+15.2 to 20.9 um; ``make eco-macro-buffer-test-fault`` with the same
+database fails all five with 47.1 to 148.0 um, as it must; the figures of
+section 7 again.

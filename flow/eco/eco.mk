@@ -105,12 +105,14 @@ gemshorn_cdec-eco-pass2:
 	$(MAKE) --no-print-directory gemshorn_cdec-eco-final $(ECO_PASS2)
 
 # Where the repair's buffers at macro pins land (flow/eco/macro_buffer_test.tcl),
-# on a final stage's database before the repair: the three bank outputs that
-# R23's first pass buffered. Started on the pin itself (the planted fault),
-# bank 0's buffers land beside the bank's east edge and the test must fail.
+# on a final stage's database before the repair: the five bank outputs that
+# R25's final stage left over their capacitance limit. Started on the pin
+# itself (the planted fault), the buffers land 47 um and more from their pins
+# and the test must fail. Another layout gives its own pins as ECO_TEST_PINS.
 ECO_TEST_ODB  ?= $(BUILD)/gemshorn_cdec/6_final.odb
-ECO_TEST_PINS  = *banks*0*.u_bank.u_macro A_DOUT[53] *banks*0*.u_bank.u_macro A_DOUT[56] \
-                 *banks*3*.u_bank.u_macro A_DOUT[35]
+ECO_TEST_PINS ?= *banks*2*.u_bank.u_macro A_DOUT[2] *banks*3*.u_bank.u_macro A_DOUT[53] \
+                 *banks*3*.u_bank.u_macro A_DOUT[51] *banks*3*.u_bank.u_macro A_DOUT[56] \
+                 *banks*5*.u_bank.u_macro A_DOUT[54]
 .PHONY: eco-macro-buffer-test eco-macro-buffer-test-fault
 eco-macro-buffer-test:
 	MACRO_BUFFER_ODB=$(ECO_TEST_ODB) MACRO_BUFFER_PINS='$(ECO_TEST_PINS)' \

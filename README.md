@@ -95,7 +95,7 @@ the open items where `signoff` cannot serve the chip.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, in the same build folder on an unchanged tree: it keeps the steps passed at this commit, and the steps before the repair passed at an earlier commit whose changes up to this one they do not read (documents, flow/eco/, the chip's bench, the four-state reset check's script, the chip's pending rows, the chain script outside their commands) |
 | `make gemshorn_cdec-post-route` | the post-route hook (routing ECO and antenna rounds) again from the database that detailed routing left (`5_2_route_drt.odb`), then the final stage |
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
-| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB): each within 30 µm of its pin; started on the pin itself (the planted fault) bank 0's land beside the bank's far edge and the test fails. Its pins are those R23's first pass buffered, so its fault case belongs to that layout: it runs at dce97d0 and later with ECO_TEST_ODB set to R23's final stage database (b9cc109), which was lost with its machine. On R25's final stage, with its five over-limit bank outputs given as ECO_TEST_PINS, the buffers land 15 to 21 µm from their pins and the fault case fails with 47 to 148 µm (R25 093d8eb, runs/r25_clean.rst section 7); not part of `make signoff` or CI |
+| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB, by default the chip's final stage in build/): each within 30 µm of its pin; started on the pin itself (the planted fault) they land 47 µm and more away and the test fails. Its pins (ECO_TEST_PINS) are the five bank outputs that R25's final stage left over their capacitance limit, so its fault case belongs to R25's layout; another layout gives its own pins. On R25's final stage (093d8eb) the buffers land 15 to 21 µm from their pins and the fault case fails with 47 to 148 µm (runs/r25_clean.rst sections 7 and 12); R25's first repair pass put its five buffers at the same places. Not part of `make signoff` or CI |
 | `make cdec_viterbi-scripts`, `make gemshorn_cdec-scripts` | floorplan, pad, keep-out, spare and chain targets of a level's final database, and the spare-cell list |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of the level's final netlist (Icarus) |
 | `make analysis` | the four-state reset check, flat timing of the chip and `make gate-power`; `make ir-drop` gives the IR estimate from RTL activity, before a netlist exists (on R19 pass 1 that estimate, 1.750% VDD, is over the chip's share, so the target fails) |
@@ -166,10 +166,7 @@ The design is not signed off, and the items below are open. Misses of a level th
   cycle before. The chip bench's reset-release check asserts an exact count of dropped cells, which ties it to
   the synchronisers' depth. The chip's IR drop from the netlist's activity on R23's final stage (1.403% VDD) leaves
   0.1% of the 1.5% share; from RTL activity it reads 1.804%, over the share, and the gate-level power runs have zero
-  delay and no glitch power, so glitches the runs leave out would eat into that margin. The repair's macro-buffer test (`make eco-macro-buffer-test`) names the three bank outputs that R23's first pass
-  buffered by default, so its planted fault belongs to that layout, whose database was lost with its machine; R25's pins were given on the command line. No whole repair pass with the mend it tests has ended yet (one on R23's final stage was cut in its routing, runs/r23_clean.rst section 13; R25's runs). The
-  resume across commits rests on a list of paths that the steps before the repair do not read; it was tried with stub
-  commands, not yet on a real chain. The chip bench's twelve runs took about 31 s together on a quiet machine before
+  delay and no glitch power, so glitches the runs leave out would eat into that margin. The repair's macro-buffer test (`make eco-macro-buffer-test`) names R25's five over-limit bank outputs by default, so its planted fault belongs to R25's layout. The resume across commits rests on a list of paths that the steps before the repair do not read; on a real chain it has been tried once, R25's second part (kept five steps from 093d8eb at d60ab32), and otherwise with stub commands. The chip bench's twelve runs took about 31 s together on a quiet machine before
   busy_region, which adds about 2 s; beside a layout run sign-off reported 42 s, over the 40 s after which it warns
   that gatesim and mutants slow down. The IR figures rest on the
   project's own script at typical-corner power. The keep-out's supply pins sit at strap ends that must be bridged at
