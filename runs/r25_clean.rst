@@ -331,3 +331,52 @@ ECO_TEST_ODB=/var/cache/gemshorn-r25/picture/6_final.odb``): 5 of 5 pass,
 15.2 to 20.9 um; ``make eco-macro-buffer-test-fault`` with the same
 database fails all five with 47.1 to 148.0 um, as it must; the figures of
 section 7 again.
+
+13. The lanes: GDS, minimum area, IR drop and reset check
+=========================================================
+
+From 20:27:52 the chain ran its two lanes side by side (section 2 of
+scripts/run_signoff.sh's comments). Figures from build/checks/ of the
+clone:
+
+.. code-block:: text
+
+   gemshorn_cdec_scripts  PASS   27 s
+   gemshorn_cdec_scan     PASS  741 s
+   gemshorn_cdec_gds      PASS 2,743 s   fill and assembly 837 s; density deck: 0 markers in 6_final_filled_density.lyrdb
+   gemshorn_cdec_min_area PASS   239 s   0 markers in 6_final_filled_min_area.lyrdb (the kit's M1.d, Mn.d on the whole hierarchy)
+
+The IR drop on the final database (``make analysis``, its gate_power
+part: scripts/gate_power.py on build/gemshorn_cdec_eco2 with the
+partition's final run, 3 threads; gate activity 1,709 s). Both runs pass
+on the final netlist with their decode lines and windows as at RTL; the
+gate-level activity covers 103,940 of 103,950 driven nets of the chip
+(100.0%) and 15,662 of 15,749 in each partition (99.4%); the chip's SPEF
+leaves 3,388 drivers (3.3%) unannotated. Power at the typical corner,
+from zero-delay activity:
+
+.. code-block:: text
+
+   gate POWER workload dut 186.535 mW
+   gate POWER lowrate dut 156.626 mW
+   gate POWER chosen workload dut: 186.535 mW, scaled by 1.25 to 233.168 mW
+   gate POWER applied to the grid: 229.755 mW
+   gate POWER chosen workload u_viterbi_2: 16.582 mW, scaled by 1.25 to 20.728 mW
+   PASS gate_power gate activity VDD: chip 1.4117% (share 1.5%) + partition 0.0665% (share 0.5%) = 1.4782% (limit 2%)
+   PASS gate_power gate activity VSS: chip 1.4028% (share 1.5%) + partition 0.0618% (share 0.5%) = 1.4646% (limit 2%)
+   ESTIMATE gate_power rtl activity VDD: chip 1.8230% (share 1.5%) + partition 0.1305% (share 0.5%) = 1.9535% (limit 2%)
+   ESTIMATE gate_power rtl activity VSS: chip 1.7593% (share 1.5%) + partition 0.0869% (share 0.5%) = 1.8462% (limit 2%)
+
+The grid is fed only from the six core VDD and six core VSS pads (the
+feed points of floorplan_sources.toml, held to their pads' straps by the
+floorplan check). The chip meets its 1.5% share on the final database
+with 0.088% (VDD) and 0.097% (VSS) to spare, and the sum meets 2%. The
+figure rests on typical-corner power and zero-delay gate activity (no
+glitch power), so it is an estimate in that sense, like every IR figure
+of the project; the RTL-activity figure beside it is over the share and
+is printed as an estimate only. R23's final stage of b9cc109 read 1.403%
+and 1.389%.
+
+The four-state reset check on the final netlists: chip 102 signals
+(95 unknown before the reset), partition 2,504 (2,498 unknown before),
+all known for 200 core cycles after the release: PASS.
