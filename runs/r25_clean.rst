@@ -335,8 +335,8 @@ section 7 again.
 13. The lanes: GDS, minimum area, IR drop and reset check
 =========================================================
 
-From 20:27:52 the chain ran its two lanes side by side (section 2 of
-scripts/run_signoff.sh's comments). Figures from build/checks/ of the
+From 20:27:52 the chain ran its two lanes side by side (as
+scripts/run_signoff.sh lays them out). Figures from build/checks/ of the
 clone:
 
 .. code-block:: text
