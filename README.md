@@ -77,7 +77,9 @@ covering tests in `doc/design_review.rst`. The integration notes (`doc/integrati
 power-up, ring and test procedures and the assembly rules. The pinout (`doc/pinout.rst`), the ring register map
 (`doc/register_map.rst`) and the spare-cell lists (`doc/spare_cells_*.csv`) are generated from the final databases
 and the RTL by `scripts/pinout.py`, `scripts/register_map.py` and `scripts/spare_list.py`; they were generated from
-R19's final databases (2f9fa96), and `make handoff` found them equal to a fresh generation.
+R25's final databases: the chip's spare-cell list was written again from them (R25 has 2,331 spare cells, R19 had
+2,310), and the pinout, the register map and the partition's spare-cell list written from them equal those of
+R19's (2f9fa96).
 
 ## Building and testing
 
