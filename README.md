@@ -52,18 +52,18 @@ the RTL before 4b54975 and stand until R25 measures the present RTL; the bench f
 | if_clk 50 MHz, ring_clk 25 MHz, chip | met | +0.54 ns, +8.73 ns after the tree | R12, d0f5d66 |
 | Cells, chip level's own | at most 105,000 (70,000 planned) | sign-off's size check passes on R19 (2 of 2); 83,314 in the flow's synthesis, buffers and ties aside, of which the inverse address blocks about 50,700 (32,604 with them as black boxes; R16, earlier RTL: 42,808) | R17b deb9640 |
 | Cells, one decoder | -- | 10,797 (yosys generic), 13,623 in the flow | R02 1a1b6d2, R10 5abfb2e |
-| Core utilisation, flat | 54% | 53.0% final on the 3,050 µm core (own floorplan check, 41 of 41, R19 repair pass 2); 50.8% placed | R19 bf21f44; R18 04572c3 |
+| Core utilisation, flat | 54% | 53.1% of 8,931,578 µm² on R25's final database (own floorplan check); R19 53.0% | R25 d60ab32 (lane B, runs/r25_clean.rst section 13); R19 bf21f44 |
 | Partition utilisation (own target) | at most 78% routed | 76.0% | R17, 4860691 |
 | DRC and LVS, decoder partition | clean | 0 DRC markers, LVS pass | R17, 4860691 |
 | Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
-| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | not yet measured on the present RTL's final database (R25's lane B measures it). On R23's final stage database (b9cc109's RTL), ahead of the repair passes, fed from the present pads (make gate-power, 231.6 mW): chip VDD 1.403%, VSS 1.389% of the 1.5% share; with the partition's 0.067% and 0.062%, 1.469% and 1.450% of 2%. R19's figures (chip VDD 1.400%, VSS 1.244%) and R16's were fed from points of the earlier die, up to 262 µm inside the core, and are withdrawn | R23 b9cc109 (runs/r23_clean.rst section 7); a0e1d72 |
-| Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.17% (2,310 of 106,335), 171.9 µm (R19 repair pass 2) | R17; R19 bf21f44, own floorplan check |
+| Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | met on R25's final database (make gate-power in the chain's lane B, fed only from the six core VDD and six core VSS pads, 1.25 x 186.535 mW = 233.168 mW at the typical corner from zero-delay gate activity, so an estimate in that sense): chip VDD 1.4117%, VSS 1.4028% of the 1.5% share; with the partition's 0.0665% and 0.0618%, 1.4782% and 1.4646% of 2%. From RTL activity the same script prints 1.8230% (an estimate, over the share) | R25 d60ab32 (runs/r25_clean.rst section 13) |
+| Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.19% (2,331 of 106,609), 160.2 µm (R25 final database) | R17; R25 d60ab32, own floorplan check |
 | Mutants caught | sign-off's thresholds: 85% of the draw, 70% of its control mutants | chip 27 of 30 (90%; one more proved equivalent), 16 of 20 in control (80%); partition 29 of 30, 19 of 20 | CI dry run of 5694482; R17 |
 | Coverage | 90% of lines and branches | chip 99.5% and 98.7%; partition 98.2% and 97.2% | CI dry run of 5694482; R17 |
-| Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 3,935, 3,936 and 3,936 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of the chip's final netlist with the partition's final netlist in each copy (1,223 s); a cut link fails it | R19 repair pass 2, bf21f44 |
-| Flat timing across the hierarchy (own script) | met in every mode and corner | met on R19 repair pass 2 with the partition's netlist and SPEF in each copy, every loaded net annotated: setup +0.093 ns slow (func, mbist), +0.523 ns (shift), hold +0.263 ns slow, +0.050 ns fast, TNS 0 everywhere; the if_data scan-in paths that failed on R16 are cut by the scan gate; partition met | R19, 64cb4b5 |
-| Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release (70 s); the fault case fails | RTL at 14830ff, script of the next commit |
-| Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched (508 s); a stuck bank bit fails it (458 s) | R19 repair pass 2 final netlist, 40a2483, bf21f44 |
+| Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 3,944 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of R25's final netlist with the partition's final netlist in each copy (741 s) | R25 d60ab32 |
+| Flat timing across the hierarchy (own script) | met in every mode and corner | met on R25's final database with the partition's netlist and SPEF in each copy, every loaded net annotated: setup +0.150 ns slow (func, mbist), +1.784 ns (shift), hold +0.243 ns slow, +0.056 ns fast, TNS 0 everywhere | R25 d60ab32 |
+| Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release, on the RTL as synthesis reads it with the flops of R25's final netlists; the fault case fails | R25 d60ab32 (RTL of 14830ff) |
+| Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched (289 s); a stuck bank bit fails it (R19's run, 458 s) | R25 d60ab32; R19 bf21f44 |
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
 | Chip routing | no overflow, no violation | R19 (R17c's RTL, the same database as R18) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations (10,042 s on 14 threads), setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair, setup +0.104 ns and hold -0.044 ns after its sizing, buffers and diodes (rerouted clean; the antenna round after it was fixed in d30ad49 and was routing at landing); R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R19 a3646c7, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on R19 pass 2's final database (three antenna rounds after routing, 16, 1 and 1 nets, then 0; one round of one diode in repair pass 1); R15 and R16 clean too | R19 bf21f44; R15 a61741c, R16 3d3f97b |
