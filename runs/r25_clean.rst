@@ -380,3 +380,25 @@ and 1.389%.
 The four-state reset check on the final netlists: chip 102 signals
 (95 unknown before the reset), partition 2,504 (2,498 unknown before),
 all known for 200 core cycles after the release: PASS.
+
+Lane B's other steps (build/checks/ of the clone):
+
+.. code-block:: text
+
+   gemshorn_cdec_scan  PASS  741 s   all 8 chains: 2,489 x 3, 3,944 x 3, 253, 815 flops
+   analysis            PASS 3,160 s  gate power and IR (above), reset check, flat timing
+   mbist_gate          PASS  289 s   MBIST PASS: 9 macros, 10,251 core cycles
+   faults              PASS 1,293 s  each own check of the lane fails on its planted fault
+
+Flat timing on the final database with the partition's netlist and SPEF
+in each copy (every loaded net annotated from 4 SPEF files): func and
+mbist setup +0.150 ns slow, +6.176 ns fast; shift setup +1.784 ns slow;
+hold +0.243 ns slow, +0.056 ns fast in every mode; TNS 0 everywhere. The
+floorplan check (gemshorn_cdec_scripts): utilisation 53.1% of
+8,931,578 um2 (at most 54.0%), spares 2,331 of 106,609 instances
+(2.19%), farthest flop 160.2 um from a cluster, keep-out free of cells
+and wires, 64 pads with 6 core VDD and 6 core VSS, 12 feed points. The
+faults step's planted cases failed as they must, among them a cut scan
+link (chain 5 broken), the reset check's fault (12,800 unknown samples),
+a stuck SRAM bit (MBIST FAIL: 2 failures) and the IR script with too
+little activity or a missing SPEF.

@@ -60,10 +60,10 @@ the RTL before 4b54975 and stand until R25 measures the present RTL; the bench f
 | Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.19% (2,331 of 106,609), 160.2 µm (R25 final database) | R17; R25 d60ab32, own floorplan check |
 | Mutants caught | sign-off's thresholds: 85% of the draw, 70% of its control mutants | chip 27 of 30 (90%; one more proved equivalent), 16 of 20 in control (80%); partition 29 of 30, 19 of 20 | CI dry run of 5694482; R17 |
 | Coverage | 90% of lines and branches | chip 99.5% and 98.7%; partition 98.2% and 97.2% | CI dry run of 5694482; R17 |
-| Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 3,944 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of R25's final netlist with the partition's final netlist in each copy (741 s) | R25 d60ab32 |
+| Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 3,944 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of R25's final netlist with the partition's final netlist in each copy (741 s); a cut link fails it (chain 5) | R25 d60ab32 |
 | Flat timing across the hierarchy (own script) | met in every mode and corner | met on R25's final database with the partition's netlist and SPEF in each copy, every loaded net annotated: setup +0.150 ns slow (func, mbist), +1.784 ns (shift), hold +0.243 ns slow, +0.056 ns fast, TNS 0 everywhere | R25 d60ab32 |
-| Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release, on the RTL as synthesis reads it with the flops of R25's final netlists; the fault case fails | R25 d60ab32 (RTL of 14830ff) |
-| Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched (289 s); a stuck bank bit fails it (R19's run, 458 s) | R25 d60ab32; R19 bf21f44 |
+| Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release, on the RTL as synthesis reads it with the flops of R25's final netlists; the fault case fails (12,800 unknown samples) | R25 d60ab32 (RTL of 14830ff) |
+| Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched (289 s); a stuck bank bit fails it (2 failures, 202 s) | R25 d60ab32 |
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
 | Chip routing | no overflow, no violation | R19 (R17c's RTL, the same database as R18) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations (10,042 s on 14 threads), setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair, setup +0.104 ns and hold -0.044 ns after its sizing, buffers and diodes (rerouted clean; the antenna round after it was fixed in d30ad49 and was routing at landing); R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R19 a3646c7, R16 3d3f97b |
 | Chip antenna | no violation | sign-off antenna check clean on R19 pass 2's final database (three antenna rounds after routing, 16, 1 and 1 nets, then 0; one round of one diode in repair pass 1); R15 and R16 clean too | R19 bf21f44; R15 a61741c, R16 3d3f97b |
