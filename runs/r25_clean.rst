@@ -402,3 +402,69 @@ faults step's planted cases failed as they must, among them a cut scan
 link (chain 5 broken), the reset check's fault (12,800 unknown samples),
 a stuck SRAM bit (MBIST FAIL: 2 failures) and the IR script with too
 little activity or a missing SPEF.
+
+14. Whole sign-off run
+======================
+
+Lane A's ``signoff run -j 3 signoff/gemshorn_cdec.toml --out
+build/signoff/gemshorn_cdec`` (step gemshorn_cdec_signoff, 21:21 to
+23:40 UTC, 8,351 s; the machine's memory in use peaked at 32.7 GB with
+lane B beside it, by the one-minute sampler) on the final database of
+build/gemshorn_cdec_eco2, signoff 1.6d:
+
+.. code-block:: text
+
+   PASS  design       14 of 14      PASS  slack        60 of 60
+   PASS  size          2 of 2       PASS  corners      15 of 15
+   PASS  placement     3 of 3       PASS  electrical   28 of 28
+   PASS  antenna       1 of 1       OPEN  power         0 of 1
+   PASS  structure     6 of 6       OPEN  ir            0 of 1
+   PASS  equiv         6 of 6       PASS  clocks       27 of 27
+   PASS  crossings    11 of 11      PASS  constrained  26 of 26
+   PASS  bench        17 of 17      PASS  exceptions    3 of 3
+   PASS  grid         11 of 11      PASS  sdc          34 of 34
+   PASS  macros       11 of 11      PASS  lvs          26 of 26
+   PASS  coverage      3 of 3       PASS  drc           3 of 3
+   PASS  parasitics    3 of 3       OPEN  routing       5 of 6
+   PASS  mutants       2 of 2       OPEN  gatesim      12 of 13
+   PASS  levels        1 of 1       OPEN  rtl           4 of 6
+   PASS  goals         2 of 2       FAIL  record       20 of 21
+   N/A   rebuilt, lock, frozen, faults
+   SIGNOFF FAIL gemshorn_cdec (not signed off): 24 passed; failed: record; open: gatesim, rtl, routing, power, ir; not applicable: lock, frozen, rebuilt, faults
+
+Slack in func, shift and mbist at slow, typ and fast: setup +0.150 ns
+(func and mbist, slow), +1.784 ns (shift, slow); hold +0.056 ns (fast),
++0.243 ns (slow); electrical 28 of 28 (the 14 output pads' pins are
+held to their delay tables' range, as sign-off lists them); DRC: 0
+markers on the kit's main rules and the density deck, the 920 bond-pad
+markers inside the kit's I/O cells not counted, the extra rule set not
+run (``extra_rules`` false above 10,000 cells); LVS 26 of 26. Sign-off's
+figures: 178,480 cells in synthesis (12,900 registers), cell area
+1,806,515 um2, utilisation 55.8% of the core with the macros, wire
+length 7,788,290 um, 867,648 vias, 0 router violations, 122,415 timed
+endpoints, 31 exceptions over 31,020 endpoints.
+
+The five open checks are the chip's ``tool:`` rows of signoff/pending,
+each with the same cause as on R19: gatesim and power/ir stop where the
+final netlist does not build (flat.sv line 152,343, 'wire x=x', the
+analog pad model); routing's top_layer counts the 34 signal ports at
+their bond pads on TopMetal2; rtl reports 2,881 of 12,908 registers and
+7 of 2,133 macro inputs (rst_n of decoders 1 and 2, A_BIST_EN of five
+banks) as differing on the final netlist, where R19's read 1,341
+registers. The stand-ins ran on R25: the rtl stand-in's two parts
+(sections 4 and 12), the own gate-level runs and IR (section 13), scan
+shift and memory BIST on the final netlist, and the floorplan check's
+routing layers (0 signal nets above Metal5).
+
+The one failure is the record check: ``fail excepted_endpoints: 31020,
+recorded as 30922 (within 0.02)``; runs/signoff.csv holds R19's figures,
+and R25's RTL has more registers under the same 31 exceptions. The other
+20 figures lie within their bounds of R19's. lock is N/A because the
+clone's folder has no locked files beside it; ``signoff lock`` in the
+working tree reads LOCK PASS (0 of 2 locked files missing or changed).
+
+Lane A's next step, ``make handoff`` (116 s), failed on the chip's
+spare-cell list: ``FAIL handoff: doc/spare_cells_gemshorn_cdec.csv
+differs from the final databases``. The clone's commit, d60ab32, carries
+R19's list (2,310 spare cells), and R25 has 2,331; the list was written
+again from R25's final database in cffb320 (section 15).
