@@ -7,28 +7,26 @@ specification defines it (coded bit j at channel bit Π⁻¹(j), computed by two
 punctured Viterbi decoders of the 64-state rate-1/4 mother code, and returns tagged decoded bytes. Nine SRAM macros
 (six 1024x64 interleaver banks and three 512x32 traceback memories) and a 64-pad ring sit in a square die of
 3,790 µm (14.36 mm²). **The design is not signed off.** The decoder partition is signed off (`SIGNOFF PASS`, runs
-R17, R19, R22, R23, R24 and R25). The present RTL (14830ff) has no finished chip layout: R25 (runs/r25_clean.rst) rebuilds
-every level from a clean checkout of it with `make signoff`, which takes about fourteen hours and runs in parts over
-working sessions. R25 (093d8eb) has passed its final stage, which meets setup (+0.15 ns) and hold (+0.02 ns) with TNS 0
-in the flow's report; its first repair pass was cut at a session's end. Against the RTL of R19, the decode control has three mends: a decode whose level 0 has no
-information bit no longer stalls the chip, frames that fall due while decodes run or wait are queued instead of
-skipped (4b54975), and a frame whose last cell is dropped for its busy region is skipped without marking its
-region's next frame (14830ff); each is shown by a bench run that fails on the RTL before it (empty_level,
-frame_queue, busy_region). The IR-drop feed points follow the floorplan, which the chip's floorplan check holds them
-to (a0e1d72), and the repair starts a bank output's buffer clear of the bank (6cc9ece). R23 (runs/r23_clean.rst),
-the layout of b9cc109 with the first two of these mends, reached its final database: the final stage's IR drop from
-gate-level activity was chip VDD 1.403% and VSS 1.389% of the 1.5% share, and its repair passes, made without the
-repair's mend, met setup and hold on sign-off's extraction but left bank 0's A_DOUT[53] over its capacitance limit
-(89.26 fF against 64 fF), so that database cannot sign off; it lacks the mend of 14830ff and was not carried on.
-The last chip layout with a whole sign-off run, R19, is of the RTL before 4b54975.
-Its whole `signoff run --record` (three cores, 212 min, runs/r19_chip.rst section 17) ended **SIGNOFF OPEN**: 25
-checks passed, among them slack in every mode at every corner (setup +0.093 ns, hold +0.050 ns, TNS 0), electrical,
-DRC (the kit's main rules and density; the extra rule set left out as at a release, see open items), LVS 26 of 26,
-equiv, crossings, grid, macros, bench, coverage and mutants; gatesim, power, IR, the routing check's top layer and
-the rtl check were open, each on a `tool:` row of `signoff/pending` with the own check that stands in. The own
-checks passed on that database, except that its IR figures (chip VDD 1.400% of the 1.5% share) were fed from the
-wrong points and are withdrawn. R20, R21 and R22, earlier clean runs of R19's RTL, were each lost with their machine
-before the end (runs/r20_clean.rst to r22_clean.rst).
+R17, R19, R22, R23, R24 and R25). The chip of the present RTL (14830ff) was laid out from a clean checkout by
+`make signoff` as R25 (093d8eb, finished at d60ab32; runs/r25_clean.rst), whose final database meets setup
+(+0.150 ns) and hold (+0.056 ns) in every mode at every corner with TNS 0 at sign-off, passes DRC (0 markers on the
+kit's main rules and density), LVS (26 of 26) and electrical (28 of 28), and meets the chip's IR-drop share at 1.25
+times the workload's power fed only from the six core VDD and six core VSS pads (chip VDD 1.4117%, VSS 1.4028% of
+1.5%, an estimate at typical-corner power). Its whole `signoff run` ended **SIGNOFF FAIL** on one check, record:
+runs/signoff.csv held R19's figures, and R25 excepts 31,020 endpoints where R19 excepted 30,922; the figures of
+that check were written again with `--record` afterwards, and no whole run has been made since. The other open
+checks, gatesim, power, IR, the routing check's top layer and rtl, are the `tool:` rows of `signoff/pending`, each
+with the own check that stands in, and each passed on R25. The chain's hand-off failed on the chip's spare-cell
+list, which still held R19's; it was written again from R25's final database. Against the RTL of R19, the decode
+control has three mends: a decode whose level 0 has no information bit no longer stalls the chip, frames that fall
+due while decodes run or wait are queued instead of skipped (4b54975), and a frame whose last cell is dropped for
+its busy region is skipped without marking its region's next frame (14830ff); each is shown by a bench run that
+fails on the RTL before it (empty_level, frame_queue, busy_region). The IR-drop feed points follow the floorplan,
+which the chip's floorplan check holds them to (a0e1d72), and the repair starts a bank output's buffer clear of the
+bank (6cc9ece): in R25's first repair pass the five over-limit bank outputs got their buffers 15 to 21 µm from
+their pins. Earlier layouts: R23 (b9cc109) reached a final database that failed sign-off's electrical check on one
+bank output, made before that mend; R19 (the RTL before 4b54975) ended its whole run SIGNOFF OPEN on the same
+`tool:` rows; R20, R21, R22 and R24 were lost with their machines before the end.
 
 ![Chip of the present RTL, its final database (run R25 after both repair passes, written by make gemshorn_cdec-picture on a copy of it): pad ring, six banks in two columns, three decoder partitions in the south row, the hub band and channels filled with cells and wires, keep-out in the north-east corner; R19's final database of the earlier RTL is runs/r19_chip_final.png](runs/r25_chip_final.png)
 
@@ -36,8 +34,9 @@ before the end (runs/r20_clean.rst to r22_clean.rst).
 
 The table gives every target of the specification against its latest measured figure, with the run and commit
 that made it; the runs are recorded in [runs/](runs/README.rst). Flow figures are the flow's own (slow corner,
-1.08 V, 125 C, 5% OCV, 3% setup uncertainty), not sign-off's. The chip's figures of R19 and earlier runs are of
-the RTL before 4b54975 and stand until R25 measures the present RTL; the bench figures are of the present RTL.
+1.08 V, 125 C, 5% OCV, 3% setup uncertainty), not sign-off's. The chip's figures are R25's (the present RTL) where
+it measured them; rows that still cite R19 or earlier runs are of the RTL before 4b54975. The bench figures are of
+the present RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -48,9 +47,9 @@ the RTL before 4b54975 and stand until R25 measures the present RTL; the bench f
 | core_clk 100 MHz, decoder partition | setup and hold met in every mode at every corner | +1.33 ns setup, +0.06 ns hold (sign-off) | R17, 4860691; again R19, a3646c7 |
 | core_clk 100 MHz, chip, placed | WNS no worse than -0.5 ns | -1.65 ns (R17c, ideal clocks, nominal wires); R17b -2.90 ns; the first placement of the grown chip read -8.2 ns in the inverse blocks before they were pipelined | R17c 5807e47 |
 | core_clk 100 MHz, chip, after the clock tree | met | -2.74 ns (TNS -158.6 ns) on the address take between a reader and its inverse block; after global routing and its repair setup met (0.00 ns), hold -0.07 ns (fast corner) | R17c 5807e47 |
-| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | met at sign-off on R19 repair pass 2 (slack check 60 of 60): setup +0.093 ns (func and mbist, slow), +1.298 ns in shift; hold +0.050 ns (fast, every mode); recovery +0.523 ns (shift, slow), removal +0.305 ns (fast); TNS 0 in every mode and corner (runs/r19_chip.rst section 13) | R19, bf21f44 |
-| if_clk 50 MHz, ring_clk 25 MHz, chip | met | +0.54 ns, +8.73 ns after the tree | R12, d0f5d66 |
-| Cells, chip level's own | at most 105,000 (70,000 planned) | sign-off's size check passes on R19 (2 of 2); 83,314 in the flow's synthesis, buffers and ties aside, of which the inverse address blocks about 50,700 (32,604 with them as black boxes; R16, earlier RTL: 42,808) | R17b deb9640 |
+| core_clk 100 MHz, chip, routed | setup and hold met in every mode at every corner | met at sign-off on R25's final database (slack check 60 of 60): setup +0.150 ns (func and mbist, slow), +1.784 ns in shift; hold +0.056 ns (fast, every mode), +0.243 ns (slow); TNS 0 in every mode and corner (runs/r25_clean.rst section 14). The repair passes read setup +0.148 ns and hold +0.023 -> +0.052 ns on sign-off's extraction | R25 d60ab32 (RTL 14830ff) |
+| if_clk 50 MHz, ring_clk 25 MHz, chip | met | met in the same slack check on R25 (the worst setup and hold of every clock are the figures above); after the tree, R12 read +0.54 ns and +8.73 ns | R25 d60ab32; R12 d0f5d66 |
+| Cells, chip level's own | at most 105,000 (70,000 planned) | sign-off's size check passes on R25 (2 of 2; 178,480 cells in synthesis with the partitions, 83,294 logic cells, 12,900 registers); 83,314 in the flow's synthesis on R17b, buffers and ties aside, of which the inverse address blocks about 50,700 | R25 d60ab32; R17b deb9640 |
 | Cells, one decoder | -- | 10,797 (yosys generic), 13,623 in the flow | R02 1a1b6d2, R10 5abfb2e |
 | Core utilisation, flat | 54% | 53.1% of 8,931,578 µm² on R25's final database (own floorplan check); R19 53.0% | R25 d60ab32 (lane B, runs/r25_clean.rst section 13); R19 bf21f44 |
 | Partition utilisation (own target) | at most 78% routed | 76.0% | R17, 4860691 |
@@ -58,16 +57,16 @@ the RTL before 4b54975 and stand until R25 measures the present RTL; the bench f
 | Static IR drop, decoder partition | 0.4% at workload power | 0.035% VDD at 24.9 mW (sign-off) | R17, 4860691 |
 | Static IR drop at 1.25x, own script | 0.5% partition, 1.5% chip, 2% in sum | met on R25's final database (make gate-power in the chain's lane B, fed only from the six core VDD and six core VSS pads, 1.25 x 186.535 mW = 233.168 mW at the typical corner from zero-delay gate activity, so an estimate in that sense): chip VDD 1.4117%, VSS 1.4028% of the 1.5% share; with the partition's 0.0665% and 0.0618%, 1.4782% and 1.4646% of 2%. From RTL activity the same script prints 1.8230% (an estimate, over the share) | R25 d60ab32 (runs/r25_clean.rst section 13) |
 | Spare cells | 2% of instances, every flop within 250 µm | partition 2.08%, 148.1 µm (R17 final); chip 2.19% (2,331 of 106,609), 160.2 µm (R25 final database) | R17; R25 d60ab32, own floorplan check |
-| Mutants caught | sign-off's thresholds: 85% of the draw, 70% of its control mutants | chip 27 of 30 (90%; one more proved equivalent), 16 of 20 in control (80%); partition 29 of 30, 19 of 20 | CI dry run of 5694482; R17 |
-| Coverage | 90% of lines and branches | chip 99.5% and 98.7%; partition 98.2% and 97.2% | CI dry run of 5694482; R17 |
+| Mutants caught | sign-off's thresholds: 85% of the draw, 70% of its control mutants | chip 27 of 30 (90%; one more proved equivalent), 16 of 20 in control (80%); partition 29 of 30, 19 of 20 | R25 whole sign-off run (d60ab32) and the CI dry run of 20819de; R17 |
+| Coverage | 90% of lines and branches | chip 99.5% and 98.7%; partition 98.2% and 97.2% | R25 whole sign-off run (d60ab32) and the CI dry run of 20819de; R17 |
 | Scan chains | 8 chains, one domain each | 2,489 x 3 in the partitions, 3,944 x 3 core_clk, 253 if_clk, 815 ring_clk; shift simulation passes on all 8 chains of R25's final netlist with the partition's final netlist in each copy (741 s); a cut link fails it (chain 5) | R25 d60ab32 |
 | Flat timing across the hierarchy (own script) | met in every mode and corner | met on R25's final database with the partition's netlist and SPEF in each copy, every loaded net annotated: setup +0.150 ns slow (func, mbist), +1.784 ns (shift), hold +0.243 ns slow, +0.056 ns fast, TNS 0 everywhere | R25 d60ab32 |
 | Reset, four-state check (own script) | every watched signal known after the release | chip 102 signals, partition 2,504, known 200 core cycles after the release, on the RTL as synthesis reads it with the flops of R25's final netlists; the fault case fails (12,800 unknown samples) | R25 d60ab32 (RTL of 14830ff) |
 | Memory BIST, final netlist (own Icarus run) | all nine macros pass | done 10,251 cycles after mbist_en, no fail, every word of the six banks and three traceback memories marched (289 s); a stuck bank bit fails it (2 failures, 202 s) | R25 d60ab32 |
 | Gate-level runs of the partition | every run from random starts | 18 of 18 (the partition's own bench) | R17, 4860691 |
-| Chip routing | no overflow, no violation | R19 (R17c's RTL, the same database as R18) global routing 0 overflow (15.9% of resources), setup met and hold -0.07 ns after its repair; detailed routing 0 violations (10,042 s on 14 threads), setup -0.336 ns, hold -0.048 ns, 37 pins over slew or capacitance and 120 nets over the antenna ratio before the route stage's repair, setup +0.104 ns and hold -0.044 ns after its sizing, buffers and diodes (rerouted clean; the antenna round after it was fixed in d30ad49 and was routing at landing); R16 (earlier RTL): 0 overflow, 0 detailed-routing violations | R19 a3646c7, R16 3d3f97b |
-| Chip antenna | no violation | sign-off antenna check clean on R19 pass 2's final database (three antenna rounds after routing, 16, 1 and 1 nets, then 0; one round of one diode in repair pass 1); R15 and R16 clean too | R19 bf21f44; R15 a61741c, R16 3d3f97b |
-| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R19 repair pass 2, whole `signoff run --record` (three cores, 212 min): SIGNOFF OPEN, 25 checks pass (DRC 0 markers on the kit's main rules and the density deck, the 920 bond-pad markers at the kit's I/O cells not counted; LVS 26 of 26; slack 60 of 60 in func, shift and mbist at slow, typ and fast; electrical 28 of 28; parasitics, crossings, clocks, sdc, constrained, exceptions, grid, macros, antenna, equiv, structure, size, placement, bench, coverage, mutants, levels, goals, lock); open on `tool:` rows: gatesim, power, ir, routing top_layer, rtl. The kit's extra rule set, left out of the whole run, ran on the same GDS in part 2: five parts 0 markers, the sixth 422 minimum-area markers all in the layout sign-off derives for the partitions; own `make min-area` on the GDS 0 markers. R16 pass 2 (earlier RTL): DRC 0 markers, LVS 26 of 26 | R19 e13aa13, d6fc6b4; R16 3d3f97b |
+| Chip routing | no overflow, no violation | R25: global routing 10,005,235 µm, 0 overflow, setup -0.00 ns, hold +0.08 ns; detailed routing 0 violations (7,798,422 µm, 5,105 s); sign-off's routing check on the final database: 7,788,290 µm, 867,648 vias, 0 router violations, 5 of 6 items (top_layer on its `tool:` row) | R25 093d8eb / d60ab32 (runs/r25_clean.rst sections 3, 5, 14) |
+| Chip antenna | no violation | sign-off antenna check clean on R25's final database (antenna rounds after routing 12 nets, 2 nets, then 0; 0 in both repair passes) | R25 d60ab32 |
+| Chip GDS, DRC, LVS, full sign-off in every mode | clean | R25's final database, whole `signoff run` in the chain (three cores, 8,351 s): **SIGNOFF FAIL** on the record check alone (excepted_endpoints 31,020 against R19's 30,922 in runs/signoff.csv); 24 checks pass: DRC 0 markers on the kit's main rules and the density deck (the 920 bond-pad markers at the kit's I/O cells not counted), LVS 26 of 26, slack 60 of 60, electrical 28 of 28, parasitics, corners, crossings, clocks, sdc, constrained, exceptions, grid, macros, antenna, equiv, structure, size, placement, bench, coverage, mutants, levels, goals; open on `tool:` rows: gatesim, power, ir, routing top_layer, rtl. The kit's extra rule set is not in the run; own `make min-area` on the GDS 0 markers, the density deck in `make gemshorn_cdec-gds` 0 markers | R25 d60ab32 (runs/r25_clean.rst section 14); R19 e13aa13 for the extra rule set's partial run |
 
 ## Documents
 
