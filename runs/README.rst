@@ -82,16 +82,26 @@ areas of the level in µm².
    R25    093d8eb  chip          detail route  +0.155   0.00      +0.024   0         0      --
    R25    093d8eb  chip          route ECO     +0.156   0.00      +0.023   0         --     --
    R25    093d8eb  chip          final         +0.15    0.00      +0.02    --        --     --
+   R25    d60ab32  chip          repair, 1     +0.148   0.00      +0.051   --        --     --
+   R25    d60ab32  chip          repair, 2     +0.148   0.00      +0.052   --        --     --
+   R25    d60ab32  chip          sign-off      +0.150   0.00      +0.056   --        0      1,806,515
    =====  =======  ============  ============  =======  ========  =======  ========  =====  =========
 
 The records are:
 
 - ``r25_clean.rst``: ``make signoff`` from a fresh clone of 093d8eb, the
-  present RTL (14830ff) laid out again after R24 was lost. Its chip
-  rows run through the final stage, which meets setup and hold with
-  TNS 0; the layout picture of that database is
-  ``r25_chip_final.png`` (the final database); the repair's macro-buffer test passes
-  on its over-limit bank outputs and its fault case fails.
+  present RTL (14830ff) laid out again after R24 was lost, resumed at
+  d60ab32 (the same code). Its final database meets setup and hold in
+  every mode at every corner at sign-off, passes DRC, LVS and
+  electrical, and meets the chip's IR-drop share (1.4117% of 1.5%, an
+  estimate at typical-corner power); the whole sign-off run ended
+  SIGNOFF FAIL on the record check alone (runs/signoff.csv held R19's
+  figures), with the five ``tool:`` rows open and their stand-ins
+  passed. The repair rows are on sign-off's extraction, the sign-off row
+  is sign-off's slack check (setup slow, hold fast) and its cell area.
+  The layout picture of the final database is ``r25_chip_final.png``;
+  the repair's macro-buffer test passes on its over-limit bank outputs
+  and its fault case fails.
 - ``r24_clean.rst``: the region-flag mend of the frame sequencer (a
   frame whose last cell is dropped for its busy region), with its bench
   run, and ``make signoff`` from a fresh clone of 14830ff, the layout of
