@@ -22,7 +22,7 @@ gemshorn_cdec,bench_sdc_qpsk_1_4_millicycles_per_step_outside_requirement,4040
 gemshorn_cdec,cell_area_um2,1.8017e+06
 gemshorn_cdec,core_area_um2,9.30366e+06
 gemshorn_cdec,die_area_um2,1.43641e+07
-gemshorn_cdec,excepted_endpoints,30922
+gemshorn_cdec,excepted_endpoints,31020
 gemshorn_cdec,exceptions,31
 gemshorn_cdec,hold_slack_ns,0.05016
 gemshorn_cdec,max_delays_ns,10
