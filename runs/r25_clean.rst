@@ -468,3 +468,24 @@ spare-cell list: ``FAIL handoff: doc/spare_cells_gemshorn_cdec.csv
 differs from the final databases``. The clone's commit, d60ab32, carries
 R19's list (2,310 spare cells), and R25 has 2,331; the list was written
 again from R25's final database in cffb320 (section 15).
+
+15. After the chain: the record figure and the hand-off
+=======================================================
+
+The record check's failing figure was written again from R25's final
+database: ``signoff run -j 3 signoff/gemshorn_cdec.toml --only
+exceptions --record`` in the clone (23:39 to 23:50 UTC, 10 min 46 s):
+exceptions 3 of 3 passed, ``3 figures were written to runs/signoff.csv,
+not compared`` (exceptions 31, excepted_endpoints 31,020, max_delays_ns
+10). Only excepted_endpoints changed (30,922 -> 31,020; 2993df2); the
+other figures of runs/signoff.csv stay R19's, which R25's whole run found
+within their bounds. No whole sign-off run has been made since, so the
+whole run's verdict on R25 stands as SIGNOFF FAIL (record) until one is.
+
+The chip's spare-cell list was written again from R25's final database
+(scripts/spare_list.py, cffb320: 2,331 spare cells in 111 clusters; the
+pinout, the register map and the partition's list written from R25's
+final databases equal the committed ones). With the clone pulled to
+2993df2, ``make handoff`` passed (2 min 1 s, 23:55 UTC): 32 files in
+build/handoff, every document equal to its fresh generation, the chip's
+SPEF taken from sign-off's extraction of the final database.
