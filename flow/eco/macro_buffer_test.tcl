@@ -9,8 +9,8 @@
 # buffers are legalised with their macros as the repair does
 # (signoff_eco::legalise), and each must land within MACRO_BUFFER_REACH_UM
 # of its pin. MACRO_BUFFER_START=pin starts each buffer on the pin itself
-# (the planted fault): on R23's final stage bank 0's buffers then land
-# beside the bank's east edge, and the test must fail.
+# (the planted fault): on R25's final stage the buffers then land 47 um
+# and more from their pins, and the test must fail.
 
 proc fail_now {message} {
   puts "FAIL macro_buffer: $message"

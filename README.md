@@ -14,10 +14,11 @@ kit's main rules and density), LVS (26 of 26) and electrical (28 of 28), and mee
 times the workload's power fed only from the six core VDD and six core VSS pads (chip VDD 1.4117%, VSS 1.4028% of
 1.5%, an estimate at typical-corner power). Its whole `signoff run` ended **SIGNOFF FAIL** on one check, record:
 runs/signoff.csv held R19's figures, and R25 excepts 31,020 endpoints where R19 excepted 30,922; the figures of
-that check were written again with `--record` afterwards, and no whole run has been made since. The other open
+that check were written again with `--record` afterwards (2993df2), and no whole run has been made since. The other open
 checks, gatesim, power, IR, the routing check's top layer and rtl, are the `tool:` rows of `signoff/pending`, each
 with the own check that stands in, and each passed on R25. The chain's hand-off failed on the chip's spare-cell
-list, which still held R19's; it was written again from R25's final database. Against the RTL of R19, the decode
+list, which still held R19's; it was written again from R25's final database (cffb320), and `make handoff` then
+passed (32 files). Against the RTL of R19, the decode
 control has three mends: a decode whose level 0 has no information bit no longer stalls the chip, frames that fall
 due while decodes run or wait are queued instead of skipped (4b54975), and a frame whose last cell is dropped for
 its busy region is skipped without marking its region's next frame (14830ff); each is shown by a bench run that
@@ -96,7 +97,7 @@ the open items where `signoff` cannot serve the chip.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, in the same build folder on an unchanged tree: it keeps the steps passed at this commit, and the steps before the repair passed at an earlier commit whose changes up to this one they do not read (documents, flow/eco/, the chip's bench, the four-state reset check's script, the chip's pending rows, the chain script outside their commands) |
 | `make gemshorn_cdec-post-route` | the post-route hook (routing ECO and antenna rounds) again from the database that detailed routing left (`5_2_route_drt.odb`), then the final stage |
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
-| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB, by default the chip's final stage in build/): each within 30 µm of its pin; started on the pin itself (the planted fault) they land 47 µm and more away and the test fails. Its pins (ECO_TEST_PINS) are the five bank outputs that R25's final stage left over their capacitance limit, so its fault case belongs to R25's layout; another layout gives its own pins. On R25's final stage (093d8eb) the buffers land 15 to 21 µm from their pins and the fault case fails with 47 to 148 µm (runs/r25_clean.rst sections 7 and 12); R25's first repair pass put its five buffers at the same places. Not part of `make signoff` or CI |
+| `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB, by default the chip's final stage in build/): each within 30 µm of its pin; started on the pin itself (the planted fault) they land 47 µm and more away and the test fails. Its pins (ECO_TEST_PINS) are the five bank outputs that R25's final stage left over their capacitance limit, so its fault case belongs to R25's layout; another layout gives its own pins. On R25's final stage (093d8eb) the buffers land 15 to 21 µm from their pins and the fault case fails with 47 to 148 µm (runs/r25_clean.rst sections 7 and 12); R25's first repair pass put its five buffers at the same places. Its earlier default pins, the three bank outputs of R23's first pass, run at dce97d0 with R23's final stage database (lost with its machine). Not part of `make signoff` or CI |
 | `make cdec_viterbi-scripts`, `make gemshorn_cdec-scripts` | floorplan, pad, keep-out, spare and chain targets of a level's final database, and the spare-cell list |
 | `make scan-shift-LEVEL` | scan shift simulation through every chain of the level's final netlist (Icarus) |
 | `make analysis` | the four-state reset check, flat timing of the chip and `make gate-power`; `make ir-drop` gives the IR estimate from RTL activity, before a netlist exists (on R19 pass 1 that estimate, 1.750% VDD, is over the chip's share, so the target fails) |
