@@ -94,7 +94,7 @@ the open items where `signoff` cannot serve the chip.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model tests, case-file checks, the chip's and the partition's benches, coverage and mutants through `signoff`, the inverse-block unit bench, the partition through placement with its floorplan checks and their planted faults, and `signoff --early` on both levels |
 | `make cdec_viterbi-place`, `make gemshorn_cdec-place` | one level through placement (other stages: `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 14 hours, outside CI, by R19's step times with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, in the same build folder on an unchanged tree: it keeps the steps passed at this commit, and the steps before the repair passed at an earlier commit whose changes up to this one they do not read (documents, flow/eco/, the chip's bench, the four-state reset check's script, the chip's pending rows, the chain script outside their commands) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own scripts (about 10 hours of step time, outside CI, by R25's steps with the last steps in two lanes); `make signoff SIGNOFF_RESUME=1` continues a run that was cut, in the same build folder on an unchanged tree: it keeps the steps passed at this commit, and the steps before the repair passed at an earlier commit whose changes up to this one they do not read (documents, flow/eco/, the chip's bench, the four-state reset check's script, the chip's pending rows, the chain script outside their commands) |
 | `make gemshorn_cdec-post-route` | the post-route hook (routing ECO and antenna rounds) again from the database that detailed routing left (`5_2_route_drt.odb`), then the final stage |
 | `make gemshorn_cdec-eco` | the repair of the chip's final database against sign-off's parasitics, in two passes, each with its final report and GDS (flow/eco/eco.mk); the second pass's folder holds the chip's final results |
 | `make eco-macro-buffer-test`, `make eco-macro-buffer-test-fault` | where the repair's buffers at bank outputs land, on a final stage's database before the repair (ECO_TEST_ODB, by default the chip's final stage in build/): each within 30 µm of its pin; started on the pin itself (the planted fault) they land 47 µm and more away and the test fails. Its pins (ECO_TEST_PINS) are the five bank outputs that R25's final stage left over their capacitance limit, so its fault case belongs to R25's layout; another layout gives its own pins. On R25's final stage (093d8eb) the buffers land 15 to 21 µm from their pins and the fault case fails with 47 to 148 µm (runs/r25_clean.rst sections 7 and 12); R25's first repair pass put its five buffers at the same places. Its earlier default pins, the three bank outputs of R23's first pass, run at dce97d0 with R23's final stage database (lost with its machine). Not part of `make signoff` or CI |
@@ -121,53 +121,49 @@ views as they stand once they exist; `make cdec_viterbi-views` brings them up to
 The design is not signed off, and the items below are open. Misses of a level that has a sign-off run stand in
 `signoff/pending`; the partition has none left.
 
-- **The chip's sign-off is OPEN, not PASS.** The whole run on R19 (runs/r19_chip.rst section 17) leaves gatesim,
-  power, IR, the routing check's top layer and the rtl check open, all on `tool:` rows (next item). It leaves out
-  the kit's extra DRC rule set (`extra_rules = false` in the chip's toml, as a release does above 10,000 cells):
-  on this die that set takes about four hours of deck time at three cores, which with LVS did not fit the run
-  into a session. It ran on the same GDS in R19's part 2 (section 16): five of its six parts found no marker,
-  and the sixth found 422 Metal2/3/4 minimum-area markers, all inside the partitions' outlines, where the layout
-  that sign-off derives for its decks keeps a via pad or a wire stub but not the other, while in the GDS the
-  two are one polygon of at least 0.1459 µm². The own `make min-area` (the kit's M1.d and Mn.d on the whole
-  hierarchy) finds no marker and fails its planted islands. Three earlier whole runs, at 10, 12 and 6 cores,
-  were killed by the machine's 48 GB once the extra rules' decks started; the run at three cores without them
-  peaked at 30.9 GB. `make signoff` from a clean checkout took about 17 hours on this machine by R19's stage
-  times, more than one session; it resumes where a session's end cut it, if the machine keeps the build folder.
-  R20 ran it in parts from a fresh clone of 5470e88 (runs/r20_clean.rst) until the machine was replaced in the
-  chip's final step, with the build folder; R21 (7c898a6, the same code; runs/r21_clean.rst) reached the chip's
-  first repair pass before the same happened. Since e6f521e the own checks of the final database run in a lane
-  beside the GDS, sign-off and hand-off, which shortens the chain by about three and a half hours. R22 (e6f521e) was
-  lost with its machine after detailed routing (runs/r22_clean.rst). R23 ran it from a fresh clone of b9cc109
-  (runs/r23_clean.rst) through both repair passes; made without the mend of the repair's bank-output buffers
-  (6cc9ece), its final database fails sign-off's electrical check on one pin, and its RTL lacks the mend of 14830ff.
-  R24, from a fresh clone of 14830ff, was lost with its machine in detailed routing (runs/r24_clean.rst); R25
-  runs it again from a fresh clone of 093d8eb (runs/r25_clean.rst). No run of `make signoff` has ended. Release 1.0 waits for a PASS.
+- **The chip is not signed off.** R25's whole run (runs/r25_clean.rst section 14) ended SIGNOFF FAIL on the record
+  check alone: runs/signoff.csv held R19's excepted_endpoints (30,922), and R25's constraints except 31,020
+  endpoints. That figure was written again with `--record` (2993df2); no whole run has been made since, so no run
+  has yet shown the verdict on R25 with it. A whole run on R25's build folder takes about 2 h 20 min at three
+  cores on this machine. The run also leaves gatesim, power, IR, the routing check's top layer and the rtl check
+  open, all on `tool:` rows (next item). It leaves out the kit's extra DRC rule set (`extra_rules = false` in the
+  chip's toml, as a release does above 10,000 cells): on this die that set takes about four hours of deck time at
+  three cores. It ran on R19's GDS (runs/r19_chip.rst section 16): five of its six parts found no marker, and the
+  sixth found 422 Metal2/3/4 minimum-area markers, all inside the partitions' outlines, where the layout that
+  sign-off derives for its decks keeps a via pad or a wire stub but not the other, while in the GDS the two are
+  one polygon of at least 0.1459 µm². It has not run on R25's GDS. The own `make min-area` (the kit's M1.d and
+  Mn.d on the whole hierarchy) finds no marker on R25's GDS and fails its planted islands. Whole runs at 10, 12
+  and 6 cores were killed by the machine's 48 GB once the extra rules' decks started; R25's run at three cores
+  without them, with the own checks' lane beside it, peaked at 32.7 GB in use on the machine. `make signoff` from
+  a clean checkout took about 10 hours of step time on this machine (R25's steps); it resumes where a session's end cut
+  it, if the machine keeps the build folder, and R20, R21, R22 and R24 were lost with their machines before the
+  end (runs/r20_clean.rst to r24_clean.rst). Release 1.0 waits for a PASS.
 - **Where `signoff` cannot serve the chip** (rows starting with `tool:` in `signoff/pending`, each with the own or
   other check that stands in). Its gate-level model of the kit's analog pad, used for the two reserved pads, is a
   wire assigned to itself (still so in signoff 1.6d), so the flattened final netlist does not build in Verilator:
   gatesim on the final netlist, power and IR cannot run. The project's own runs stand in: memory BIST of all nine
   macros on the final netlist (`make mbist-gate`) and the IR drop from the final netlist's gate-level workload
-  activity (`make gate-power`), both run on R19 pass 2. The routing check counts the 34 signal ports on their bond
+  activity (`make gate-power`), both run on R25's final database. The routing check counts the 34 signal ports on their bond
   pads, which the kit draws on TopMetal2, as signal routing above Metal5; the own check holds every signal wire to
-  Metal1 to Metal5 (0 nets above Metal5 on R19). Its rtl check on R19 reports 1,341 of 12,813 registers and 7 macro
-  inputs as differing. On R22's own databases the same check proves the placed and the clock-tree netlists equal to
+  Metal1 to Metal5 (0 nets above Metal5 on R25). Its rtl check on R25's final netlist reports 2,881 of 12,908
+  registers and 7 macro inputs as differing (R19: 1,341 of 12,813). On R22's own databases the same check proves the placed and the clock-tree netlists equal to
   the RTL (14,347 registers, 2,133 macro inputs) and fails on the global-routed one, with the same seven macro
   inputs whose cones are cell for cell unchanged, while the equiv check proves both netlists equal to the
   synthesised one (runs/r22_clean.rst section 4); the earlier reading, that registers merged by synthesis caused it,
   was wrong. `make rtl-stand-in` stands in: rtl and equiv on the clock-tree database and equiv on the final one,
-  which tie the final netlist to the RTL in proved steps; it fails on the global-routed database
-  (`make rtl-stand-in-fault`). The parasitics row is gone: on R19 every loaded net extracts whole.
+  which tie the final netlist to the RTL in proved steps (both parts 6 of 6 on R25); it fails on the global-routed
+  database (`make rtl-stand-in-fault`; not run on R25). The parasitics row is gone: on R19 every loaded net extracts whole.
 - **Weaknesses found and not yet answered.** The address take between a reader and its inverse block spans the hub
   in one cycle (-2.74 ns after the tree in R17c, repaired after global routing). The setup margin at sign-off is
-  thin: the worst path (+0.093 ns, func, slow) runs inside reader 0 from its ready flag to its pool-ready flags, and
-  the output packer's last-word flags follow at +0.20 ns. QPSK SDC at code rate 1/4, which is not a DRM30 rate, takes 4,040
+  thin: +0.150 ns (func, slow) on R25, where the flow's report gives the output packer's issue_word flops as the
+  worst endpoints; on R19 it was +0.093 ns inside reader 0. QPSK SDC at code rate 1/4, which is not a DRM30 rate, takes 4,040
   millicycles a step on the one-lane block (reported, not required). The chip's mutant draw on 5694482 leaves seven survivors and the partition's one, each
   argued, not proved, to change nothing at the pins: the decoders' cycle-counter saturation, the traceback write
   enable, a cell-writer start term, reader 2's level field, an unused builder gap bit, a window load flop's reset,
   and the write condition of the sequencer's queue tail, whose slot already holds the due frame's region from the
   cycle before. The chip bench's reset-release check asserts an exact count of dropped cells, which ties it to
-  the synchronisers' depth. The chip's IR drop from the netlist's activity on R23's final stage (1.403% VDD) leaves
-  0.1% of the 1.5% share; from RTL activity it reads 1.804%, over the share, and the gate-level power runs have zero
+  the synchronisers' depth. The chip's IR drop from the netlist's activity on R25's final database (1.4117% VDD) leaves
+  0.09% of the 1.5% share; from RTL activity it reads 1.823%, over the share, and the gate-level power runs have zero
   delay and no glitch power, so glitches the runs leave out would eat into that margin. The repair's macro-buffer test (`make eco-macro-buffer-test`) names R25's five over-limit bank outputs by default, so its planted fault belongs to R25's layout. The resume across commits rests on a list of paths that the steps before the repair do not read; on a real chain it has been tried once, R25's second part (kept five steps from 093d8eb at d60ab32), and otherwise with stub commands. The chip bench's twelve runs took about 31 s together on a quiet machine before
   busy_region, which adds about 2 s; beside a layout run sign-off reported 42 s, over the 40 s after which it warns
   that gatesim and mutants slow down. The IR figures rest on the
