@@ -489,3 +489,29 @@ final databases equal the committed ones). With the clone pulled to
 2993df2, ``make handoff`` passed (2 min 1 s, 23:55 UTC): 32 files in
 build/handoff, every document equal to its fresh generation, the chip's
 SPEF taken from sign-off's extraction of the final database.
+
+16. The chain's end
+===================
+
+The chain's second part ended at 00:10:47 UTC on 26 December (5 h 21 min
+of wall time from the resume; make signoff exits 1):
+
+.. code-block:: text
+
+   PASS gemshorn_cdec_eco1 (3297 s)        PASS analysis (3160 s)
+   PASS gemshorn_cdec_eco2 (2630 s)        PASS mbist_gate (289 s)
+   PASS gemshorn_cdec_scripts (27 s)       PASS faults (1293 s)
+   PASS gemshorn_cdec_scan (741 s)         FAIL gemshorn_cdec_signoff (8351 s)
+   PASS gemshorn_cdec_gds (2743 s)         FAIL handoff (116 s)
+   PASS gemshorn_cdec_min_area (239 s)     PASS faults_gds (1926 s)
+   15 passed (5 of them kept from an earlier part), 2 failed
+
+faults_gds: the density deck fails an overfilled GDS (M3Fil.k, 1
+marker), min-area fails the planted Metal2 and Metal3 islands (M2.d,
+M3.d), and each hand-off generator and the hand-off itself fail their
+ten planted faults with the listed messages. The two failures are those
+of sections 14 and 15: the record figure, renewed afterwards, and the
+stale spare-cell list, after whose regeneration ``make handoff`` passed.
+The step times add up to about 10 hours for the whole chain on this
+machine (partition 1,129 s, chip to its final stage 16,711 s, the rest
+above).
