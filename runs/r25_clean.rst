@@ -342,7 +342,6 @@ clone:
 .. code-block:: text
 
    gemshorn_cdec_scripts  PASS   27 s
-   gemshorn_cdec_scan     PASS  741 s
    gemshorn_cdec_gds      PASS 2,743 s   fill and assembly 837 s; density deck: 0 markers in 6_final_filled_density.lyrdb
    gemshorn_cdec_min_area PASS   239 s   0 markers in 6_final_filled_min_area.lyrdb (the kit's M1.d, Mn.d on the whole hierarchy)
 
